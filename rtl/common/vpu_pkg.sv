@@ -1,7 +1,7 @@
 package vpu_pkg;
 
   // sizing
-  localparam int NUM_ACC = 4;
+  localparam int NUM_ACC = 2;
   localparam int BLOCK_LEN = 256;
 
   // operation codes
