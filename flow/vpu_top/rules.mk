@@ -1,0 +1,108 @@
+# vpu_top build rules, included by the top Makefile from the project root
+#
+# The four slices are placed abstracts, taken from the slice's own build (make slice-abstract), which make runs first
+# when a view is missing or out of date.
+
+TOP_FLOW := flow/vpu_top
+TOP_BUILD := $(abspath build/vpu_top)
+TOP_STAMPS := $(TOP_BUILD)/stamps
+TOP_RESULTS := $(TOP_BUILD)/orfs/results/ihp-sg13g2/vpu_top/base
+TOP_NETLIST := $(TOP_BUILD)/synth/vpu_top.v
+TOP_SDC := constraints/vpu_top.sdc
+TOP_RTL := $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/vpu_top.json"))["files"]))'))
+
+TOP_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TOP_TABLE := RM_IHPSG13_1P_256x32_c2_bm_bist
+TOP_SLICE_VIEWS := $(abspath build/vpu_slice/views)
+TOP_SLOW_LIBS := $(TOP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(TOP_KIT)/sg13g2_sram/lib/$(TOP_TABLE)_slow_1p08V_125C.lib $(TOP_SLICE_VIEWS)/vpu_slice_slow.lib
+TOP_SLICE_FILES := $(TOP_SLICE_VIEWS)/vpu_slice.lef $(TOP_SLICE_VIEWS)/vpu_slice_slow.lib $(TOP_SLICE_VIEWS)/vpu_slice_fast.lib
+TOP_LEFS := $(TOP_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(TOP_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+            $(TOP_KIT)/sg13g2_sram/lef/$(TOP_TABLE).lef $(TOP_SLICE_VIEWS)/vpu_slice.lef
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
+           WORK_HOME=$(TOP_BUILD)/orfs TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(TOP_SLICE_VIEWS)
+
+# $(call top_stamp,FILES) rewrites the target only when the content of the files has changed
+top_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: top-cells top-synth top-floorplan top-place top-def top-timing top-picture top-early FORCE
+
+# approved cell list, with the top's macros
+top-cells: $(TOP_BUILD)/cells/approved.mk
+
+$(TOP_STAMPS)/cells: $(TOP_SLICE_FILES) FORCE
+	@$(call top_stamp,scripts/approved_cells.py $(TOP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_*_1p??V_*C.lib \
+	    $(TOP_SLICE_VIEWS)/vpu_slice_slow.lib)
+
+$(TOP_BUILD)/cells/approved.mk: $(TOP_STAMPS)/cells
+	python3 scripts/approved_cells.py \
+	    $(foreach corner,slow_1p08V_125C fast_1p32V_m40C typ_1p20V_25C,--liberty $(TOP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib) \
+	    --macro-liberty $(TOP_KIT)/sg13g2_sram/lib/$(TOP_TABLE)_slow_1p08V_125C.lib \
+	    --macro-liberty $(TOP_SLICE_VIEWS)/vpu_slice_slow.lib \
+	    --out $(TOP_BUILD)/cells
+
+# synthesis, with the slice as a black box timed by its Liberty view
+top-synth: $(TOP_NETLIST)
+
+$(TOP_STAMPS)/synth: $(TOP_BUILD)/cells/approved.mk FORCE
+	@$(call top_stamp,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_BUILD)/cells/approved.tcl $(TOP_SLICE_FILES))
+
+$(TOP_NETLIST): $(TOP_STAMPS)/synth $(TOP_BUILD)/cells/approved.mk
+	DESIGN_NAME=vpu_top SYNTH_OUT=$(TOP_BUILD)/synth SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_LIBS="$(TOP_SLOW_LIBS)" SYNTH_LEFS="$(TOP_LEFS)" APPROVED_TCL=$(TOP_BUILD)/cells/approved.tcl \
+	SYNTH_RTL="$(TOP_RTL)" SYNTH_INCLUDE_DIRS="" SYNTH_BLACKBOXES="vpu_slice" \
+	SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	$(SYNTH_CMD) > $(TOP_BUILD)/synth.log 2>&1 || (tail -20 $(TOP_BUILD)/synth.log; exit 1)
+	grep -E '^(cells|registers|area|worst slack|total negative slack)' $(TOP_BUILD)/synth/results.rpt
+
+# floorplan: outline, slices, coefficient tables, pins, rows, power grid
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+
+TOP_FLOORPLAN_INPUTS := $(TOP_FLOW)/config.mk $(TOP_FLOW)/outline.py $(TOP_FLOW)/tracks.tcl $(TOP_FLOW)/layers.tcl \
+    $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/rows.tcl $(TOP_FLOW)/pdn.tcl $(TOP_SDC)
+
+$(TOP_STAMPS)/floorplan: $(TOP_NETLIST) FORCE
+	@$(call top_stamp,$(TOP_NETLIST) $(TOP_BUILD)/cells/approved.mk $(TOP_FLOORPLAN_INPUTS) $(TOP_SLICE_FILES))
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan $(TOP_NETLIST)
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth do-floorplan
+
+# global and detailed placement
+top-place: $(TOP_RESULTS)/3_place.odb
+
+$(TOP_STAMPS)/place: $(TOP_RESULTS)/2_floorplan.odb FORCE
+	@$(call top_stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/channels.tcl)
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp \
+	    do-3_place do-3_place.sdc
+
+# DEF and netlist of the placed top, for the sign-off command and the picture
+top-def: $(TOP_BUILD)/placed/vpu_top.def
+
+$(TOP_BUILD)/placed/vpu_top.def: $(TOP_RESULTS)/3_place.odb
+	mkdir -p $(@D)
+	TOP_DB=$< TOP_DEF=$@ TOP_VERILOG=$(@D)/vpu_top.v $(LAYOUT_CMD) $(TOP_FLOW)/export.tcl > $(@D)/export.log 2>&1 \
+	    || (tail -20 $(@D)/export.log; exit 1)
+
+# slow-corner timing at placement
+top-timing: $(TOP_RESULTS)/3_place.odb
+	mkdir -p $(TOP_BUILD)/placed
+	TOP_DB=$< TOP_SDC=$(TOP_SDC) TOP_LIBS="$(TOP_SLOW_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    $(LAYOUT_CMD) $(TOP_FLOW)/timing.tcl > $(TOP_BUILD)/placed/timing.rpt 2>&1
+	grep -E '^(wns|tns|worst slack)' $(TOP_BUILD)/placed/timing.rpt
+
+# picture of the placed top for the documents
+top-picture: doc/images/vpu_top_placed.png
+
+doc/images/vpu_top_placed.png: $(TOP_BUILD)/placed/vpu_top.def
+	mkdir -p $(@D)
+	klayout -zz -rd def_file=$< -rd lefs="$(TOP_LEFS)" -rd png=$(abspath $@) -rd width=900 -r $(TOP_FLOW)/picture.py
+
+# constraints before routing, by the sign-off command
+top-early: $(TOP_BUILD)/placed/vpu_top.def
+	signoff run signoff/vpu_top.toml --early $< --out $(TOP_BUILD)/early
