@@ -1,0 +1,137 @@
+==========================
+regen-vpu design review
+==========================
+
+Before any design work the plan was reviewed in three independent passes, each
+given only the requirements, the plan and the kit's data. The passes worked
+concrete cases through the plan and reported only faults that they could show,
+and findings reported by more than one pass are merged. A second review of the
+corrected plan added the last three rows. Each fix below is part of *regen-vpu
+specification*, and each row names the testbench run, model or layout run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * -
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A coefficient written while block 41 streams lands in the idle cycles
+       before block 41's verdict. If block 41 rolls back, its replay uses the
+       new coefficient and commits a result that no fault-free run gives, and
+       both tables change together, so no signature sees it.
+     - serious
+     - Coefficient writes are accepted only while the engine is stopped and
+       no block is unreleased, and otherwise answer SLVERR with no effect.
+     - axi, rollback
+   * - R2
+     - A one-cycle mismatch in ``clk`` is missed by every second ``axi_clk``
+       sample, because blocks are 263 cycles apart, and a one-cycle AXI
+       strobe lasts two ``clk`` cycles and acts twice.
+     - serious
+     - Flags, counters, the injection count and the fatal state live in the
+       core domain and are read as levels. AXI writes reach the core as single
+       events.
+     - rollback (injected blocks of both parities), axi (one clear acts once)
+   * - R3
+     - After a failed verdict the top drops ``sb_ready``, but the captured
+       ``st_ready`` is still high for a few cycles, so the first samples of
+       the resent block go into slices that are starting the restore and are
+       lost.
+     - serious
+     - The top clears a ready flag per slice at the rollback and sets it only
+       on a rising ``st_ready``.
+     - Murphi message model, rollback
+   * - R4
+     - ``rst_n`` falling late in a cycle that writes a coefficient clears the
+       SRAM enable and address registers inside the macro's setup window and
+       can corrupt a word that the tables keep. An AXI reset can likewise
+       change a configuration field just before the core samples it.
+     - serious
+     - Registers that drive SRAM pins or feed the other domain reset
+       synchronously from their own domain's synchronized reset, with both
+       clocks running. The tables keep their contents over a core reset.
+     - reset_core, reset_axi, reset_sweep
+   * - R5
+     - A complemented MISR seed makes the lanes differ by something other than
+       K, and lane B memories cleared to zero make the first INTEGRATE block
+       after reset fail on all attempts.
+     - minor
+     - Lane B's MISR holds a true signature from the same seed, and lane B's
+       memories clear to all ones.
+     - ops (first block after reset integrates), the reference model's K
+   * - R6
+     - The MISRs sit inside the slice, which had no port to carry an
+       injection, so the rollback tests could not run from the ports.
+     - minor
+     - Slice inputs ``op_inject_a`` and ``op_inject_b``, asserted with one slot
+       of each injected block.
+     - rollback, fatal
+   * - R7
+     - With ``rs_ready`` low the distributor stops mid-block, and a coefficient
+       read that waited for an idle engine never completes, which deadlocks a
+       CPU that also drains the result stream.
+     - minor
+     - Coefficient reads are served in any cycle without a sample handshake.
+     - backpressure
+   * - R8
+     - With the fatal state in the AXI domain, an AXI reset alone clears
+       ``fault_fatal`` while the core still refuses samples, and a core reset
+       alone resumes under a high ``fault_fatal``.
+     - minor
+     - The fatal state lives in the core domain, cleared by a core reset or
+       software, and the AXI output copies it.
+     - reset_core, reset_axi (each after a fatal fault)
+   * - R9
+     - If the top's tree reaches a slice clock pin with the top's own
+       registers, the slice registers clock late by the slice's insertion
+       delay, and the 119 top-to-slice inputs of each slice fail hold. The
+       plan had named the opposite paths.
+     - minor
+     - The top's tree advances each slice clock pin by the slice's insertion
+       delay.
+     - flat timing at the fast corner (first full pass)
+   * - R10
+     - 7.142 and 14.285 ns expand to a common period in which a ``clk`` launch
+       at 14.284 ns is captured by ``axi_clk`` at 14.285 ns, a 1 ps window.
+     - minor
+     - The AXI period is derived from the core period, 14.284 ns, in the SDC
+       and the locked limits.
+     - the sign-off sdc check in CI's early run
+   * - R11
+     - About 2,400 scan flops at 63.5 µm² already take 152,000 µm², so the
+       slice's cells need 320,000 to 350,000 µm², and a 1,060 µm slice would
+       start at 54% to 57% instead of 52%.
+     - minor
+     - The slice side (about 1,100 µm) and the top outline (about 2,280 ×
+       2,580 µm) are fixed from the first synthesis.
+     - first synthesis area report
+   * - (a)
+     - A core reset in mid-block clears the slices, but the sample buffer
+       carries on from where it was, and all later blocks are shifted by the
+       lost samples and wrong results commit.
+     - serious
+     - ``sb_replay`` pulses once after each core reset, before ``sb_ready``
+       first rises, and the sample buffer rewinds to its oldest unreleased
+       block.
+     - reset_core, reset_sweep
+   * - (b)
+     - An asynchronously asserted reset reaches the registers that drive the
+       SRAMs in mid-cycle and can corrupt a kept coefficient.
+     - serious
+     - Assertion is synchronized as well as release (two flops without
+       asynchronous clear), and all registers reset synchronously from that
+       output.
+     - reset_sweep
+   * - (c)
+     - Two back-to-back AXI writes hold a level-based strobe high across both,
+       so the core's edge detector sees one edge and the second write is lost
+       with an OKAY response.
+     - serious
+     - One request and acknowledge toggle per write, with the B response after
+       the acknowledge.
+     - axi (writes at the maximum rate)

@@ -1,0 +1,866 @@
+=========================
+regen-vpu specification
+=========================
+
+The design
+==========
+
+``vpu_top`` runs the angle and integration math of the radar processor twice,
+in unlike hardware, and lets a block of results count only when both copies
+agree. It holds four copies of one hardened partition, ``vpu_slice``, one per
+receive channel (``u_slice0`` north-west, ``u_slice1`` north-east, ``u_slice2``
+south-west, ``u_slice3`` south-east), and a top level with the sample
+distributor, two coefficient tables, the signature comparator, the result FIFO
+and the AXI4-Lite register file.
+
+Each slice holds two lanes that compute the same operation on the same 16-bit
+I/Q samples. Lane A forms the complex product with three multipliers. Lane B
+uses four multipliers and stores and carries all its values inverted. Each word
+that a lane writes feeds a 64-bit signature register (MISR). At the end of a
+block the top compares the two signatures of each slice. If all four slices
+match, the block commits and its result stream is marked good. Otherwise all
+slices restore their last committed state from a checkpoint and the block is
+sent again.
+
+The core runs on ``clk`` at 140 MHz (7.142 ns). The register file runs on
+``axi_clk`` at 70 MHz, which the chip divides from ``clk``. Ports and registers
+are specified in *regen-vpu ports and registers*, and what the chip must
+provide in *regen-vpu integration notes*.
+
+Operation
+=========
+
+Blocks and slots
+----------------
+
+A block is 256 samples per slice. Sample n of a block is slot n, and it always
+uses scratchpad address n and coefficient n. Each slice takes one complex
+sample per cycle. The sample buffer delivers four samples a beat, one per
+slice, and the four slices work in lockstep on the same slot.
+
+The distributor leaves seven idle cycles after the last sample of each block,
+and with no stall and no rollback a block starts every 263 cycles. The reason
+for the seven cycles is given under `Verdict`_.
+
+A complex word is 32 bits, with I (real) in bits [31:16] and Q (imaginary) in
+bits [15:0], each a signed 16-bit number. Samples x[n] and coefficients c[n]
+use this format.
+
+Operations
+----------
+
+The operation (``OP``) and the ``INTEGRATE`` flag are taken from the register
+file when the first sample of a block is first accepted, and they hold for the
+whole block and for each resend of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 42 40
+
+   * - op_code
+     - name
+     - scratchpad word of slot n (before integration)
+     - output word
+   * - 0
+     - CMUL
+     - rnd(x[n] c[n])
+     - the scratchpad word as written, every slot
+   * - 1
+     - MAGSQ
+     - min(xr² + xi², 2³¹ − 1), one 32-bit word
+     - the scratchpad word as written, every slot
+   * - 2
+     - CMAC
+     - rnd(x[n] c[n])
+     - only in slots n ≥ 256 − NUM_ACC: accround(acc[n mod NUM_ACC]) after
+       the product of slot n has been added
+
+The complex product is pr = xr·cr − xi·ci and pi = xr·ci + xi·cr, computed
+exactly. Rounding is rnd(p) = sat16((p + 2¹⁴) >>> 15) per part, with an
+arithmetic shift and saturation to [−32768, 32767]. MAGSQ ignores the
+coefficient. Its sum lies in [0, 2³¹], and only xr = xi = −32768 saturates.
+
+For CMAC each lane has ``NUM_ACC`` complex accumulators of 2 × 42 bits. The RTL
+works for any value from 2 to 8, and the first synthesis set it to 2 (see
+`Size`_). All are cleared at the first slot of each block and at a rollback,
+which is why they need no checkpoint. Slot n adds its exact product into
+accumulator n mod NUM_ACC, and accround is the same rounding as rnd. The
+distributor decodes ``op_acc`` = n mod NUM_ACC and ``op_dump`` = (n ≥ 256 −
+NUM_ACC). Slot 255 is always an output slot.
+
+With ``INTEGRATE`` the new word is added with saturation to the word that the
+previous block left at the same address (per 16-bit part for CMUL and CMAC, as
+one 32-bit word for MAGSQ). This is the integration across chirps, and it is
+the state that the checkpoint protects. Without ``INTEGRATE`` the old word is
+still read, because the copy engine rides on that read.
+
+Lane A and lane B
+-----------------
+
+Lane A uses three 17 × 17 multipliers: k1 = cr(xr + xi), k2 = xr(ci − cr), k3 =
+xi(cr + ci), then pr = k1 − k3 and pi = k1 + k2. Lane B uses four 16 × 16
+multipliers (xr·cr, xi·ci, xr·ci, xi·cr).
+
+Every register, bus and memory word of lane B holds the complement of the value
+in lane A. The slice complements the sample at its input register, lane B takes
+its coefficient from the inverted table, and lane B complements its operands on
+entry to the arithmetic and its results on exit. Lane B's memories therefore
+clear to all ones. A common-mode fault, which pushes the same bit the same way
+in both lanes, then shows as a difference in the signatures.
+
+Signatures
+==========
+
+Each lane has a 64-bit MISR with the polynomial x⁶⁴ + x⁴ + x³ + x + 1 in Galois
+form. With state S and input d, the next state is
+
+* bit 0: S[63] xor d[0],
+* bit i (1 to 63): S[i − 1] xor d[i], and also xor S[63] for i = 1, 3 and 4.
+
+The input is d = {output word, scratchpad word}, the output word in bits
+[63:32]. A slot without an output write absorbs zero as its output word in lane
+A, and all ones in lane B, because lane B absorbs its complemented words. Each
+MISR advances exactly once per slot, 256 times a block, in the cycle in which
+the slot is written. Both start each block, and restart at a rollback, from the
+seed 0x0123_4567_89AB_CDEF.
+
+Lane B's MISR is the one register of lane B that holds a true value. Since it
+absorbs the complement of each word that lane A absorbs, and the MISR is
+linear, its final state differs from lane A's by a constant K, the response to
+256 all-ones words from a zero state. For a fault-free block ``sig_b`` =
+``sig_a`` xor K, with K = 0x5555_5555_5552_7527. The RTL computes K with a
+constant function, and the reference model computes it independently. If lane
+B's MISR were seeded with the complement, the difference could not be K and all
+blocks would fail.
+
+The injection register can flip bit 0 of one lane's MISR input in a chosen
+slot, so that the rollback and fatal paths can be exercised from the ports.
+
+Verdict
+=======
+
+E is the cycle in which slot 255 of a block is written. From there the verdict
+runs through registers placed next to their wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - stage
+   * - E
+     - both MISRs absorb slot 255
+   * - E+1
+     - slice output registers ``sig_a``, ``sig_b``, ``sig_valid``
+   * - E+2
+     - top capture registers beside each slice
+   * - E+3
+     - per-slice compare, registered
+   * - E+4
+     - global verdict, registered (commit only if all four slices match)
+   * - E+5
+     - top output registers ``vd_valid``, ``vd_commit`` beside each slice
+   * - E+6
+     - slice input register, commit or rollback acts in all slices
+
+The requirement allows eight cycles from the last write to commit or rollback,
+and we take six. The next block's first sample is accepted 263 cycles after the
+previous block's first sample, so its first write falls at E + 263 − 255 = E+8.
+A rollback at E+6 therefore always arrives two cycles before the next block has
+written anything.
+
+The copy engine (below) has less room. The next block's first checkpoint write
+falls at E+7, one cycle after the verdict acts, and the two cycles that the
+requirement would still allow cannot be spent. A seventh verdict stage would
+need one more idle cycle (264 cycles a block), or a copy gate that takes the
+verdict before the slice's input register. The top pulses ``sb_release`` or
+``sb_replay`` from the global verdict register, at E+5.
+
+Checkpoint and rollback
+=======================
+
+The copy engine
+---------------
+
+Each lane reads scratchpad address n through port B five cycles before it
+writes address n through port A (see `Lane pipeline`_). The copy engine rides
+on those reads. Each word that port B returns is held for two more cycles and
+then written into the checkpoint bank at the same address, but only if the
+block that left the word there has committed.
+
+For the block after E, the first read word is registered at the macro at E+5
+and written into the checkpoint at E+7, one cycle after the verdict has acted.
+Because each read of address n precedes the write of address n, the copy always
+takes the previous block's word before it is overwritten, and it finishes with
+address 255 one cycle before the current block's last write. Gaps in the slot
+stream delay reads and writes alike, and the argument holds with stalls. Port A
+and port B do not touch the same address in one cycle.
+
+By the time a block's verdict arrives, the checkpoint therefore holds the
+complete state of the last committed block. When no block follows a committed
+block, the checkpoint stays one block behind, which is harmless because it is
+only read when the following block fails.
+
+Rollback
+--------
+
+At a rollback each slice discards the slots in flight (they belong to the next
+block), restarts both MISRs from the seed, clears the accumulators and drops
+``st_ready``. The copy engine then reads the checkpoint and writes each word
+back into the scratchpad through port A, which takes 256 cycles and the
+pipeline, and ``st_ready`` rises again.
+
+At the same verdict the top pulses ``sb_replay``, drops ``sb_ready`` and clears
+its ready flag for each slice. It sets each flag again only on a rising
+``st_ready`` from that slice, because the captured ``st_ready`` is still high
+for a few cycles after the verdict (see the design review, R3). When all four
+flags are set, ``sb_ready`` may rise, and the sample buffer resends from the
+first sample of the oldest unreleased block. After a restore the scratchpad
+holds committed words, and the copy during the replay rewrites the checkpoint
+with identical data.
+
+A block that fails ``RETRY_LIMIT`` times in a row (reset value 3) raises the
+fatal state, and the top then accepts no sample until software clears it or a
+core reset occurs. The restore still runs at that last failed verdict, and a
+cleared fatal state resumes from committed data.
+
+After each core reset the copy engine clears both memories of both lanes (lane
+A to zero, lane B to all ones) before ``st_ready`` rises, and that state counts
+as committed. The top then pulses ``sb_replay`` once before ``sb_ready`` first
+rises, so that the sample buffer rewinds to its oldest unreleased block (see
+the design review, second review case (a)).
+
+Lane pipeline
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - work
+   * - 0
+     - slice input registers (sample, coefficients, decoded slot)
+   * - 1
+     - scratchpad read issued (address n), lane A pre-adds
+   * - 2
+     - multipliers, partial products and compression
+   * - 3
+     - multipliers, final add, scratchpad read word registered at the macro
+   * - 4
+     - lane A post-add, lane B sum and difference, rounding, accumulator update
+   * - 5
+     - integration add with the read word, saturation
+   * - 6
+     - write registers for scratchpad port A, the output word and both MISRs
+
+Each output and MISR update follows its slot's ``op_valid`` by a fixed latency,
+and a gap in the slot stream moves through the pipeline as a bubble.
+
+SRAM read budget
+----------------
+
+The IHP 256 × 32 macros need 5.13 ns (single-port) and 5.25 ns (two-port) from
+clock to data at the slow corner, and about 5.32 ns at a realistic input slew
+and output load. Against one period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ns
+   * - period
+     - 7.142
+   * - setup uncertainty
+     - −0.215
+   * - clock to data, 5.32 ns with 5% derate
+     - −5.586
+   * - left before the capture flop
+     - 1.341
+   * - setup of the scan flop at the slow corner, up to
+     - −0.32
+   * - left for the wire to the flop
+     - about 1.0
+
+Each SRAM output is therefore captured in a register placed at the macro, with
+no logic in between. These figures come from the kit's Liberty views of the
+macros, which are characterized, but the 5.32 ns for our slew and load is an
+estimate until the first extraction.
+
+SRAM hold budget
+----------------
+
+The macros' input hold time is 0.80 to 0.91 ns at the slow corner and 0.34 to
+0.40 ns at the fast corner, and the approved cell list has no delay cell. Each
+SRAM input is driven from a register, and its hold is met with buffers. A slice
+drives 186 such pins (43 on each checkpoint bank, 50 on each scratchpad), and
+we budget for 250 to leave room for repair on the enables. The bit-mask pins
+are tied to ones and the write pins of the read port are tied off, and these
+need no timing.
+
+At the fast corner a pin needs about 0.45 − 0.17 = 0.28 ns of delay after the
+hold uncertainty and the launching flop's clock-to-output, and at the slow
+corner about 0.96 − 0.45 = 0.51 ns. With the smallest buffer (7.26 µm²) at 0.06
+to 0.10 ns (fast) and 0.12 to 0.25 ns (slow), that is three to five buffers a
+pin, or 750 to 1,250 buffers and 5,400 to 9,100 µm² for 250 pins. Against the
+294,855 µm² of cells from the first synthesis (see `Floorplan`_) this is 1.8%
+to 3.1%, and the 10% limit leaves about 20,000 µm² for scan, the top-to-slice
+inputs and other hold repair.
+
+If the buffers approach the limit, the SRAM input registers move to a
+falling-edge launch, which gives half a period (3.571 ns) of hold margin and
+leaves about 2 ns of setup for a register placed at the macro. The library has
+no falling-edge flop. Those registers would then take an inverted clock, and
+scan stitching must place them ahead of the rising-edge flops of their chain.
+
+Top level
+=========
+
+Distributor
+-----------
+
+The 128 sample bits and ``sb_valid`` land in flops at the west edge. The
+sample-buffer budget (65% of the period outside the block) leaves 7.142 − 4.643
+− 0.215 = 2.28 ns for the pin-to-flop path, and nothing else can fit in that
+cycle. ``sb_ready`` also comes from a flop, computed one cycle ahead.
+
+From those flops the distributor decodes the slot (slot index, first, last,
+accumulator index, dump, injection) and drives the same decoded slot and
+coefficients to all four slices, with each slice's 32-bit sample. The
+coefficients are always read in slot order, which lets both tables be read
+ahead of the samples into a four-entry queue, and a slot does not wait for its
+coefficient. The queue is flushed at a rollback and after a coefficient write.
+
+The distributor starts a new block only while ``RUN`` is set, fewer than two
+blocks are unreleased, the fatal state is clear and all four slice ready flags
+are set. It completes a block that it has started, and resends each unreleased
+block, even after ``RUN`` is cleared. It keeps the operation of each unreleased
+block, and a resent block runs with the operation that it started with.
+
+The coefficient tables are single-port. An AXI write goes to both, with the
+complement into lane B's table. Writes are accepted only while the engine is
+stopped (``RUN`` clear as seen by the core, and no block in progress or
+unreleased), because a write that landed between a block and its verdict would
+change that block's replay (design review, R1). AXI reads take the table port
+in any cycle in which the prefetch does not, which is whenever the queue is
+full. They do not delay a block and do not wait on a stalled result stream
+(R7). While samples flow at full rate a read can wait for the idle cycles at
+the end of the block.
+
+The coefficient tables keep their contents over a core reset, and they are not
+cleared at power-up. Software must write all 256 coefficients before the first
+CMUL or CMAC block, or the two tables disagree and all blocks fail.
+
+Comparator
+----------
+
+The top captures ``sig_a`` and ``sig_b`` of each slice beside that slice,
+compares ``sig_a`` with ``sig_b`` xor K, and forms the global verdict. It
+counts commits and failed verdicts, keeps the mask of failing slices, the
+sticky mismatch flag, the retry count and the fatal state, all in the core
+domain.
+
+The injection count also lives in the core domain. A write to ``INJECT`` arms
+it. A block attempt (resends count) is injected when it starts while the count
+exceeds the injected attempts still waiting for their verdict, and the count
+drops by one at the verdict of each injected attempt. An injected attempt that
+a rollback discards before its verdict therefore uses up nothing. The
+distributor asserts ``op_inject_a`` or ``op_inject_b`` with slot ``SLOT`` of an
+injected attempt, in all four slices.
+
+Result FIFO
+-----------
+
+Each slice returns the output word of lane A. The top registers the four words
+beside the slices and writes them as one 128-bit beat into a FIFO at the east
+edge. The FIFO holds 16 beats, a clock-gated bank of 15 and the output register
+that drives the result stream. The last beat of each block cannot leave the
+output register before its verdict, and then leaves with ``rs_last`` and
+``rs_ok``. It is written at E+2 and the verdict is registered at E+4, so the
+verdict always finds its beat waiting.
+
+The distributor stops accepting samples, at any slot, when the free space in
+the FIFO falls below the number of beats that can still arrive after its
+decision. Counting from the cycle in which the free space is compared, a sample
+passes the ``sb_ready`` flop and the west-edge flop (2 cycles), the
+distribution register and the register beside the slice (2), the slice from its
+port to ``res_valid`` (7), and the capture beside the slice and the FIFO write
+(2 to 3). So about 14 beats can still arrive, and we plan 16 entries, which
+leaves two spare. The slices simply see gaps.
+
+Register file and clock crossing
+--------------------------------
+
+``axi_clk`` is ``clk`` divided by two with aligned rising edges, and both are
+timed together. No data crosses asynchronously. The difficulty is events.
+``axi_clk`` samples only every other ``clk`` edge and a block is 263 cycles
+long, an odd number. A one-cycle core event is then missed by each second
+sample, and a one-cycle AXI strobe lasts two core cycles (design review, R2).
+We therefore move levels, and turn each event into a toggle.
+
+* Configuration is held in the AXI domain. ``CTRL`` and ``RETRY_LIMIT`` reach
+  the core as levels through one ``clk`` register stage, and ``IRQ_EN`` is used
+  only in the AXI domain.
+* The sticky flag, the counters, the retry count, the injection count, the
+  failing-slice mask and the fatal state live in the core domain, and the AXI
+  side reads them as levels.
+* Each write is passed by a request toggle. The AXI side holds the address and
+  data and flips its request bit. The core acts once when the request differs
+  from its acknowledge bit, and flips the acknowledge in the same cycle. The
+  AXI side sends the write response only after it sees the acknowledge.
+
+The toggle keeps two back-to-back writes apart. A level-based edge detector
+would see one edge for a strobe that stays high over two writes, and the second
+write would be lost with an OKAY response (second review case (c)). A
+configuration write also updates the AXI register at once, and the core's copy
+follows one ``clk`` cycle later, before the response can be seen.
+
+Coefficient reads take the same path, and the acknowledge returns the word. The
+AXI side serves one transaction at a time, and when a read and a write are both
+waiting it takes the read first.
+
+Both toggles belong to the AXI reset. The request is reset in the AXI domain
+and the acknowledge, although clocked by ``clk``, is reset by the synchronized
+AXI reset directly, which is possible because the two clocks are timed
+together. A core reset leaves the pair alone. During a core reset the core side
+still answers each request, with SLVERR for ``FAULT``, ``INJECT`` and the
+coefficient window and with OKAY for configuration writes, and an acknowledge
+given just before a core reset survives it. So the response always tells
+whether the write acted, and no write acts after the reset that cut it.
+
+The fault outputs are registered in the AXI domain from the core-domain levels.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - clock
+     - period
+     - note
+   * - ``clk``
+     - 7.142 ns
+     - core, closed at the slow corner (1.08 V, 125 °C), hold also at the fast
+       corner
+   * - ``axi_clk``
+     - 14.284 ns
+     - ``clk`` divided by two in the chip's clock controller, rising edges on
+       every other ``clk`` rising edge
+   * - scan
+     - 40 ns
+     - on both clock ports in shift mode
+
+The SDC sets the AXI period from the core period in one variable, which keeps
+the ratio at exactly two. It creates both clocks on their ports and times them
+together. With 7.142 and 14.285 ns the common period would leave a 1 ps setup
+window on each status path (design review, R10). The AXI4-Lite and fault ports
+are timed against ``axi_clk`` at the block boundary.
+
+The top's clock tree must reach each slice's clock pin earlier than the top's
+own registers, by the slice's insertion delay. Otherwise the slice's registers
+clock late, each top-to-slice input (119 a slice: 116 ``op_*`` bits, two
+``vd_*`` bits and ``rst_n``) needs hold buffers for the whole of that delay,
+and the slice outputs lose it from setup (design review, R9). Flat hold at the
+fast corner on ``op_*`` and ``vd_*`` is the check, and the top's clock-tree
+step refuses a slice that clocks more than 0.15 ns away from the top's
+registers.
+
+The two clock trees of the top must also reach their registers at the same mean
+time, because every crossing between ``clk`` and ``axi_clk`` is an ordinary
+timed path. The ``axi_clk`` tree is far smaller and comes out earlier, so it is
+delayed with buffers at its root.
+
+Resets
+======
+
+Scheme
+------
+
+``rst_n`` resets the core domain and ``axi_aresetn`` the AXI domain, both
+active low and asynchronous at the pins. Each is synchronized in its domain at
+the top by two flops without asynchronous clear. Assertion is thus synchronized
+as well as release, and all registers of that domain are reset synchronously
+from that output. No register in the design has an asynchronous clear. A reset
+asserted asynchronously in mid-cycle could clear the registers that drive an
+SRAM's enable, write and address pins inside the macro's setup window, and
+corrupt a coefficient that the tables keep over the reset (second review case
+(b)). The cost is that a reset takes effect two to three edges after the pin
+falls. Both clocks must run during reset.
+
+The slices take the core reset from the top's synchronizer through one register
+stage at the top, and each slice registers it once more. All four slices then
+leave reset in the same cycle, two cycles after the top's core logic.
+``scan_mode`` holds both synchronized resets inactive.
+
+Minimum lengths
+---------------
+
+Both synchronizers, and the register stages that carry the core reset to the
+slices, have no reset themselves and can hold anything after power-up. A reset
+must therefore be long enough to pass through them and then give each register
+one edge with reset asserted.
+
+``rst_n`` must stay low for at least 8 ``clk`` cycles.
+
+* One cycle can be lost when the pin falls just after an edge (1).
+* The two synchronizer flops must both take the low level (2).
+* The stage beside each slice and the stage inside it pass it on (2).
+* Every core register then needs one edge with reset asserted, including the
+  valid bits of each pipeline, the result FIFO's pointers and the memory clear
+  sequencers (1).
+
+That is 6 cycles, and we ask for 8 to keep two in hand. The 8 cycles are also 4
+``axi_clk`` cycles, so a core reset always spans at least three ``axi_clk``
+edges, and a request to a core-side register that reaches the core in that time
+is answered with SLVERR.
+
+``axi_aresetn`` must stay low for at least 4 ``axi_clk`` cycles.
+
+* One cycle can be lost when the pin falls just after an edge (1).
+* The two synchronizer flops must both take the low level (2).
+* Every AXI register, and the acknowledge registers on the core side, which
+  take the AXI reset directly, then need one edge with reset asserted (1).
+
+One domain alone
+----------------
+
+A core reset clears the engine, the fatal state, the sticky flags, the
+counters, the injection state, the result FIFO and the slices, whose memories
+are cleared again. It keeps the coefficient tables and the AXI-domain
+registers. With ``RUN`` still set the engine resumes after the memory clear and
+the ``sb_replay`` pulse. During a core reset ``sb_ready``, ``rs_valid`` and all
+``st_ready`` are low.
+
+An AXI reset alone returns ``CTRL``, ``IRQ_EN`` and ``RETRY_LIMIT`` to their
+reset values and holds the AXI ready and valid outputs low. With ``RUN`` clear,
+the engine finishes the blocks that it has started, resends included, and
+stops. The fatal state, flags and counters are untouched, because they live in
+the core domain (design review, R8).
+
+The outcome of each access that can meet a reset is listed in *regen-vpu ports
+and registers*.
+
+Scan and clock gating
+=====================
+
+Every flop is a scan flop. No chain mixes ``clk`` and ``axi_clk``, because the
+approved list has no lockup latch. Each slice has four chains. The top has
+five: chains 0 to 3 on ``clk``, each through some of the top's core flops and
+chain c of all four slices, and chain 4 on ``axi_clk`` through the register
+file. No chain may end on a synchronizer's first flop.
+
+``scan_en`` is the test enable of each clock gate and forces all SRAM enables
+off, which keeps shift data from reading or writing a macro. ``scan_mode``
+holds the synchronized resets inactive. The macros' built-in test ports are
+tied off, and the memories have no test access from this block.
+
+Clock gates are the kit's integrated gate with test enable (the only latch that
+the approved list keeps), used through the wrapper in ``rtl/common``. Registers
+that load on an enable are gated, such as the output word, the MISRs and the
+memory data registers. The registers that capture an SRAM's output take their
+enable through a gate as well, because the 1.0 ns left after the macro's
+clock-to-output has no room for a multiplexer.
+
+Floorplan
+=========
+
+Slice
+-----
+
+The slice core is square, and its side comes from the 52% starting utilization,
+counted as standard cells plus macros over the core area. The four macros take
+
+2 × 702.83 × 136.97 + 2 × 416.64 × 118.78 = 192,533 + 98,977 = 291,510 µm².
+
+About 2,400 scan flops at 63.5 µm² and seven multipliers built without an adder
+cell suggested 320,000 to 350,000 µm² of cells before any synthesis. The side
+is then
+
+* √((291,510 + 320,000) / 0.52) = 1,084 µm,
+* √((291,510 + 350,000) / 0.52) = 1,111 µm,
+
+so the plan was about 1,100 µm (design review, R11). The first synthesis, with
+``NUM_ACC`` = 2, gave 262,100 µm² of cells before scan insertion. Scan flops
+added about 14.6 µm² a register in the earlier ``NUM_ACC`` = 4 run, so with its
+2,243 registers the slice carries 294,855 µm² of cells, and the side is
+
+* √((291,510 + 294,855) / 0.52) = 1,062.24 µm.
+
+This is the slice's core side, fixed from that synthesis, and the slice outline
+is 1,075.68 µm square.
+
+The slice's 294 signal pins lie on the west part of its south edge (between x =
+6.72 and 355.76 µm in the first layout). From north to south the slice holds:
+
+* lane A's scratchpad (two-port, 702.83 × 136.97 µm) along the north edge, pins
+  facing down,
+* lane A's logic band,
+* the two checkpoint banks (single-port, 416.64 × 118.78 µm) back to back in
+  the middle, lane A's mirrored so that its pins face up, with the slice
+  control beside them,
+* lane B's logic band,
+* lane B's scratchpad along the south edge, mirrored so that its pins face up.
+
+Lane B's scratchpad leaves 1,062 − 702.83 ≈ 359 µm of the south edge for the
+294 signal pins and the input registers. The two logic bands share 1,062 − 2 ×
+136.97 − 2 × 118.78 ≈ 551 µm of height, about 275 µm each. The copy engines run
+across each band. No macro is rotated, because the SRAMs' Metal4 supply pins
+must cross the Metal5 straps.
+
+Top
+---
+
+The top places the slices in two rows. The north row is placed R0 and the south
+row MX, and the pins of all four slices face the spine between the rows. A
+plain channel of 40 µm separates the west and east columns, and the spine is
+about 330 µm high, set by the top's cells and the two coefficient tables. The
+spine's 2,240 × 330 = 739,000 µm² less the tables' 99,000 µm² holds about
+330,000 µm² of cells at 52%, which the first synthesis of the top must confirm.
+
+With about 20 µm of margin east and west and 25 µm north and south, the die is
+
+* width 2 × 1,100 + 40 + 2 × 20 = 2,280 µm,
+* height 2 × 1,100 + 330 + 2 × 25 = 2,580 µm,
+
+as first planned. The top's outline script now starts from the slice outline of
+1,075.68 µm, keeps 42 sites (20.16 µm) of margin east and west and 7 rows
+(26.46 µm) north and south, and rounds the core up to whole sites and rows.
+That gives a die of 2,232.48 × 2,536.38 µm, provisional until the top is placed
+and routed.
+
+The sample-buffer pins sit on the west edge within the spine and the
+result-stream pins on the east edge within the spine. ``clk``, ``axi_clk``,
+``rst_n`` and ``axi_aresetn`` sit side by side at the mouth of the south
+channel, because both clocks come from the chip's clock controller and their
+trunks run up the same channel to the middle of the spine. The AXI4-Lite, fault
+and scan pins sit around them, and those signals run up the channel to the
+register file at the centre of the spine. The channels hold repeaters only.
+Along the spine from west to east lie the sample registers and the distributor
+with the coefficient tables, the comparator and register file at the centre,
+and the result capture and FIFO at the east end. The coefficient tables keep
+clear of the slices' pin segments.
+
+Power grid and IR drop
+======================
+
+Slices route on Metal1 to Metal5. Their grid is the Metal1 rails, horizontal
+Metal5 straps (which also cross the SRAMs' Metal4 supply pins) and vertical
+TopMetal1 straps, which are the slice's supply pins.
+
+The top routes signals up to TopMetal1, in the spine and channels only. Its
+grid has TopMetal1 straps in the spine and channels and TopMetal2 straps over
+the whole die, joined to the slices' TopMetal1 by vias.
+
+The static IR-drop limit of 3% per rail is split into 1.5% inside the slice and
+1.5% at the top, because a slice's drop adds to the drop of the top grid that
+feeds it.
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - interface
+     - budget
+   * - sample buffer ``sb_*``
+     - input and output delay 4.643 ns (65% of 7.142 ns), against the mean
+       clock arrival
+   * - result stream ``rs_*``
+     - input and output delay 3.2 ns
+   * - AXI4-Lite ``axi_*`` and ``fault_*``
+     - 5.714 ns (40% of 14.284 ns), on ``axi_clk``
+   * - other ports in the functional mode
+     - 2.857 ns (40% of the core period)
+   * - every port in shift mode
+     - 16 ns (40% of the scan period)
+   * - uncertainty
+     - setup 215 ps, hold 50 ps, in every mode
+   * - slice ports
+     - each meets a register within 40% of the period
+   * - static IR drop
+     - 1.5% per rail in the slice, 1.5% at the top
+   * - hold buffers
+     - under 10% of cell area at each level
+
+Inside the block the sample bits have 2.28 ns after uncertainty, the result
+stream 3.73 ns and the AXI ports 8.57 ns less 0.215 ns.
+
+Size
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - part
+     - instances (estimate)
+   * - lane A (three multipliers, accumulators, MISR, copy engine)
+     - 7,000
+   * - lane B (four multipliers, accumulators, MISR, copy engine)
+     - 7,800
+   * - slice control, port registers, clock gates, repair buffers
+     - 3,700
+   * - slice, with 4 SRAMs
+     - 18,500
+   * - top (distributor 1,800, comparator 2,000, result FIFO 3,500, register
+       file 2,200, other 1,500), with 2 SRAMs
+     - 11,000
+   * - block, with 18 SRAMs
+     - about 85,000
+
+``NUM_ACC`` was chosen at the first synthesis to bring the slice nearest 18,500
+instances. The slice came to 17,471 cells with ``NUM_ACC`` = 2, 19,575 with 3,
+20,480 with 4 and 25,900 with 8 (SRAMs included, registers kept, the approved
+list in force), and ``NUM_ACC`` was set to 2. The sign-off cell ceilings are
+twice each level's own estimate.
+
+Protocol models
+===============
+
+The commit, rollback and replay rules are the block's main hazard, and they
+were model-checked in Murphi before the RTL of the copy engine and the
+distributor was written. ``make model`` runs both models and nine seeded
+faults, each of which must fail with a message of its own, outside CI. Both
+models pass, the message model with 216,844 states in about 25 s and the lane
+model with 33,648 states in under a second.
+
+Message model
+-------------
+
+One rule of the message model is one core cycle. It holds the sample buffer
+with two unreleased blocks, the distributor, two slices, the signature capture
+and global verdict, the result FIFO with its held last beat, the retry count
+and fatal state, the injection count and the core reset. In each cycle the
+environment chooses ``sb_valid``, ``rs_ready``, a mismatch in either slice, a
+core reset, an injection and a fatal clear. Two slices are enough because the
+slices run in lockstep, and both one-slice and two-slice mismatches are
+explored.
+
+It checks that each committed block leaves the result stream exactly once with
+``rs_ok`` = 1 and in order, that no sample is accepted between ``sb_replay``
+and the end of each restore (also after a reset, and not before the
+``sb_replay`` that follows it), that the buffer frees no uncommitted block and
+holds no third, that ``sb_ready`` and ``sb_replay`` are not high together, that
+the slices stay in lockstep and get the expected slots, that a block's first
+write does not precede the previous block's verdict, that no injected attempt
+commits, that the FIFO does not overflow, and that from any state a commit is
+reachable and the results can drain.
+
+The model also fixed what a core reset does to results. It empties the FIFO,
+including the held last beat of a block that has already been released, so that
+block's results are lost and it is not resent. A block whose commit is in the
+global verdict register when the reset takes effect is not released and is
+resent. Nothing that left with ``rs_ok`` = 1 is ever resent.
+
+Lane model
+----------
+
+The lane model follows one lane cycle by cycle with the plan's timing: read
+issued in cycle 1, read word registered in cycle 3, checkpoint write in cycle
+5, scratchpad write in cycle 6, the verdict acting at E+6 and seven idle
+cycles. Only the block is shortened, to four words, which lets a whole next
+block be in flight at a rollback. The distributor may leave a gap before any
+slot, the verdict is commit or rollback by choice, and a reset may fall in any
+cycle. Each word holds the number of the attempt that wrote it.
+
+It checks that the checkpoint holds the last committed state whenever a restore
+starts, that a restore or clear leaves both memories committed, that the copy
+engine writes only committed words, that each overwrite finds its old word
+already in the checkpoint or in the delay line, that the read of address n
+returns the previous block's word (the ``INTEGRATE`` operand), that no
+scratchpad write precedes the previous verdict or falls in a restore, and that
+the two ports do not meet on one address.
+
+It showed that the copy has one cycle of slack, not two (see `Verdict`_). The
+copy gate and a flush of the copy delay line at a rollback would each be enough
+alone. We keep both, because the flush also frees the single-port checkpoint
+for the restore's first read.
+
+Seeded faults
+-------------
+
+Each seeded fault shows why a rule is needed, and its counterexample is a
+testbench case in the run named here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 54 20
+
+   * - fault seeded
+     - counterexample and rule
+     - run
+   * - ``sb_ready`` from the level of the captured ``st_ready``
+     - a sample is accepted while the slices start the restore. The top keeps
+       a ready flag per slice, cleared at the rollback and set only on a rising
+       ``st_ready``. Test with a sample offered in every cycle from the verdict
+       to the end of the restore
+     - rollback
+   * - slots in flight kept at a rollback
+     - a slot of the next block reaches a slice that is restoring. The
+       distributor discards the slots in its pipeline, including one
+       accepted in the cycle of the rollback, and the slice discards those in
+       the lane
+     - rollback
+   * - no ``sb_replay`` after a core reset
+     - the buffer carries on from its pointer and all later blocks are
+       shifted. ``sb_replay`` pulses once after each core reset, with
+       ``sb_ready`` low. Test with a reset in mid-block and ``sb_valid`` held
+       high
+     - reset_core
+   * - idle gap with no slack
+     - a block needs a verdict that is still pending. The messages alone pass
+       with one cycle of slack
+     - workload
+   * - FIFO threshold below the round trip
+     - the FIFO overflows with ``rs_ready`` low. The threshold must cover each
+       slot in flight from the ``sb_ready`` flop to the FIFO write, plus one.
+       Test with ``rs_ready`` held low across a commit
+     - backpressure
+   * - six idle cycles, or the verdict at E+7
+     - the first checkpoint write meets the verdict, the gated copy is skipped
+       and a committed word is lost. Test with ``INTEGRATE`` blocks and a
+       rollback right after a commit and after an idle period
+     - rollback
+   * - copy neither gated nor flushed
+     - the failed block's words reach the checkpoint at E+7
+     - rollback
+   * - one idle cycle
+     - the next block's read of an address meets the previous block's write
+       of it. The full design cannot reach this
+     - none (unreachable)
+   * - (from the injection rule)
+     - with ``COUNT`` = 1 at slot 0 and two blocks in flight, the discarded
+       block must not use up the count
+     - rollback
+
+A reset during a restore is covered by the lane model and tested in the
+reset_sweep run.
+
+What the models leave out
+-------------------------
+
+The message model is scaled down to finish in seconds. A block is 5 slots with
+5 idle cycles, the lane pipeline has 3 stages and the distributor 2, the
+verdict takes 4 cycles instead of 6, ``RETRY_LIMIT`` is 2, the restore and
+memory clear take 2 cycles, and the FIFO has 7 entries with a round trip of 6.
+The slack between the verdict and the next write is kept at the plan's two
+cycles. The injection always hits slot 0.
+
+Neither model has the AXI side, the clock crossing, the AXI reset, ``RUN``
+cleared, the coefficient tables, the arithmetic or the signature values. A
+mismatch is a free choice per slice. Resets last one cycle, and the one-cycle
+skew between the top's and the slices' reset is not modelled, which is harmless
+because all outputs are low in reset and a reset lasts at least 8 cycles. The
+lane model leaves out lane B, whose memories and copy engine mirror lane A's
+with complemented data and the same timing, and its memory clear takes one
+address a cycle with no pipeline.
+
+The message model counts the discarded next block as released at a rollback,
+where the RTL keeps it counted (``STATUS.UNRELEASED``), and it marks an attempt
+as injected when its slot ``SLOT`` is accepted, where the RTL decides at the
+attempt's first sample. Neither difference changes the protocol.
