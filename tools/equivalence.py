@@ -1,0 +1,109 @@
+#!/usr/bin/env python3
+"""Prove a netlist of the layout equal to the RTL with eqcheck, in functional mode."""
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+SYNTH_EXE = os.environ.get("SYNTH_EXE", "/usr/local/bin/gatesyn")
+EQUIV_EXE = os.environ.get("EQUIV_EXE", "/usr/local/bin/eqcheck")
+
+
+def strip_ports(netlist, top, ports):
+    """The netlist with the named outputs turned into inner wires, as the reference lacks them."""
+    text = netlist.read_text()
+    module = re.search(rf"\bmodule\s+{re.escape(top)}\s*\((.*?)\);", text, re.S)
+    if not module:
+        sys.exit(f"error: {netlist} has no module {top}")
+    names = [name.strip() for name in module.group(1).split(",")]
+    kept = [name for name in names if name not in ports]
+    if len(kept) != len(names) - len(ports):
+        sys.exit(f"error: {netlist} lacks some of the ports {ports}")
+    text = text[:module.start(1)] + ",\n    ".join(kept) + text[module.end(1):]
+    for port in ports:
+        text, count = re.subn(rf"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?){re.escape(port)}\s*;", rf"\1wire\2{port};", text,
+                              count=1, flags=re.M)
+        if count != 1:
+            sys.exit(f"error: no output declaration of {port} in {netlist}")
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--work", required=True, type=Path, help="folder of the check; it is emptied first")
+    parser.add_argument("--netlist", required=True, type=Path)
+    parser.add_argument("--libs", required=True, help="Liberty files, blank-separated; the macros are compared at their pins")
+    parser.add_argument("--rtl", required=True, help="RTL files, blank-separated")
+    parser.add_argument("--clock", action="append", default=[], help="a clock input (repeat for more); default clk")
+    parser.add_argument("--stages", type=Path, help="the synthesis stages, as hints")
+    parser.add_argument("--constant", action="append", default=[], help="PORT=VALUE held during the proof")
+    parser.add_argument("--layout-port", action="append", default=[],
+                        help="an output that only the layout drives (scan outputs); left out on both sides")
+    parser.add_argument("--threads", type=int, default=6)
+    parser.add_argument("--wall", type=int, default=1800, help="time budget in seconds")
+    args = parser.parse_args()
+    args.clock = args.clock or ["clk"]
+
+    # eqcheck refuses paths through symbolic links and inputs in its own folder
+    work = Path(os.path.realpath(args.work))
+    if work.exists():
+        shutil.rmtree(work)
+    inputs = work / "in"
+    inputs.mkdir(parents=True)
+    libs = args.libs.split()
+    rtl = [os.path.realpath(path) for path in args.rtl.split()]
+
+    reference = inputs / "reference.v"
+    command = [SYNTH_EXE, "ref", "--top", args.top, "-o", str(reference), "--findings", str(inputs / "findings.txt")]
+    for lib in libs:
+        command += ["--lib", lib]
+    for port in args.layout_port:
+        command += ["--remove-port", port]
+    subprocess.run(command + rtl, check=True)
+
+    candidate = inputs / "netlist.v"
+    candidate.write_text(strip_ports(args.netlist, args.top, args.layout_port))
+
+    hints = []
+    if args.stages:
+        shutil.copytree(os.path.realpath(args.stages), inputs / "stages")
+        hints = ["'in/stages'"]
+    constants = ", ".join(item.replace("=", ": ") for item in args.constant)
+    boxes = "'in/reference.v.boxes'"
+    job = [
+        "input_paths:",
+        f"  - ['in/reference.v', {boxes}]",
+        f"  - ['in/netlist.v', {boxes}]",
+        f"verilog_design1_top: '{args.top}'",
+        f"verilog_design2_top: '{args.top}'",
+        f"liberty_files: [{', '.join(repr(lib) for lib in libs)}]",
+        "golden_x: free",
+        "coarse_cells: true",
+        f"clock: [{', '.join(repr(clock) for clock in args.clock)}]",
+        # The scan chains join flops behind different clock gates, which the control rule takes for new crossings
+        # even though the held scan enable never selects them, so the rule is off. Glitches on clocks go unchecked.
+        "control_rule: off",
+        f"constants: {{{constants}}}",
+        f"hints: [{', '.join(hints)}]",
+        f"threads: {args.threads}",
+        f"budget_wall_s: {args.wall}",
+        "report_json: 'report.json'",
+        "log_file: 'eqcheck.log'",
+    ]
+    (work / "job.yaml").write_text("\n".join(job) + "\n")
+
+    result = subprocess.run([EQUIV_EXE, "--config", "job.yaml"], cwd=work)
+    verdict = {0: "equivalent", 1: "NOT equivalent", 2: "no answer", 3: "candidate refused",
+               4: "job, library or reference refused", 5: "could not run"}.get(result.returncode, "unknown")
+    print(f"{'PASS' if result.returncode == 0 else 'FAIL'} equivalence of {args.netlist} with the RTL: {verdict} "
+          f"(exit {result.returncode}, log {work / 'eqcheck.log'})")
+    return 0 if result.returncode == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
