@@ -14,6 +14,7 @@ SLICE_SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 SLICE_CORNER_LIBS = $(SLICE_STDCELL_LIBS)/sg13g2_stdcell_$(1).lib $(foreach sram,$(SLICE_SRAMS),$(SLICE_SRAM_DIR)/lib/$(sram)_$(2).lib)
 SLICE_SLOW_LIBS := $(call SLICE_CORNER_LIBS,slow_1p08V_125C,slow_1p08V_125C)
 SLICE_FAST_LIBS := $(call SLICE_CORNER_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)
+SLICE_TYP_LIBS := $(call SLICE_CORNER_LIBS,typ_1p20V_25C,typ_1p20V_25C)
 SLICE_LEFS := $(SLICE_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(SLICE_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
               $(foreach sram,$(SLICE_SRAMS),$(SLICE_SRAM_DIR)/lef/$(sram).lef)
 SLICE_RTL := $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/vpu_slice.json"))["files"]))'))
@@ -157,7 +158,8 @@ doc/images/vpu_slice_placed.png: $(SLICE_STAMPS)/picture
 	    openroad -no_init -exit $(SLICE_FLOW)/picture.tcl > $(SLICE_BUILD)/picture/picture.log 2>&1
 
 # timing views and abstract for the top, one session a corner
-slice-abstract: $(SLICE_BUILD)/views/vpu_slice.lef $(SLICE_BUILD)/views/vpu_slice_slow.lib $(SLICE_BUILD)/views/vpu_slice_fast.lib
+slice-abstract: $(SLICE_BUILD)/views/vpu_slice.lef $(SLICE_BUILD)/views/vpu_slice_slow.lib $(SLICE_BUILD)/views/vpu_slice_fast.lib \
+    $(SLICE_BUILD)/views/vpu_slice_typ.lib
 
 $(SLICE_STAMPS)/views: FORCE | $(SLICE_RESULTS)/3_place.odb
 	@$(call slice_stamp,$(SLICE_RESULTS)/3_place.odb $(SLICE_SDC) $(SLICE_FLOW)/views.tcl $(SLICE_FLOW)/abstract.tcl)
@@ -170,7 +172,7 @@ $(SLICE_BUILD)/views/vpu_slice_views.sdc: $(SLICE_STAMPS)/views
 
 $(SLICE_BUILD)/views/vpu_slice_%.lib: $(SLICE_BUILD)/views/vpu_slice_views.sdc
 	SLICE_DB=$(SLICE_RESULTS)/3_place.odb SLICE_SDC=$(SLICE_BUILD)/views/vpu_slice_views.sdc SLICE_CORNER=$* PLATFORM_DIR=$(SLICE_PLATFORM) \
-	SLICE_LIBS="$(if $(filter slow,$*),$(SLICE_SLOW_LIBS),$(SLICE_FAST_LIBS))" SLICE_VIEW=$@ \
+	SLICE_LIBS="$(SLICE_$(subst slow,SLOW,$(subst fast,FAST,$(subst typ,TYP,$*)))_LIBS)" SLICE_VIEW=$@ \
 	    $(LAYOUT_CMD) $(SLICE_FLOW)/views.tcl > $(@D)/views_$*.log 2>&1 || (tail -20 $(@D)/views_$*.log; exit 1)
 
 $(SLICE_BUILD)/views/vpu_slice.lef: $(SLICE_STAMPS)/views
