@@ -8,3 +8,19 @@ top-01,2026-12-22,vpu_top,placement,0.414,0.000,-0.658,,,,,slice view 1138.56 um
 top-02,2026-12-22,vpu_top,placement,0.781,0.000,-0.648,0.100,,290447,12306,slice views of 22:52 (1075.68 um); die 2232.48 x 2536.38 um; channels.tcl and TopMetal1 obstructions; functional mode +1.08 ns; no hold repair yet
 top-03,2026-12-22,vpu_top,placement,0.640,0.000,-0.657,0.100,,288125,11818,RTL of 23:10 (9732 cells of its own); global-route adjustments 0.15/0.15/0.1; functional mode +1.04 ns; a trial global route leaves 504 tracks of overflow in the south channel
 top-04,2026-12-22,vpu_top,placement,0.639,0.000,-0.657,0.100,,288125,11818,as top-03 with two via columns from the rails to the TopMetal1 straps; trial global route overflow 371 tracks in the south channel; see vpu_top_place_2.rst
+top-05,2026-12-22,vpu_top,placement,0.758,0.000,-0.652,0,,,,four repeater islands of 8 rows a channel and one via column a rail; no scan yet; trial global route 0 tracks against 371; see vpu_top_route_1.rst
+top-06,2026-12-22,vpu_top,detailed route,,,,9,0,,,first full route with scan and both trees; six islands of 8 rows; the axi_clk delay buffers crowd a channel island; timing not measured
+top-07,2026-12-22,vpu_top,clock tree,,,,,,,,tree builder without its skew bound; clk registers spread over 1059 ps and the slice clock-pin check stopped the run; see vpu_top_cts_1.rst
+top-08,2026-12-22,vpu_top,detailed route,0.429,0.000,0.085,0,0,383043,,islands of 12 rows; axi_clk delay behind its trunk; skew bound 0.1 ns; hold buffers 2.50% of cell area; extracted
+top-09,2026-12-22,vpu_top,detailed route,0.520,0.000,0.079,0,0,388590,15580,antenna diodes at 500 slice inputs and 666 gates behind slice outputs; hold buffers 2.25%
+top-10,2026-12-22,vpu_top,detailed route,0.581,0.000,0.087,0,0,392163,16033,scan_in[4] port buffer; slice clock pins checked at both corners; hold buffers 3.13%; sign-off subset gives setup +0.754 and hold -0.233 ns (fast at slice inputs) and slice clock-pin slew over its limit (views without a tree); see vpu_top_route_2.rst
+top-11,2026-12-22,vpu_top,clock tree,,,,,,,,slice views copied with max_clock_tree_path 0.40 and 0.25 ns; slice pins lead the top's registers by 0.42 to 0.46 ns; the check failed as it should (0.289 ns) on a tree built for 0 ns; see vpu_top_cts_1.rst
+top-12,2026-12-22,vpu_top,detailed route,0.674,0.000,0.080,0,0,388808,,routed slice views of 23:46 (insertion 1.13 ns slow and 0.48 ns fast); slice pins lead the top's registers by about 1.17 ns; sign-off subset passes slack and clocks but fails port_buffers on scan_in[2]
+top-13,2026-12-22,vpu_top,detailed route,0.791,0.000,0.068,0,0,388120,15653,every scan input buffered; hold buffers 2.70%; sign-off subset (placement antenna electrical slack clocks routing) passes with setup +0.833 and hold +0.081 ns; see vpu_top_route_2.rst
+vpu_slice_cts_1,2026-12-22,vpu_slice,clock tree,-0.010,-0.010,0.066,,,,,trial without a skew bound; skew 1.14 ns with the SRAMs clocked 1.0 ns early; 110 hold buffers; placement parasitics
+vpu_slice_cts_2,2026-12-22,vpu_slice,clock tree,0.188,0.000,0.081,,,,,trial with skew at most 150 ps; 1177 hold buffers at the tree; placement parasitics; kept
+vpu_slice_route_1,2026-12-22,vpu_slice,detailed route,0.285,0.000,0.032,0,0,335212,22027,first route with 30% reserve on every layer; hold buffers 2.89% of cell area; 4 scan ports without a buffer
+vpu_slice_route_2,2026-12-22,vpu_slice,global route,,,,3,,,,scan port buffers added; 3 gcell edges one track over at lane B scratchpad; stopped before detailed routing
+vpu_slice_route_3,2026-12-22,vpu_slice,detailed route,0.076,0.000,0.034,0,0,335831,22216,15% reserve on Metal4 and Metal5; hold buffers 3.00% of cell area; worst path from scan_en at the functional period
+vpu_slice_signoff_1,2026-12-22,vpu_slice,sign-off,0.399,0.000,0.030,0,0,335831,22216,SIGNOFF FAIL on bench; coverage; mutants; gatesim and record (testbench and top RTL); layout and timing checks pass; 42.6 mW; IR drop 0.08%
+top-14,2026-12-22,vpu_top,detailed route,0.440,0.000,0.091,0,0,384526,15320,as top-13 with the tree builder's skew left free (OpenROAD options only); hold buffers 1.70%; sign-off subset (placement antenna electrical slack clocks routing) passes with setup +0.709 and hold +0.102 ns and clock skew 0.147 ns; see vpu_top_route_2.rst and vpu_top_cts_1.rst

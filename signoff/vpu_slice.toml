@@ -25,3 +25,20 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# layout
+[files]
+synth = "build/vpu_slice/synth/vpu_slice.v"
+def = "build/vpu_slice/final/vpu_slice.def"
+gds = "build/vpu_slice/final/vpu_slice.gds"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops after the floorplan and the four chains are stitched after global placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+# power on the top's sustained workload, taken at u_slice0
+[power]
+workload = "test=workload"

@@ -53,6 +53,23 @@ export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(SLICE_FLOW)/place_repair.tcl
 export TNS_END_PERCENT = 100
 
-# clock tree, routing and fill
+# clock tree
+# Liberty's fanout limit of 8 binds the tree's leaves too. Without a bound on skew the tree builder clocks the
+# SRAMs about 1 ns ahead of the registers, which spares hold buffers but leaves the slice with no single insertion
+# delay for the top to lead its clock pin by, so the skew is held to 150 ps.
+export CTS_CLUSTER_SIZE = 8
+CLOCK_SKEW_LIMIT = 0.15
+include $(PROJECT_ROOT)/tools/layout.mk
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SLICE_FLOW)/cts.tcl
+export SLICE_CONSTRAINTS = $(SDC_FILE)
+
+# timing repair
+# The SRAMs' inputs need 0.80 to 0.91 ns of hold at the slow corner. Hold repair aims 0.1 ns past every
+# requirement at both corners, which leaves room for the step from estimated to extracted wires.
 export HOLD_SLACK_MARGIN = 0.1
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# routing and fill
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route.tcl
+# Fill cells only, because decap cells break the kit's rule M1.b.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

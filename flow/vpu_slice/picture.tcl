@@ -1,4 +1,4 @@
-# Picture of the placed slice for the documents (run by openroad, which draws offscreen)
+# Picture of the slice for the documents (run by openroad, which draws offscreen)
 foreach lef $::env(PICTURE_LEFS) {
     read_lef $lef
 }

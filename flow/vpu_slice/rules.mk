@@ -4,6 +4,9 @@ SLICE_FLOW := flow/vpu_slice
 SLICE_BUILD := $(abspath build/vpu_slice)
 SLICE_STAMPS := $(SLICE_BUILD)/stamps
 SLICE_RESULTS := $(SLICE_BUILD)/orfs/results/ihp-sg13g2/vpu_slice/base
+SLICE_LOGS := $(SLICE_BUILD)/orfs/logs/ihp-sg13g2/vpu_slice/base
+SLICE_REPORTS := $(SLICE_BUILD)/orfs/reports/ihp-sg13g2/vpu_slice/base
+SLICE_FINAL := $(SLICE_BUILD)/final
 SLICE_NETLIST := $(SLICE_BUILD)/synth/vpu_slice.v
 SLICE_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -30,7 +33,8 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
 slice_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: slice-cells slice-synth slice-floorplan slice-global-place slice-place slice-timing slice-abstract slice-def \
-        slice-checks slice-equiv slice-early slice-ci slice-picture FORCE
+        slice-checks slice-equiv slice-early slice-ci slice-picture slice-cts slice-grt slice-route slice-final slice-gds \
+        slice-routed-timing slice-final-checks slice-routed-picture FORCE
 
 # approved cell list
 slice-cells: $(SLICE_BUILD)/cells/approved.mk
@@ -102,6 +106,76 @@ $(SLICE_BUILD)/reports/place_timing.rpt: $(SLICE_STAMPS)/timing
 	    $(LAYOUT_CMD) $(SLICE_FLOW)/timing.tcl > $@ 2>&1 || (tail -20 $@; exit 1)
 	grep -E '^(wns|tns|worst slack|Design area)' $@
 
+# clock tree, then setup and hold repair at both corners
+slice-cts: $(SLICE_RESULTS)/4_cts.odb
+
+$(SLICE_STAMPS)/cts: FORCE | $(SLICE_RESULTS)/3_place.odb
+	@$(call slice_stamp,$(SLICE_RESULTS)/3_place.odb $(SLICE_SDC) $(SLICE_FLOW)/cts.tcl $(SLICE_FLOW)/config.mk \
+	    $(TOOLS_DIR)/layout.mk)
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_STAMPS)/cts
+	$(SLICE_ORFS) do-4_1_cts do-4_cts
+
+# global route, judged before the detailed router starts: no overflow, and timing nearly met
+slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
+
+$(SLICE_STAMPS)/grt: FORCE | $(SLICE_RESULTS)/4_cts.odb
+	@$(call slice_stamp,$(SLICE_RESULTS)/4_cts.odb $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/global_route.tcl \
+	    $(SLICE_FLOW)/route_ready.py)
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_STAMPS)/grt
+	rm -f $(SLICE_REPORTS)/congestion.rpt
+	$(SLICE_ORFS) do-5_1_grt
+	python3 $(SLICE_FLOW)/route_ready.py --metrics $(SLICE_LOGS)/5_1_grt.json --congestion $(SLICE_REPORTS)/congestion.rpt \
+	    || (mv $@ $@.rejected; exit 1)
+
+# detailed route on Metal1 to Metal5 with antenna repair, then fill cells
+slice-route: $(SLICE_RESULTS)/5_route.odb
+
+$(SLICE_STAMPS)/route: FORCE | $(SLICE_RESULTS)/5_1_grt.odb
+	@$(call slice_stamp,$(SLICE_RESULTS)/5_1_grt.odb $(SLICE_FLOW)/config.mk)
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_STAMPS)/route
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, DEF and netlist, with the flow's extraction and drop report
+slice-final: $(SLICE_FINAL)/vpu_slice.def
+
+$(SLICE_STAMPS)/final: FORCE | $(SLICE_RESULTS)/5_route.odb
+	@$(call slice_stamp,$(SLICE_RESULTS)/5_route.odb)
+
+$(SLICE_FINAL)/vpu_slice.def: $(SLICE_STAMPS)/final
+	$(SLICE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	mkdir -p $(@D)
+	cp $(SLICE_RESULTS)/6_final.def $@
+	cp $(SLICE_RESULTS)/6_final.v $(@D)/vpu_slice.v
+
+# GDS, merged with the cells' and SRAMs' layouts by the flow's own step
+slice-gds: $(SLICE_FINAL)/vpu_slice.gds
+
+$(SLICE_STAMPS)/gds: FORCE | $(SLICE_FINAL)/vpu_slice.def
+	@$(call slice_stamp,$(SLICE_RESULTS)/6_final.def)
+
+$(SLICE_FINAL)/vpu_slice.gds: $(SLICE_STAMPS)/gds
+	$(SLICE_ORFS) do-gds
+	cp $(SLICE_RESULTS)/6_final.gds $@
+
+# timing of the routed slice at both corners, with extracted parasitics
+slice-routed-timing: $(SLICE_BUILD)/reports/routed_timing_slow.rpt $(SLICE_BUILD)/reports/routed_timing_fast.rpt
+
+$(SLICE_BUILD)/reports/routed_timing_%.rpt: $(SLICE_FINAL)/vpu_slice.def $(SLICE_FLOW)/timing.tcl
+	mkdir -p $(@D)
+	SLICE_DB=$(SLICE_RESULTS)/6_final.odb SLICE_STAGE=routed SLICE_SDC=$(SLICE_SDC) SLICE_SPEF=$(@D)/routed_$*.spef \
+	SLICE_LIBS="$(SLICE_$(subst slow,SLOW,$(subst fast,FAST,$*))_LIBS)" PLATFORM_DIR=$(SLICE_PLATFORM) \
+	    $(LAYOUT_CMD) $(SLICE_FLOW)/timing.tcl > $@ 2>&1 || (tail -20 $@; exit 1)
+	grep -E '^(wns|tns|worst slack|mean clock)' $@
+
+# checks of the routed slice: hold buffers under 10% of the standard-cell area, and approved cells alone
+slice-final-checks: $(SLICE_FINAL)/vpu_slice.def
+	python3 $(SLICE_FLOW)/hold_share.py --def $< \
+	    $(foreach lef,$(SLICE_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach sram,$(SLICE_SRAMS),$(SLICE_SRAM_DIR)/lef/$(sram).lef),--lef $(lef))
+	python3 scripts/check_approved.py --approved $(SLICE_BUILD)/cells/approved.txt $(SLICE_FINAL)/vpu_slice.v $<
+
 # DEF and netlist of a stage, for the checks, the equivalence check and the sign-off command
 slice-def: $(SLICE_BUILD)/placed/vpu_slice.def
 
@@ -157,25 +231,46 @@ doc/images/vpu_slice_placed.png: $(SLICE_STAMPS)/picture
 	PICTURE_LEFS="$(SLICE_PLATFORM)/lef/sg13g2_tech.lef $(SLICE_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach sram,$(SLICE_SRAMS),$(SLICE_SRAM_DIR)/lef/$(sram).lef)" \
 	    openroad -no_init -exit $(SLICE_FLOW)/picture.tcl > $(SLICE_BUILD)/picture/picture.log 2>&1
 
-# timing views and abstract for the top, one session a corner
-slice-abstract: $(SLICE_BUILD)/views/vpu_slice.lef $(SLICE_BUILD)/views/vpu_slice_slow.lib $(SLICE_BUILD)/views/vpu_slice_fast.lib \
-    $(SLICE_BUILD)/views/vpu_slice_typ.lib
+# picture of the routed slice
+slice-routed-picture: doc/images/vpu_slice_routed.png
 
-$(SLICE_STAMPS)/views: FORCE | $(SLICE_RESULTS)/3_place.odb
-	@$(call slice_stamp,$(SLICE_RESULTS)/3_place.odb $(SLICE_SDC) $(SLICE_FLOW)/views.tcl $(SLICE_FLOW)/abstract.tcl)
+doc/images/vpu_slice_routed.png: $(SLICE_FINAL)/vpu_slice.def $(SLICE_FLOW)/picture.tcl
+	mkdir -p $(SLICE_BUILD)/picture $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$(abspath $@) \
+	PICTURE_LEFS="$(SLICE_PLATFORM)/lef/sg13g2_tech.lef $(SLICE_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach sram,$(SLICE_SRAMS),$(SLICE_SRAM_DIR)/lef/$(sram).lef)" \
+	    openroad -no_init -exit $(SLICE_FLOW)/picture.tcl > $(SLICE_BUILD)/picture/routed_picture.log 2>&1
+
+# timing views and abstract for the top, one session a corner
+# They come from the routed slice when its database exists, and from the placed one otherwise, which is as far as CI
+# goes (make slice-abstract SLICE_VIEW_STAGE=placed forces that).
+SLICE_VIEW_STAGE ?= $(if $(wildcard $(SLICE_RESULTS)/6_final.odb),routed,placed)
+SLICE_VIEW_DB = $(if $(filter routed,$(SLICE_VIEW_STAGE)),$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/3_place.odb)
+SLICE_VIEW_FILES := $(SLICE_BUILD)/views/vpu_slice.lef $(SLICE_BUILD)/views/vpu_slice_slow.lib \
+    $(SLICE_BUILD)/views/vpu_slice_fast.lib $(SLICE_BUILD)/views/vpu_slice_typ.lib
+slice-abstract: $(SLICE_VIEW_FILES) $(if $(filter routed,$(SLICE_VIEW_STAGE)),$(SLICE_BUILD)/views/insertion_ns.txt)
+
+$(SLICE_STAMPS)/views: FORCE | $(SLICE_VIEW_DB)
+	@$(call slice_stamp,$(SLICE_VIEW_DB) $(SLICE_SDC) $(SLICE_FLOW)/views.tcl $(SLICE_FLOW)/abstract.tcl)
 
 # The views are written from the flow's constraints without the driving cells, which would count the port's
 # driver into every arc of the view.
 $(SLICE_BUILD)/views/vpu_slice_views.sdc: $(SLICE_STAMPS)/views
 	mkdir -p $(@D)
+	rm -f $(@D)/insertion_ns.txt
 	grep -v '^set_driving_cell' $(SLICE_SDC) > $@
 
 $(SLICE_BUILD)/views/vpu_slice_%.lib: $(SLICE_BUILD)/views/vpu_slice_views.sdc
-	SLICE_DB=$(SLICE_RESULTS)/3_place.odb SLICE_SDC=$(SLICE_BUILD)/views/vpu_slice_views.sdc SLICE_CORNER=$* PLATFORM_DIR=$(SLICE_PLATFORM) \
+	SLICE_DB=$(SLICE_VIEW_DB) SLICE_STAGE=$(SLICE_VIEW_STAGE) SLICE_SDC=$(SLICE_BUILD)/views/vpu_slice_views.sdc \
+	SLICE_CORNER=$* SLICE_SPEF=$(@D)/vpu_slice_$*.spef PLATFORM_DIR=$(SLICE_PLATFORM) \
 	SLICE_LIBS="$(SLICE_$(subst slow,SLOW,$(subst fast,FAST,$(subst typ,TYP,$*)))_LIBS)" SLICE_VIEW=$@ \
+	$(if $(filter slow,$*),SLICE_INSERTION=$(@D)/insertion_ns.txt) \
 	    $(LAYOUT_CMD) $(SLICE_FLOW)/views.tcl > $(@D)/views_$*.log 2>&1 || (tail -20 $(@D)/views_$*.log; exit 1)
+
+# The slow view's session also writes the insertion delay, the mean clock arrival at the registers in ns.
+$(SLICE_BUILD)/views/insertion_ns.txt: $(SLICE_BUILD)/views/vpu_slice_slow.lib
+	test -s $@
 
 $(SLICE_BUILD)/views/vpu_slice.lef: $(SLICE_STAMPS)/views
 	mkdir -p $(@D)
-	SLICE_DB=$(SLICE_RESULTS)/3_place.odb SLICE_LEF=$@ $(LAYOUT_CMD) $(SLICE_FLOW)/abstract.tcl > $(@D)/abstract.log 2>&1 \
+	SLICE_DB=$(SLICE_VIEW_DB) SLICE_LEF=$@ $(LAYOUT_CMD) $(SLICE_FLOW)/abstract.tcl > $(@D)/abstract.log 2>&1 \
 	    || (tail -20 $(@D)/abstract.log; exit 1)

@@ -75,3 +75,35 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     join_output $block "scan_out\[$chain\]" $previous
     utl::info FLW 123 "chain $chain: [expr {$last - $first + 1}] flops"
 }
+
+# scan port buffers
+# The flow buffers the ports before global placement, while the scan ports are still unused, so each scan port
+# gets its own buffer here, placed at the port and legalized with the rest.
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+
+proc buffer_port {block master name} {
+    set port [$block findBTerm $name]
+    set outer [$port getNet]
+    set label [string map {[ _ ] {}} $name]
+    set inner [odb::dbNet_create $block "${label}_buffered"]
+    set buffer [odb::dbInst_create $block $master "${label}_buffer"]
+    if {[$port getIoType] eq "INPUT"} {
+        foreach term [$outer getITerms] {
+            $term disconnect
+            $term connect $inner
+        }
+    } else {
+        $port disconnect
+        $port connect $inner
+    }
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm X] connect $inner
+    $buffer setLocation [[$port getBBox] xMin] [[$block getCoreArea] yMin]
+    $buffer setPlacementStatus PLACED
+}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    buffer_port $block $port_buffer "scan_in\[$chain\]"
+    buffer_port $block $port_buffer "scan_out\[$chain\]"
+}
+global_connect
