@@ -1,0 +1,37 @@
+# regen-vpu build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+ROOT := $(CURDIR)
+BUILD := build
+JOBS ?= 6
+
+include tools/tools.mk
+include flow/vpu_slice/rules.mk
+include flow/vpu_top/rules.mk
+
+.PHONY: help bench mutants model model-test ci
+
+help:
+	@echo "make ci        checks that run on every landing"
+	@echo "make bench     testbench on the RTL at both levels"
+	@echo "make model     protocol models (outside CI)"
+	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
+
+# testbench and sign-off groups that need only the sources
+bench:
+	signoff run signoff/vpu_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench_top
+	signoff run signoff/vpu_slice.toml --only lock,design,bench --out $(BUILD)/signoff/bench_slice
+
+mutants:
+	signoff run signoff/vpu_top.toml --only mutants -j $(JOBS) --out $(BUILD)/signoff/mutants_top
+
+model:
+	$(MAKE) -C model/murphi
+
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+# checks that run on every landing
+ci:
+	bash scripts/ci.sh

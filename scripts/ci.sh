@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# Landing checks: each step runs even when an earlier one failed, and the count closes the log
+set -uo pipefail
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "--- $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# expect a command to fail, for checks seen to fail on a bad input
+fails() {
+  ! "$@" > /dev/null 2>&1
+}
+
+jobs=${JOBS:-6}
+
+step "locked limits" signoff lock
+step "reference model" python3 -m pytest -q tests/test_model.py
+
+# testbench, coverage and mutants on the RTL
+step "slice: design, bench, mutants" \
+  signoff run signoff/vpu_slice.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/slice_function
+step "top: design, bench, mutants" \
+  signoff run signoff/vpu_top.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/top_function
+
+# slice through global placement, with its checks, the equivalence proof and the early sign-off run
+step "slice: synthesis" make slice-synth
+step "slice: global placement" make slice-global-place
+step "slice: floorplan, cell-list and constraint checks" make slice-checks
+step "slice: equivalence of the placed netlist" make slice-equiv
+step "slice: early sign-off" make slice-early
+
+# top on the slice's views
+step "slice: placement and views" make slice-abstract
+step "top: synthesis and placement" make top-def
+step "top: early sign-off" make top-early
+
+# the project's own checks, each on a bad input
+step "cell-list check fails on a bad netlist" fails python3 scripts/check_approved.py \
+  --approved build/vpu_slice/cells/approved.txt tests/cases/unapproved_cells.v
+
+echo "${passed} passed, ${failed} failed"
+if [ "$failed" -gt 0 ]; then
+  printf 'failed: %s\n' "${failures[@]}"
+  exit 1
+fi
