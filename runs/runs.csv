@@ -24,3 +24,6 @@ vpu_slice_route_2,2026-12-22,vpu_slice,global route,,,,3,,,,scan port buffers ad
 vpu_slice_route_3,2026-12-22,vpu_slice,detailed route,0.076,0.000,0.034,0,0,335831,22216,15% reserve on Metal4 and Metal5; hold buffers 3.00% of cell area; worst path from scan_en at the functional period
 vpu_slice_signoff_1,2026-12-22,vpu_slice,sign-off,0.399,0.000,0.030,0,0,335831,22216,SIGNOFF FAIL on bench; coverage; mutants; gatesim and record (testbench and top RTL); layout and timing checks pass; 42.6 mW; IR drop 0.08%
 top-14,2026-12-22,vpu_top,detailed route,0.440,0.000,0.091,0,0,384526,15320,as top-13 with the tree builder's skew left free (OpenROAD options only); hold buffers 1.70%; sign-off subset (placement antenna electrical slack clocks routing) passes with setup +0.709 and hold +0.102 ns and clock skew 0.147 ns; see vpu_top_route_2.rst and vpu_top_cts_1.rst
+top-15,2026-12-22,vpu_top,detailed route,0.560,0.000,0.079,0,0,383404,15115,as top-14 with two via columns from each rail to its strap again; hold buffers 1.30%; sign-off subset (placement antenna electrical slack clocks routing) passes with setup +1.029 and hold +0.100 ns; see vpu_top_route_2.rst
+top-16,2026-12-22,vpu_top,detailed route,0.404,0.000,0.035,0,0,391101,,top-15 placement with the shared tree options and a 0.15 ns skew bound; hold buffers 2.68% against 1.30% free; see vpu_top_cts_1.rst
+top-17,2026-12-22,vpu_top,detailed route,0.276,0.000,0.001,0,0,391417,,top-15 placement with the shared tree options and a 0.10 ns skew bound; hold buffers 3.57%; the free tree stays

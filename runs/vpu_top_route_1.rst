@@ -46,9 +46,11 @@ Fix
 ``flow/vpu_top/rows.tcl`` now keeps the channels' rows only in six repeater islands a channel, each 45 um (12 rows)
 tall and evenly spaced, and removes the rest. The rails and their via stacks exist only in the islands, so between
 them all 82 Metal2 and 82 Metal4 tracks run clear from the south edge to the spine. The channel's TopMetal1 straps
-stay, as the plan asks, and feed the islands. ``pdn.tcl`` joins each rail to a strap with one via column instead of
-two, which halves what the stacks close inside the islands. ``layers.tcl`` keeps 5% of Metal2, Metal4 and TopMetal1
-in reserve, since the bus runs straight between the islands, and 15% of Metal3.
+stay, as the plan asks, and feed the islands. ``layers.tcl`` keeps 5% of Metal2, Metal4 and TopMetal1 in reserve,
+since the bus runs straight between the islands, and 15% of Metal3. On the way we also joined each rail to its
+strap with one via column instead of two, which halves what the stacks close inside the islands. Once the islands
+had 12 rows it was no longer needed, so ``pdn.tcl`` keeps the two columns, with twice the via area for the rails'
+current (top-15).
 
 Once the clock tree was built, the delay buffers that align axi_clk with clk (run record vpu_top clock tree 1) had
 to leave the islands too. Ten buffers with their short nets overflowed whichever island they stood in, so they now
@@ -69,6 +71,7 @@ reserve 5% on Metal2                                     flow, after repair     
 delay buffers behind the trunk, in the spine             flow, after repair         0
 slice antenna diodes, scan_in[4] buffer (top-10)         flow, after repair         0
 routed slice views, every scan input buffered (top-14)   flow, after repair         0
+two via columns again (top-15)                           flow, after repair         0
 =======================================================  =========================  ================
 
 The global route of run top-10 reported no overflow on any layer, with the tightest place in the fourth island of
@@ -77,14 +80,14 @@ the south channel::
     Total          1018673        192089           18.86%             0 /  0 /  0
     Tightest area (1080.0, 648.0) (1108.8, 676.8) um: 112% of what detailed routing can fill
 
-The final run (top-14, on the routed slice views of 23:46) also routes without overflow, with its tightest place
-in the spine beside u_slice2's pins::
+The final run (top-15, on the routed slice views of 23:46, with two via columns) also routes without overflow,
+with its tightest place in the spine beside u_slice2's pins::
 
-    Total          1018673        188221           18.48%             0 /  0 /  0
+    Total          1014921        187288           18.45%             0 /  0 /  0
     Tightest area (403.2, 1080.0) (432.0, 1108.8) um: 119% of what detailed routing can fill
 
-The south channel now has 1,417 um of rows against 5,589 um before, and the two channels together hold about 100
-to 140 repeaters, depending on the run. Placement timing did not suffer: the first island trial met setup by
+The south channel now has 1,417 um of rows against 5,589 um before, and the two channels together hold 100 to 145
+repeaters, depending on the run. Placement timing did not suffer: the first island trial met setup by
 +0.758 ns at the slow corner against +0.639 ns for top-04.
 
 Not done or unchecked

@@ -1,7 +1,7 @@
 vpu_top route 2: the routed top
 ================================
 
-Run top-14 took the top from synthesis through scan, the clock trees, repair, global and detailed routing,
+Run top-15 took the top from synthesis through scan, the clock trees, repair, global and detailed routing,
 antenna repair and filler cells, with the repeater islands of run record vpu_top route 1 and the trees of run
 record vpu_top clock tree 1. It rests on the slice views of 23:46, written from the routed slice with its own
 clock tree (LEF sha256 097e7e31, slow 13924c7c, typical 65972e10, fast 17c25317).
@@ -11,8 +11,8 @@ clock tree (LEF sha256 097e7e31, slow 13924c7c, typical 65972e10, fast 17c25317)
     make top-place top-cts top-route top-final-timing top-final top-routed-picture \
          TOP_SLICE_VIEWS=<copy of the views> NUM_CORES=4 SYNTH_THREADS=4
 
-On 4 threads the flow takes about 30 s of wall time from synthesis to the timing reports of the routed top:
-placement 5 s, tree and repair 6 s, global route with repair 2.6 s, detailed route 2.2 s.
+On 4 threads the flow takes about 35 s of wall time from synthesis to the timing reports of the routed top:
+placement 5 s, tree and repair 7.5 s, global route with repair 3 s, detailed route 2.6 s.
 
 Scan chains
 -----------
@@ -47,10 +47,10 @@ uncertainty. Hold is after repair, except at placement.
 ===========================  =============  ========  ========  =========  =========  ========  =====
 stage                        parasitics     WNS slow  TNS slow  hold slow  hold fast  overflow  DRC
 ===========================  =============  ========  ========  =========  =========  ========  =====
-placement                    placement      +0.485    0         -0.555     not run    0         none
-tree and repair              placement      +0.215    0         +0.312     +0.065     none      none
-global route and repair      global route   +0.37     0         not kept   not kept   0         none
-detailed route               extracted      +0.440    0         +0.306     +0.091     none      0
+placement                    placement      +0.488    0         -0.555     not run    0         none
+tree and repair              placement      +0.300    0         +0.292     +0.063     none      none
+global route and repair      global route   +0.57     0         not kept   not kept   0         none
+detailed route               extracted      +0.560    0         +0.250     +0.079     none      0
 ===========================  =============  ========  ========  =========  =========  ========  =====
 
 The placement's overflow comes from a trial global route, and TNS is 0 at every stage.
@@ -58,9 +58,9 @@ The placement's overflow comes from a trial global route, and TNS is 0 at every 
 ==================================  ==========================================
 figure                              routed top
 ==================================  ==========================================
-standard cells (fillers aside)      15,320
-standard-cell area                  384,526 um2
-hold buffers                        898 cells, 6,550 um2 (1.70%)
+standard cells (fillers aside)      15,115
+standard-cell area                  383,404 um2
+hold buffers                        661 cells, 4,977 um2 (1.30%)
 antenna diodes at the slices        500 inputs, 664 gates behind outputs
 router violations after repair      0
 cells outside the approved list     0 (DEF and netlist)
@@ -77,32 +77,34 @@ Sign-off subset
 We ran ``signoff run --only routing,antenna,placement,slack,clocks,electrical`` on the routed DEF with a scratch
 copy of the top's configuration that names the copied slice views and the DEF::
 
-    PASS  placement    3 of 3 items passed
+    PASS  placement    3 of 3 items passed, 3 s
     PASS  antenna      1 of 1 items passed, 10 s
-    PASS  electrical   19 of 19 items passed, 46 s
-    PASS  slack        36 of 36 items passed, 46 s
+    PASS  electrical   19 of 19 items passed, 59 s
+    PASS  slack        36 of 36 items passed, 60 s
             note: timed by the project's Liberty views as given, not flat: vpu_slice
-    PASS  routing      6 of 6 items passed, 56 s
-    PASS  clocks       16 of 16 items passed, 86 s
+    PASS  routing      6 of 6 items passed, 71 s
+    PASS  clocks       16 of 16 items passed, 100 s
 
 ===========  ============  ============  ============  ============
 mode         setup slow    setup fast    hold slow     hold fast
 ===========  ============  ============  ============  ============
-func         +0.709 ns     +1.812 ns     +0.339 ns     +0.102 ns
-shift        +5.412 ns     +6.549 ns     +0.339 ns     +0.102 ns
+func         +1.029 ns     +1.827 ns     +0.307 ns     +0.100 ns
+shift        +5.512 ns     +6.587 ns     +0.307 ns     +0.100 ns
 ===========  ============  ============  ============  ============
 
-At the typical corner setup is +1.555 ns and hold +0.198 ns in the functional mode. Clock skew is 0.147 ns, port
-skew 0.064 ns and clock slew 59 ps. Run top-12 failed ``port_buffers`` on ``scan_in[2]``, whose only buffer had
+At the typical corner setup is +1.543 ns and hold +0.176 ns in the functional mode. Clock skew is 0.133 ns, port
+skew 0.057 ns and clock slew 58 ps. Run top-12 failed ``port_buffers`` on ``scan_in[2]``, whose only buffer had
 been a repeater that setup repair took out, so the stitch script now gives every scan input its own buffer.
 Runs top-12 and top-13 bounded the tree's skew, which the routed slice views no longer need (run record vpu_top
-clock tree 1). The whole subset took 88 s with 4 jobs.
+clock tree 1), and top-14 still joined each rail to its strap with a single via column (run record vpu_top route 1).
+The whole subset took 100 s with 4 jobs.
 
 Failed or unchecked
 -------------------
 
-- The equivalence check of the routed netlist with the RTL did not conclude. It compares ``u_slice0.scan_in`` as
-  macro inputs, and those now carry the top's chains by design.
+- The equivalence check of the routed netlist with the RTL, in the functional mode, reports a difference. It
+  compares ``u_slice0.scan_in`` as macro inputs, and those now carry the top's chains by design. It also finds no
+  partner for ``u_regfile.req_wstrb[3]``, which synthesis removed because nothing reads it.
 - No flat timing through the slices, IR drop, power, GDS, DRC deck or LVS has run on the routed top.
 - The sign-off subset ran on a scratch configuration, not on ``signoff/vpu_top.toml``, and the rest of the checks
   were not run.

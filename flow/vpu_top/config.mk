@@ -33,6 +33,7 @@ export CORNERS = slow fast
 # The outline follows from the slice's side (outline.py report prints the sums).
 export DIE_AREA := $(shell python3 $(TOP_FLOW)/outline.py --lef $(SLICE_VIEWS)/vpu_slice.lef die)
 export CORE_AREA := $(shell python3 $(TOP_FLOW)/outline.py --lef $(SLICE_VIEWS)/vpu_slice.lef core)
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/vpu_slice/scan_swap.tcl
 export MAKE_TRACKS = $(TOP_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(TOP_FLOW)/layers.tcl
 export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
@@ -48,6 +49,7 @@ export IO_PLACER_V = Metal2 Metal4
 
 # placement
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/channels.tcl
 
 # clock tree
@@ -55,3 +57,24 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/channels.tcl
 # slice's Liberty view gives. Balanced to the pin, the slice's registers would clock late, every op_*, vd_* and
 # rst_n input of a slice would need hold buffers for the whole of that delay, and the slice's outputs would lose it
 # from setup.
+# The tree builder takes that delay from the view's min_clock_tree_path and max_clock_tree_path arcs, and cts.tcl
+# checks the result. Liberty's fanout limit of 8 binds the tree's leaves too.
+# The top leaves the tree's skew free and so takes no options from tools/layout.mk. Bounds of 0.15 and 0.1 ns
+# doubled and nearly tripled the hold buffers and left 35 ps and 1 ps of hold at the fast corner, while the free
+# tree met sign-off's clock and port skew limits (run record vpu_top clock tree 1).
+CTS_BUFFERS = $(filter sg13g2_buf_%,$(APPROVED_CELLS))
+export CTS_ARGS = -sink_clustering_size 8 -buf_list {$(CTS_BUFFERS)} -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
+export TOP_CONSTRAINTS = $(SDC_FILE)
+export TOP_SLICE_LIBERTY = $(SLICE_VIEWS)/vpu_slice_slow.lib $(SLICE_VIEWS)/vpu_slice_fast.lib
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# finishing
+# Decap cells break the kit's Metal1 rule M1.b, so the rows are filled with plain filler cells.
+export FILL_CELLS = $(filter sg13g2_fill_%,$(APPROVED_CELLS))

@@ -1,4 +1,15 @@
 # DEF and netlist of a stage
+
 read_db $::env(TOP_DB)
 write_def $::env(TOP_DEF)
-write_verilog $::env(TOP_VERILOG)
+
+# Filler cells have no logic, so the netlist leaves them out.
+set fillers {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master getType] eq "CORE_SPACER"} {
+      lappend fillers [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $fillers $::env(TOP_VERILOG)

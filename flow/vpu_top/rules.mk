@@ -16,6 +16,8 @@ TOP_TABLE := RM_IHPSG13_1P_256x32_c2_bm_bist
 TOP_SLICE_VIEWS := $(abspath build/vpu_slice/views)
 TOP_SLOW_LIBS := $(TOP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(TOP_KIT)/sg13g2_sram/lib/$(TOP_TABLE)_slow_1p08V_125C.lib $(TOP_SLICE_VIEWS)/vpu_slice_slow.lib
+TOP_FAST_LIBS := $(TOP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                 $(TOP_KIT)/sg13g2_sram/lib/$(TOP_TABLE)_fast_1p32V_m55C.lib $(TOP_SLICE_VIEWS)/vpu_slice_fast.lib
 TOP_SLICE_FILES := $(TOP_SLICE_VIEWS)/vpu_slice.lef $(TOP_SLICE_VIEWS)/vpu_slice_slow.lib $(TOP_SLICE_VIEWS)/vpu_slice_fast.lib
 TOP_LEFS := $(TOP_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(TOP_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
             $(TOP_KIT)/sg13g2_sram/lef/$(TOP_TABLE).lef $(TOP_SLICE_VIEWS)/vpu_slice.lef
@@ -26,7 +28,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 # $(call top_stamp,FILES) rewrites the target only when the content of the files has changed
 top_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: top-cells top-synth top-floorplan top-place top-def top-timing top-picture top-early FORCE
+.PHONY: top-cells top-synth top-floorplan top-place top-def top-timing top-picture top-early top-cts top-route top-final \
+        top-final-timing top-routed-picture FORCE
 
 # approved cell list, with the top's macros
 top-cells: $(TOP_BUILD)/cells/approved.mk
@@ -60,7 +63,8 @@ $(TOP_NETLIST): $(TOP_STAMPS)/synth $(TOP_BUILD)/cells/approved.mk
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
 TOP_FLOORPLAN_INPUTS := $(TOP_FLOW)/config.mk $(TOP_FLOW)/outline.py $(TOP_FLOW)/tracks.tcl $(TOP_FLOW)/layers.tcl \
-    $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/rows.tcl $(TOP_FLOW)/pdn.tcl $(TOP_SDC)
+    $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/rows.tcl $(TOP_FLOW)/pdn.tcl $(TOP_SDC) \
+    flow/vpu_slice/scan_swap.tcl
 
 $(TOP_STAMPS)/floorplan: $(TOP_NETLIST) FORCE
 	@$(call top_stamp,$(TOP_NETLIST) $(TOP_BUILD)/cells/approved.mk $(TOP_FLOORPLAN_INPUTS) $(TOP_SLICE_FILES))
@@ -75,7 +79,8 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan $(TOP_NETLIST)
 top-place: $(TOP_RESULTS)/3_place.odb
 
 $(TOP_STAMPS)/place: $(TOP_RESULTS)/2_floorplan.odb FORCE
-	@$(call top_stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/channels.tcl)
+	@$(call top_stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/channels.tcl \
+	    $(TOP_FLOW)/scan_stitch.tcl)
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp \
@@ -106,3 +111,51 @@ doc/images/vpu_top_placed.png: $(TOP_BUILD)/placed/vpu_top.def
 # constraints before routing, by the sign-off command
 top-early: $(TOP_BUILD)/placed/vpu_top.def
 	signoff run signoff/vpu_top.toml --early $< --out $(TOP_BUILD)/early
+
+# clock trees, then timing and hold repair at both corners
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_place.odb FORCE
+	@$(call top_stamp,$(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/channels.tcl \
+	    $(TOP_SDC))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) do-cts
+
+# global route with repair, detailed route with antenna repair, filler cells
+top-route: $(TOP_RESULTS)/5_route.odb
+
+$(TOP_STAMPS)/route: $(TOP_RESULTS)/4_cts.odb FORCE
+	@$(call top_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/layers.tcl $(TOP_FLOW)/antennas.tcl \
+	    $(TOP_FLOW)/channels.tcl)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) do-route
+
+# DEF and netlist of the routed top
+top-final: $(TOP_BUILD)/final/vpu_top.def
+
+$(TOP_BUILD)/final/vpu_top.def: $(TOP_RESULTS)/5_route.odb
+	mkdir -p $(@D)
+	TOP_DB=$< TOP_DEF=$@ TOP_VERILOG=$(@D)/vpu_top.v $(LAYOUT_CMD) $(TOP_FLOW)/export.tcl > $(@D)/export.log 2>&1 \
+	    || (tail -20 $(@D)/export.log; exit 1)
+
+# timing of the routed top with extracted parasitics, one session for each corner
+top-final-timing: $(TOP_RESULTS)/5_route.odb
+	mkdir -p $(TOP_BUILD)/final
+	TOP_DB=$< TOP_SDC=$(TOP_SDC) TOP_LIBS="$(TOP_SLOW_LIBS)" TOP_CORNER=slow TOP_PARASITICS=extract \
+	    TOP_SPEF=$(TOP_BUILD)/final/vpu_top_slow.spef \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    $(LAYOUT_CMD) $(TOP_FLOW)/routed_timing.tcl > $(TOP_BUILD)/final/timing_slow.rpt 2>&1
+	TOP_DB=$< TOP_SDC=$(TOP_SDC) TOP_LIBS="$(TOP_FAST_LIBS)" TOP_CORNER=fast TOP_PARASITICS=extract \
+	    TOP_SPEF=$(TOP_BUILD)/final/vpu_top_fast.spef \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    $(LAYOUT_CMD) $(TOP_FLOW)/routed_timing.tcl > $(TOP_BUILD)/final/timing_fast.rpt 2>&1
+	grep -E '^(corner|wns|tns|worst slack|hold cells)' $(TOP_BUILD)/final/timing_slow.rpt $(TOP_BUILD)/final/timing_fast.rpt
+
+# picture of the routed top
+top-routed-picture: doc/images/vpu_top_routed.png
+
+doc/images/vpu_top_routed.png: $(TOP_BUILD)/final/vpu_top.def
+	mkdir -p $(@D)
+	klayout -zz -rd def_file=$< -rd lefs="$(TOP_LEFS)" -rd png=$(abspath $@) -rd width=900 -r $(TOP_FLOW)/picture.py
