@@ -31,12 +31,6 @@ jobs=${JOBS:-6}
 step "locked limits" signoff lock
 step "reference model" python3 -m pytest -q tests/test_model.py
 
-# testbench, coverage and mutants on the RTL
-step "slice: design, bench, mutants" \
-  signoff run signoff/vpu_slice.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/slice_function
-step "top: design, bench, mutants" \
-  signoff run signoff/vpu_top.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/top_function
-
 # slice through global placement, with its checks, the equivalence proof and the early sign-off run
 step "slice: synthesis" make slice-synth
 step "slice: global placement" make slice-global-place
@@ -48,6 +42,12 @@ step "slice: early sign-off" make slice-early
 step "slice: placement and views" make slice-abstract
 step "top: synthesis and placement" make top-def
 step "top: early sign-off" make top-early
+
+# testbench, coverage and mutants on the RTL
+step "slice: design, bench, mutants" \
+  signoff run signoff/vpu_slice.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/slice_function
+step "top: design, bench, mutants" \
+  signoff run signoff/vpu_top.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/top_function
 
 # the project's own checks, each on a bad input
 step "cell-list check fails on a bad netlist" fails python3 scripts/check_approved.py \
