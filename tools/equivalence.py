@@ -32,6 +32,64 @@ def strip_ports(netlist, top, ports):
     return text
 
 
+def bus_width(libs, cell, pin):
+    """Width of a pin of a Liberty cell: the bit_width of its bus type, or 1 for a plain pin."""
+    for lib in libs:
+        text = Path(lib).read_text(errors="replace")
+        found = re.search(rf'\bcell\s*\(\s*"?{re.escape(cell)}"?\s*\)', text)
+        if not found:
+            continue
+        following = re.compile(r"\bcell\s*\(").search(text, found.end())
+        body = text[found.end():following.start() if following else len(text)]
+        bus = re.search(rf'\bbus\s*\(\s*"?{re.escape(pin)}"?\s*\)\s*{{\s*bus_type\s*:\s*"?(\w+)"?', body)
+        if not bus:
+            return 1
+        kind = re.search(rf'\btype\s*\(\s*"?{re.escape(bus.group(1))}"?\s*\)\s*{{[^}}]*?\bbit_width\s*:\s*(\d+)', text)
+        if not kind:
+            sys.exit(f"error: no bus type {bus.group(1)} for {cell}/{pin} in {lib}")
+        return int(kind.group(1))
+    sys.exit(f"error: no Liberty cell {cell} among the libraries")
+
+
+def connection_end(text, start):
+    """Index of the parenthesis that closes the connection opened just before start, past escaped names."""
+    depth = 1
+    index = start
+    while index < len(text):
+        char = text[index]
+        if char == "\\":
+            while index < len(text) and not text[index].isspace():
+                index += 1
+            continue
+        if char == "(":
+            depth += 1
+        elif char == ")":
+            depth -= 1
+            if depth == 0:
+                return index
+        index += 1
+    sys.exit("error: unbalanced connection list")
+
+
+def tie_pins(text, pins, libs, source):
+    """The netlist with each INSTANCE/PIN of pins (* allowed in the instance) tied low."""
+    for item in pins:
+        pattern, pin = item.rsplit("/", 1)
+        instance_name = re.escape(pattern).replace(r"\*", r"[\w$]*")
+        instances = list(re.finditer(rf"^\s*(\w+)\s+({instance_name})\s*\(", text, re.M))
+        if not instances:
+            sys.exit(f"error: no instance {pattern} in {source}")
+        for instance in reversed(instances):
+            body_end = connection_end(text, instance.end())
+            connection = re.compile(rf"\.{re.escape(pin)}\s*\(").search(text, instance.end(), body_end)
+            if not connection:
+                sys.exit(f"error: {instance.group(2)} has no connection of {pin} in {source}")
+            width = bus_width(libs, instance.group(1), pin)
+            close = connection_end(text, connection.end())
+            text = text[:connection.end()] + f"{{{width}{{1'b0}}}}" + text[close:]
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
@@ -44,6 +102,9 @@ def main():
     parser.add_argument("--constant", action="append", default=[], help="PORT=VALUE held during the proof")
     parser.add_argument("--layout-port", action="append", default=[],
                         help="an output that only the layout drives (scan outputs); left out on both sides")
+    parser.add_argument("--layout-pin", action="append", default=[],
+                        help="INSTANCE/PIN of a macro input that only the layout drives (scan inputs of a hardened "
+                             "block); tied low on both sides, so it is not compared. * is allowed in INSTANCE")
     parser.add_argument("--threads", type=int, default=6)
     parser.add_argument("--wall", type=int, default=1800, help="time budget in seconds")
     args = parser.parse_args()
@@ -65,9 +126,12 @@ def main():
     for port in args.layout_port:
         command += ["--remove-port", port]
     subprocess.run(command + rtl, check=True)
+    if args.layout_pin:
+        reference.write_text(tie_pins(reference.read_text(), args.layout_pin, libs, reference))
 
     candidate = inputs / "netlist.v"
-    candidate.write_text(strip_ports(args.netlist, args.top, args.layout_port))
+    candidate.write_text(tie_pins(strip_ports(args.netlist, args.top, args.layout_port), args.layout_pin, libs,
+                                  args.netlist))
 
     hints = []
     if args.stages:
