@@ -27,3 +27,8 @@ top-14,2026-12-22,vpu_top,detailed route,0.440,0.000,0.091,0,0,384526,15320,as t
 top-15,2026-12-22,vpu_top,detailed route,0.560,0.000,0.079,0,0,383404,15115,as top-14 with two via columns from each rail to its strap again; hold buffers 1.30%; sign-off subset (placement antenna electrical slack clocks routing) passes with setup +1.029 and hold +0.100 ns; see vpu_top_route_2.rst
 top-16,2026-12-22,vpu_top,detailed route,0.404,0.000,0.035,0,0,391101,,top-15 placement with the shared tree options and a 0.15 ns skew bound; hold buffers 2.68% against 1.30% free; see vpu_top_cts_1.rst
 top-17,2026-12-22,vpu_top,detailed route,0.276,0.000,0.001,0,0,391417,,top-15 placement with the shared tree options and a 0.10 ns skew bound; hold buffers 3.57%; the free tree stays
+own_checks_1,2026-12-23,vpu_top with four vpu_slice (flat),routed,0.398,0.000,0.030,,,,,own checks on slice DEF 3a804437 and top DEF f88097d5 with sign-off parasitics: all six pass; hold op_* +0.220 and vd_* +0.362 ns at fast; slices -0.012 to +0.015 ns from the top registers; channels 39.84 um; start 52.24%; hold buffers 3.00% and 1.30%; IR 0.084% + 0.242%; see own_checks_1.rst
+vpu_slice_ir_fed_1,2026-12-23,vpu_slice,sign-off power and ir,,,,,,,,slice drop fed only at the 196 TopVia2 crossings a net over u_slice0: VDD 0.071% and VSS 0.084% against 0.070% and 0.082% over whole TopMetal1 straps; 3 min 4 s; see own_checks_1.rst
+top-18,2026-12-23,vpu_top,GDS,0.560,0.000,0.079,0,0,383404,15115,rebuilt from synthesis by make top-gds with the slice's GDS in the merge; layout as top-15; hand-off views (make top-views) and equivalence of the routed netlist with the RTL (make top-equiv) pass; see vpu_top_handoff_1.rst
+vpu_top_signoff_1,2026-12-23,vpu_top,sign-off,1.029,0.000,0.100,,0,383404,15115,SIGNOFF FAIL on gatesim; equiv; rtl; levels and record; equiv and rtl differ only at u_slice0/scan_in; layout; timing and decks pass; 204.0 mW; IR drop 0.24%; 13 min 54 s on 6 cores; see vpu_top_signoff_1.rst
+vpu_top_signoff_2,2026-12-23,vpu_top,sign-off (equiv rtl gatesim),,,,,,,,slices' scan inputs held at 0 under [[inserted]]; equiv and rtl pass; gatesim fails on the slice RTL's assertion as before and is now pending with levels and record

@@ -4,6 +4,7 @@ TOP_FLOW := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
 TOP_BUILD ?= $(PROJECT_ROOT)/build/vpu_top
 SLICE_VIEWS ?= $(PROJECT_ROOT)/build/vpu_slice/views
+SLICE_GDS ?= $(PROJECT_ROOT)/build/vpu_slice/final/vpu_slice.gds
 
 export DESIGN_NAME = vpu_top
 export DESIGN_NICKNAME = vpu_top
@@ -23,7 +24,7 @@ export DONT_USE_CELLS += $(APPROVED_DONT_USE)
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TABLE = RM_IHPSG13_1P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(TABLE).lef $(SLICE_VIEWS)/vpu_slice.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(TABLE).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(TABLE).gds $(SLICE_GDS)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(TABLE)_slow_1p08V_125C.lib $(SLICE_VIEWS)/vpu_slice_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(TABLE)_fast_1p32V_m55C.lib $(SLICE_VIEWS)/vpu_slice_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(TABLE)_typ_1p20V_25C.lib

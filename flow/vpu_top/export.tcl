@@ -1,9 +1,11 @@
 # DEF and netlist of a stage
 
 read_db $::env(TOP_DB)
-write_def $::env(TOP_DEF)
+if {[info exists ::env(TOP_DEF)]} {
+  write_def $::env(TOP_DEF)
+}
 
-# Filler cells have no logic, so the netlist leaves them out.
+# Filler cells have no devices, so the netlist leaves them out. Antenna diodes stay, because the GDS has them.
 set fillers {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {

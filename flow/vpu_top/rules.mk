@@ -14,22 +14,25 @@ TOP_RTL := $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(
 TOP_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TOP_TABLE := RM_IHPSG13_1P_256x32_c2_bm_bist
 TOP_SLICE_VIEWS := $(abspath build/vpu_slice/views)
+TOP_SLICE_GDS := $(abspath build/vpu_slice/final/vpu_slice.gds)
 TOP_SLOW_LIBS := $(TOP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(TOP_KIT)/sg13g2_sram/lib/$(TOP_TABLE)_slow_1p08V_125C.lib $(TOP_SLICE_VIEWS)/vpu_slice_slow.lib
 TOP_FAST_LIBS := $(TOP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                  $(TOP_KIT)/sg13g2_sram/lib/$(TOP_TABLE)_fast_1p32V_m55C.lib $(TOP_SLICE_VIEWS)/vpu_slice_fast.lib
+TOP_TYP_LIBS := $(TOP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $(TOP_KIT)/sg13g2_sram/lib/$(TOP_TABLE)_typ_1p20V_25C.lib $(TOP_SLICE_VIEWS)/vpu_slice_typ.lib
 TOP_SLICE_FILES := $(TOP_SLICE_VIEWS)/vpu_slice.lef $(TOP_SLICE_VIEWS)/vpu_slice_slow.lib $(TOP_SLICE_VIEWS)/vpu_slice_fast.lib
 TOP_LEFS := $(TOP_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(TOP_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
             $(TOP_KIT)/sg13g2_sram/lef/$(TOP_TABLE).lef $(TOP_SLICE_VIEWS)/vpu_slice.lef
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
-           WORK_HOME=$(TOP_BUILD)/orfs TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(TOP_SLICE_VIEWS)
+           WORK_HOME=$(TOP_BUILD)/orfs TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(TOP_SLICE_VIEWS) SLICE_GDS=$(TOP_SLICE_GDS)
 
 # $(call top_stamp,FILES) rewrites the target only when the content of the files has changed
 top_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: top-cells top-synth top-floorplan top-place top-def top-timing top-picture top-early top-cts top-route top-final \
-        top-final-timing top-routed-picture FORCE
+        top-final-timing top-routed-picture top-gds top-views top-equiv top-final-checks FORCE
 
 # approved cell list, with the top's macros
 top-cells: $(TOP_BUILD)/cells/approved.mk
@@ -132,13 +135,28 @@ $(TOP_STAMPS)/route: $(TOP_RESULTS)/4_cts.odb FORCE
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) do-route
 
-# DEF and netlist of the routed top
+# final database, DEF and netlist of the routed top, with the flow's own reports
 top-final: $(TOP_BUILD)/final/vpu_top.def
 
 $(TOP_BUILD)/final/vpu_top.def: $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	mkdir -p $(@D)
-	TOP_DB=$< TOP_DEF=$@ TOP_VERILOG=$(@D)/vpu_top.v $(LAYOUT_CMD) $(TOP_FLOW)/export.tcl > $(@D)/export.log 2>&1 \
-	    || (tail -20 $(@D)/export.log; exit 1)
+	cp $(TOP_RESULTS)/6_final.def $@
+	TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_VERILOG=$(@D)/vpu_top.v $(LAYOUT_CMD) $(TOP_FLOW)/export.tcl \
+	    > $(@D)/export.log 2>&1 || (tail -20 $(@D)/export.log; exit 1)
+
+# approved cells alone in the final netlist and DEF
+top-final-checks: $(TOP_BUILD)/final/vpu_top.def
+	python3 scripts/check_approved.py --approved $(TOP_BUILD)/cells/approved.txt $(TOP_BUILD)/final/vpu_top.v $<
+
+# GDS, merged by the flow's own step with the cells, the coefficient tables and the slice's GDS
+# The platform's layer map writes every pin shape on the drawing datatype as well as the pin datatype, so the
+# top's wires and the slices' pins meet in metal without a copy between datatypes.
+top-gds: $(TOP_BUILD)/final/vpu_top.gds
+
+$(TOP_BUILD)/final/vpu_top.gds: $(TOP_BUILD)/final/vpu_top.def $(TOP_SLICE_GDS)
+	$(TOP_ORFS) do-gds
+	cp $(TOP_RESULTS)/6_final.gds $@
 
 # timing of the routed top with extracted parasitics, one session for each corner
 top-final-timing: $(TOP_RESULTS)/5_route.odb
@@ -159,3 +177,83 @@ top-routed-picture: doc/images/vpu_top_routed.png
 doc/images/vpu_top_routed.png: $(TOP_BUILD)/final/vpu_top.def
 	mkdir -p $(@D)
 	klayout -zz -rd def_file=$< -rd lefs="$(TOP_LEFS)" -rd png=$(abspath $@) -rd width=900 -r $(TOP_FLOW)/picture.py
+
+# hand-off views of the routed top for chip integration
+TOP_HANDOFF := $(TOP_BUILD)/handoff
+TOP_VIEWS := $(TOP_BUILD)/views
+TOP_FINAL_DB := $(TOP_RESULTS)/6_final.odb
+TOP_CAP_SCALE_slow := 1.12
+TOP_CAP_SCALE_typ := 1
+TOP_CAP_SCALE_fast := 0.88
+TOP_HANDOFF_FILES := vpu_top.gds vpu_top.lef vpu_top.v vpu_top_func.sdc vpu_top_shift.sdc \
+    $(foreach corner,slow typ fast,vpu_top_$(corner).lib vpu_top_$(corner).spef) \
+    approved.txt dont_use.txt approved_cells.py
+
+top-views: $(TOP_HANDOFF)/MANIFEST.txt
+
+$(TOP_HANDOFF)/vpu_top.gds: $(TOP_BUILD)/final/vpu_top.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_HANDOFF)/vpu_top.v: $(TOP_BUILD)/final/vpu_top.def
+	mkdir -p $(@D)
+	cp $(TOP_BUILD)/final/vpu_top.v $@
+
+$(TOP_HANDOFF)/vpu_top.lef: $(TOP_BUILD)/final/vpu_top.def $(TOP_FLOW)/abstract.tcl
+	mkdir -p $(@D) $(TOP_VIEWS)
+	TOP_DB=$(TOP_FINAL_DB) TOP_LEF=$@ $(LAYOUT_CMD) $(TOP_FLOW)/abstract.tcl > $(TOP_VIEWS)/abstract.log 2>&1 \
+	    || (tail -20 $(TOP_VIEWS)/abstract.log; exit 1)
+
+# The views are timed from the flow's constraints without the driving cells, which would count the port's
+# driver into every arc of the view.
+$(TOP_VIEWS)/vpu_top_views.sdc: $(TOP_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TOP_HANDOFF)/vpu_top_%.lib: $(TOP_BUILD)/final/vpu_top.def $(TOP_VIEWS)/vpu_top_views.sdc $(TOP_FLOW)/views.tcl
+	mkdir -p $(@D)
+	TOP_DB=$(TOP_FINAL_DB) TOP_SDC=$(TOP_VIEWS)/vpu_top_views.sdc TOP_CORNER=$* TOP_VIEW=$@ \
+	TOP_LIBS="$(TOP_$(subst slow,SLOW,$(subst fast,FAST,$(subst typ,TYP,$*)))_LIBS)" \
+	TOP_SPEF=$(@D)/vpu_top_$*.spef TOP_CAP_SCALE=$(TOP_CAP_SCALE_$*) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    $(LAYOUT_CMD) $(TOP_FLOW)/views.tcl > $(TOP_VIEWS)/views_$*.log 2>&1 || (tail -20 $(TOP_VIEWS)/views_$*.log; exit 1)
+
+$(TOP_HANDOFF)/vpu_top_%.spef: $(TOP_HANDOFF)/vpu_top_%.lib
+	test -s $@
+
+# Each mode's constraints as one file, with the shared file read in place.
+$(TOP_HANDOFF)/vpu_top_%.sdc: constraints/vpu_top_%.sdc $(TOP_SDC)
+	mkdir -p $(@D)
+	sed -e '/^source constraints\/vpu_top.sdc/{r $(TOP_SDC)' -e 'd}' $< > $@
+
+$(TOP_HANDOFF)/approved_cells.py: scripts/approved_cells.py
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_HANDOFF)/%.txt: $(TOP_BUILD)/cells/%.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_HANDOFF)/MANIFEST.txt: $(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_FILES)) $(TOP_FLOW)/manifest.py
+	python3 $(TOP_FLOW)/manifest.py --folder $(TOP_HANDOFF) \
+	    --view vpu_top.gds "$(TOP_BUILD)/final/vpu_top.gds" "copy of the merged GDS of make top-gds" \
+	    --view vpu_top.lef "$(TOP_FINAL_DB) $(TOP_FLOW)/abstract.tcl" "abstract of the routed database" \
+	    --view vpu_top.v "$(TOP_FINAL_DB) $(TOP_FLOW)/export.tcl" "final netlist of the routed database, filler cells left out" \
+	    $(foreach corner,slow typ fast,--view vpu_top_$(corner).lib \
+	        "$(TOP_FINAL_DB) $(TOP_VIEWS)/vpu_top_views.sdc $(TOP_$(subst slow,SLOW,$(subst fast,FAST,$(subst typ,TYP,$(corner))))_LIBS)" \
+	        "timing model at the $(corner) corner alone, from the flow constraints without set_driving_cell, propagated clocks, parasitics of vpu_top_$(corner).spef" \
+	        --view vpu_top_$(corner).spef "$(TOP_FINAL_DB) $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules" \
+	        "extraction with the platform's rules, capacitance unit $(TOP_CAP_SCALE_$(corner)) pF") \
+	    --view vpu_top_func.sdc "constraints/vpu_top_func.sdc $(TOP_SDC)" "functional mode, as sign-off reads it" \
+	    --view vpu_top_shift.sdc "constraints/vpu_top_shift.sdc" "scan shift mode, as sign-off reads it" \
+	    --view approved.txt "$(TOP_BUILD)/cells/approved.txt" "approved cell list of the top, by scripts/approved_cells.py" \
+	    --view dont_use.txt "$(TOP_BUILD)/cells/dont_use.txt" "cells left out, each with its reason" \
+	    --view approved_cells.py "scripts/approved_cells.py" "the cell-list script"
+	cat $@
+
+# equivalence of the routed netlist with the RTL, in functional mode
+# The layout threads the top's chains into the slices' scan inputs, which the RTL joins straight to scan_in, so
+# those pins are tied low on both sides and left out, like the scan outputs.
+top-equiv: $(TOP_BUILD)/final/vpu_top.def
+	$(EQUIV_CMD) --top vpu_top --work $(TOP_BUILD)/equiv --netlist $(TOP_BUILD)/final/vpu_top.v \
+	    --libs "$(TOP_SLOW_LIBS)" --rtl "$(TOP_RTL)" --stages $(TOP_BUILD)/synth/stages \
+	    --clock clk --clock axi_clk --constant scan_en=0 --layout-port scan_out --layout-pin 'u_slice*/scan_in'
