@@ -9,8 +9,10 @@ JOBS ?= 6
 include tools/tools.mk
 include flow/vpu_slice/rules.mk
 include flow/vpu_top/rules.mk
+include scripts/scan.mk
+include scripts/checks.mk
 
-.PHONY: help bench mutants model model-test ci
+.PHONY: help bench mutants model model-test ci signoff handoff
 
 help:
 	@echo "make ci        checks that run on every landing"
@@ -35,3 +37,12 @@ model-test:
 # checks that run on every landing
 ci:
 	bash scripts/ci.sh
+
+# every level from a clean checkout to GDS, the project's own checks, then the sign-off command
+signoff:
+	$(MAKE) slice-gds slice-abstract
+	$(MAKE) top-gds top-views
+	$(MAKE) slice-scan-shift top-scan-shift
+	$(MAKE) own-checks
+	signoff run signoff/vpu_slice.toml -j $(JOBS)
+	signoff run signoff/vpu_top.toml -j $(JOBS)
