@@ -44,10 +44,10 @@ step "top: synthesis and placement" make top-def
 step "top: early sign-off" make top-early
 
 # testbench, coverage and mutants on the RTL
-step "slice: design, bench, mutants" \
-  signoff run signoff/vpu_slice.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/slice_function
-step "top: design, bench, mutants" \
-  signoff run signoff/vpu_top.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/top_function
+step "slice: design, bench, coverage, mutants" \
+  signoff run signoff/vpu_slice.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/slice_function
+step "top: design, bench, coverage, mutants" \
+  signoff run signoff/vpu_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/top_function
 
 # the project's own checks, each on a bad input
 step "cell-list check fails on a bad netlist" fails python3 scripts/check_approved.py \
