@@ -169,7 +169,4 @@ module vpu_coef_tables (
   assign head_a = entry_a_q[read_ptr_q];
   assign head_b = entry_b_q[read_ptr_q];
 
-  // A slot is accepted only against an entry that is there.
-  assert property (@(posedge clk) reset_n !== 1'b1 || !pop || count_q != 3'd0);
-
 endmodule

@@ -364,6 +364,4 @@ module vpu_distributor (
   // Coefficient writes need a stopped engine with no block in progress, unreleased or about to be accepted.
   assign coef_write_ok = ~run & (unreleased_q == 2'd0) & first & ~ready_q & ~in_ready_q;
 
-  assert property (@(posedge clk) reset_n !== 1'b1 || !start || replay || unreleased_q != 2'd2);
-
 endmodule

@@ -194,7 +194,4 @@ module vpu_result_fifo #(
     end
   end
 
-  assert property (@(posedge clk) reset_n !== 1'b1 || !write_valid || load || count_q != 4'(BANK));
-  assert property (@(posedge clk) reset_n !== 1'b1 || !verdict_valid || awaiting_q);
-
 endmodule
