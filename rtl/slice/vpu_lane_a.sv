@@ -140,37 +140,44 @@ module vpu_lane_a (
   // rounding helpers
   function automatic logic [15:0] round_part(input logic signed [41:0] value);
     logic signed [27:0] quotient;
+    logic [15:0] result;
     quotient = 28'((43'(value) + 43'sd16384) >>> 15);
     if (quotient > 28'sd32767) begin
-      return 16'h7fff;
+      result = 16'h7fff;
+    end else if (quotient < -28'sd32768) begin
+      result = 16'h8000;
+    end else begin
+      result = quotient[15:0];
     end
-    if (quotient < -28'sd32768) begin
-      return 16'h8000;
-    end
-    return quotient[15:0];
+    return result;
   endfunction
 
   function automatic logic [15:0] add_saturate_part(input logic signed [15:0] left, input logic signed [15:0] right);
     logic signed [16:0] sum;
+    logic [15:0] result;
     sum = left + right;
     if (sum > 17'sd32767) begin
-      return 16'h7fff;
+      result = 16'h7fff;
+    end else if (sum < -17'sd32768) begin
+      result = 16'h8000;
+    end else begin
+      result = sum[15:0];
     end
-    if (sum < -17'sd32768) begin
-      return 16'h8000;
-    end
-    return sum[15:0];
+    return result;
   endfunction
 
   // A magnitude is never negative, so its integration can only saturate upwards.
   function automatic logic [31:0] add_saturate_magnitude(input logic signed [31:0] magnitude,
                                                          input logic signed [31:0] old);
     logic signed [32:0] sum;
+    logic [31:0] result;
     sum = magnitude + old;
     if (sum > 33'sd2147483647) begin
-      return 32'h7fff_ffff;
+      result = 32'h7fff_ffff;
+    end else begin
+      result = sum[31:0];
     end
-    return sum[31:0];
+    return result;
   endfunction
 
   // post-add and rounding, cycle 4

@@ -137,30 +137,43 @@ module vpu_lane_b (
   // rounding helpers, saturating on the bits above the result
   function automatic logic [15:0] round_part(input logic signed [41:0] value);
     logic [27:0] upper;
+    logic [15:0] result;
     upper = 28'((43'(value) + 43'sd16384) >>> 15);
     if (upper[27:15] == {13{upper[27]}}) begin
-      return upper[15:0];
+      result = upper[15:0];
+    end else if (upper[27]) begin
+      result = 16'h8000;
+    end else begin
+      result = 16'h7fff;
     end
-    return upper[27] ? 16'h8000 : 16'h7fff;
+    return result;
   endfunction
 
   function automatic logic [15:0] add_saturate_part(input logic [15:0] left, input logic [15:0] right);
     logic [16:0] sum;
+    logic [15:0] result;
     sum = {left[15], left} + {right[15], right};
     if (sum[16] == sum[15]) begin
-      return sum[15:0];
+      result = sum[15:0];
+    end else if (sum[16]) begin
+      result = 16'h8000;
+    end else begin
+      result = 16'h7fff;
     end
-    return sum[16] ? 16'h8000 : 16'h7fff;
+    return result;
   endfunction
 
   // A magnitude is never negative, so its integration can only overflow upwards.
   function automatic logic [31:0] add_saturate_magnitude(input logic [31:0] magnitude, input logic [31:0] old);
     logic [32:0] sum;
+    logic [31:0] result;
     sum = {magnitude[31], magnitude} + {old[31], old};
     if (sum[32] == sum[31]) begin
-      return sum[31:0];
+      result = sum[31:0];
+    end else begin
+      result = 32'h7fff_ffff;
     end
-    return 32'h7fff_ffff;
+    return result;
   endfunction
 
   // sum and difference, rounding, cycle 4

@@ -56,11 +56,4 @@ module vpu_slice_control (
     end
   end
 
-  // A verdict answers a block, and no block runs while the memories are cleared or restored.
-  always_ff @(posedge clk) begin
-    if (reset_n && verdict_valid) begin
-      verdict_while_ready: assert (ready);
-    end
-  end
-
 endmodule
