@@ -161,15 +161,6 @@ module vpu_tb;
     $display("ERROR at cycle %0d (%0t): %s", cycle, $time, message);
   endfunction
 
-  task automatic finish_bench();
-    finishing = 1'b1;
-    $display("test %s: %0d attempts, %0d commits, %0d rollbacks, %0d result beats, %0d samples", test_name,
-             attempt_starts, release_pulses, replay_pulses - reset_replays_total, beats_received, handshake_count);
-    $display("FIGURE cycles %0d", cycle);
-    if (error_count == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL");
-    $finish;
-  endtask
 
   always @(posedge clk) begin
     if (!finishing && error_count >= MAX_ERRORS) begin
@@ -237,6 +228,7 @@ module vpu_tb;
   logic [31:0] mismatch_count_model = 0;
   logic [3:0] last_fail_model = 4'd0;
   logic [2:0] latched_op [int];
+  int data_mode [int];
 
   // block attempts, indexed by sequence number modulo RING
   int att_block [RING];
@@ -269,10 +261,8 @@ module vpu_tb;
   int gap_left = 0;
   int replay_delay = 0;
   int replay_delay_left = 0;
-  longint last_handshake_cycle = 0;
   longint block_end_cycle = -100;
   int handshake_count = 0;
-  int new_block_starts = 0;
   int attempt_starts = 0;
 
   // block start intervals
@@ -306,7 +296,6 @@ module vpu_tb;
   int replay_pulses = 0;
   int release_pulses = 0;
   bit replay_phase_seen [2] = '{1'b0, 1'b0};
-  longint last_verdict_cycle = 0;
 
   // resets
   bit core_trusted = 1'b0;
@@ -331,6 +320,16 @@ module vpu_tb;
   logic [2:0] fault_expected_previous = 3'd0;
 
   `include "vpu_tb_model.svh"
+
+  task automatic finish_bench();
+    finishing = 1'b1;
+    $display("test %s: %0d attempts, %0d commits, %0d rollbacks, %0d result beats, %0d samples", test_name,
+             attempt_starts, release_pulses, replay_pulses - reset_replays_total, beats_received, handshake_count);
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
 
   // model reactions to the resets
 
@@ -411,7 +410,6 @@ module vpu_tb;
       if (hold_pending_writes == 0 && (!ctrl_model[0] || (axi_reset_low && cycle > axi_reset_fall_cycle + AXI_RUN_LAG)))
         fail($sformatf("new block %0d started while RUN is clear", send_block));
       latched_op[send_block] = ctrl_model[3:1];
-      new_block_starts++;
       if (interval_open && cycle - interval_start > interval_max) interval_max = int'(cycle - interval_start);
       if (interval_open) interval_count++;
       interval_start = cycle;
@@ -444,7 +442,6 @@ module vpu_tb;
   function automatic void sample_handshake();
     if (fatal_model && fault_writes_pending == 0) fail("sample accepted in the fatal state");
     handshake_count++;
-    last_handshake_cycle = cycle;
     if (send_slot == 0) start_attempt();
     if (send_slot == SLOTS - 1) begin
       block_end_cycle = cycle;
@@ -493,7 +490,6 @@ module vpu_tb;
     watch_last_beat(judge_seq);
     judge_seq++;
     verdict_late_reported = 1'b0;
-    last_verdict_cycle = cycle;
   endfunction
 
   function automatic void replay_pulse();
@@ -526,7 +522,6 @@ module vpu_tb;
     judge_seq++;
     next_seq = judge_seq;
     verdict_late_reported = 1'b0;
-    last_verdict_cycle = cycle;
     replay_phase_seen[cycle % 2] = 1'b1;
     restoring = 1'b1;
     rewind();

@@ -469,12 +469,12 @@ task automatic arm_injection(input bit lane, input int slot, input int count);
 endtask
 
 // Writes all 256 coefficients back to back. RUN must be clear and the engine idle.
-task automatic load_table(input logic [31:0] key);
+task automatic load_table(input logic [31:0] key, input bit units = 1'b0);
   burst_address.delete();
   burst_data.delete();
   for (int index = 0; index < SLOTS; index++) begin
     burst_address.push_back(REG_COEF + 12'(4 * index));
-    burst_data.push_back(coef_word(key, index));
+    burst_data.push_back(units ? unit_coef(key, index) : coef_word(key, index));
   end
   axi_write_burst();
   for (int index = 0; index < burst_response.size(); index++) begin

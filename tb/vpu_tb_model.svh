@@ -84,12 +84,69 @@ function automatic logic [31:0] shape_word(input logic [31:0] hash);
   return {shape_part(hash), shape_part(second)};
 endfunction
 
-function automatic logic [31:0] sample_word(input int block, input int slot, input int channel);
-  return shape_word(mix32(data_key ^ (block * 32'h9e37_79b9) ^ (slot * 32'h85eb_ca6b) ^ (channel * 32'hc2b2_ae35)));
+function automatic logic [31:0] sample_hash(input int block, input int slot, input int channel);
+  return mix32(data_key ^ (block * 32'h9e37_79b9) ^ (slot * 32'h85eb_ca6b) ^ (channel * 32'hc2b2_ae35));
 endfunction
 
 function automatic logic [31:0] coef_word(input logic [31:0] key, input int index);
   return shape_word(mix32(key ^ (index * 32'h27d4_eb2f) ^ 32'h1656_67b1));
+endfunction
+
+// Rounding boundaries: 16384 rounds up to 1 and 16383 down to 0, -16384 to 0 and -16385 to -1, so an
+// error of either sign in any low bit shows in one of them.
+function automatic logic [15:0] boundary_part(input logic [1:0] choice);
+  case (choice)
+    2'd0: return 16'sd16384;
+    2'd1: return 16'sd16383;
+    2'd2: return -16'sd16384;
+    default: return -16'sd16385;
+  endcase
+endfunction
+
+// unit coefficients (1, j, -1, -j) keep every product exact and invertible
+function automatic logic [31:0] unit_coef(input logic [31:0] key, input int index);
+  case (mix32(key ^ index)[1:0])
+    2'd0: return {16'sd1, 16'sd0};
+    2'd1: return {16'sd0, 16'sd1};
+    2'd2: return {-16'sd1, 16'sd0};
+    default: return {16'sd0, -16'sd1};
+  endcase
+endfunction
+
+function automatic logic [31:0] small_word(input logic [31:0] hash);
+  return {16'(($signed({1'b0, hash[23:16]}) % 201) - 100), 16'(($signed({1'b0, hash[7:0]}) % 201) - 100)};
+endfunction
+
+// The sample whose product with a unit coefficient is (target_i, target_q).
+function automatic logic [31:0] unit_quotient(input longint target_i, input longint target_q, input logic [31:0] coef);
+  if (coef == {16'sd1, 16'sd0}) return {target_i[15:0], target_q[15:0]};
+  if (coef == {16'sd0, 16'sd1}) return {target_q[15:0], 16'(-target_i)};
+  if (coef == {-16'sd1, 16'sd0}) return {16'(-target_i), 16'(-target_q)};
+  return {16'(-target_q), target_i[15:0]};
+endfunction
+
+// Mode 1 (CMAC): small samples, and the last sample of each accumulator's slots brings its sum exactly onto
+// a rounding boundary. Mode 2 (CMUL): every part sits on a boundary. Both need the unit coefficient table.
+function automatic logic [31:0] sample_word(input int block, input int slot, input int channel);
+  logic [31:0] hash;
+  logic [31:0] word;
+  longint sum_i;
+  longint sum_q;
+  int mode;
+  hash = sample_hash(block, slot, channel);
+  mode = data_mode.exists(block) ? data_mode[block] : 0;
+  if (mode == 2) return {boundary_part(hash[1:0]), boundary_part(hash[9:8])};
+  if (mode != 1) return shape_word(hash);
+  if (slot + num_acc < SLOTS) return small_word(hash);
+  sum_i = 0;
+  sum_q = 0;
+  for (int other = slot % num_acc; other < slot; other += num_acc) begin
+    word = small_word(sample_hash(block, other, channel));
+    sum_i += upper_part(word) * upper_part(coef_model[other]) - lower_part(word) * lower_part(coef_model[other]);
+    sum_q += upper_part(word) * lower_part(coef_model[other]) + lower_part(word) * upper_part(coef_model[other]);
+  end
+  return unit_quotient(upper_part({boundary_part(hash[1:0]), 16'd0}) - sum_i,
+                       upper_part({boundary_part(hash[9:8]), 16'd0}) - sum_q, coef_model[slot]);
 endfunction
 
 // Computes every word, both signatures and the verdict of one block attempt. The base is the

@@ -220,6 +220,25 @@ task automatic test_ops();
   set_ctrl(1'b1, OP_MAGSQ, 1'b1);
   run_blocks(1);
   check_all_registers();
+  gap_permille = 0;
+  rs_stall_permille = 0;
+
+  // results on rounding boundaries, so that an error in a low bit of a product or an accumulator shows
+  set_ctrl(1'b0, OP_CMAC, 1'b0);
+  load_table(32'h0b0b_0001, 1'b1);
+  set_ctrl(1'b1, OP_CMAC, 1'b0);
+  for (int item = 0; item < 4; item++) data_mode[blocks_limit + item] = 1;
+  run_blocks(4);
+  set_ctrl(1'b1, OP_CMUL, 1'b1);
+  for (int item = 0; item < 2; item++) data_mode[blocks_limit + item] = 2;
+  run_blocks(2);
+  set_ctrl(1'b1, OP_CMAC, 1'b1);
+  for (int item = 0; item < 2; item++) data_mode[blocks_limit + item] = 1;
+  run_blocks(2);
+  set_ctrl(1'b1, OP_MAGSQ, 1'b0);
+  data_mode[blocks_limit] = 2;
+  run_blocks(1);
+  check_all_registers();
 endtask
 
 // backpressure on both streams
@@ -284,14 +303,17 @@ task automatic test_backpressure();
   rs_hold = 1'b0;
   wait_idle(3000);
 
-  // last beat held back across its verdict
-  block = blocks_limit;
-  blocks_limit += 2;
-  wait_sent(block, 250);
-  rs_hold = 1'b1;
-  wait_clk(60);
-  rs_hold = 1'b0;
-  wait_idle(3000);
+  // last beat held back across its commit, with the next block following
+  for (int round = 0; round < 2; round++) begin
+    set_ctrl(1'b1, round == 0 ? OP_CMUL : OP_CMAC, 1'b1);
+    block = blocks_limit;
+    blocks_limit += 2;
+    wait_sent(block + 1, 0);
+    rs_hold = 1'b1;
+    wait_clk(round == 0 ? 60 : 500);
+    rs_hold = 1'b0;
+    wait_idle(3000);
+  end
 
   // sample gaps sweep one slot at a time through a block
   set_ctrl(1'b1, OP_CMAC, 1'b0);
@@ -317,9 +339,14 @@ task automatic test_rollback();
   set_ctrl(1'b1, OP_CMUL, 1'b1);
   run_blocks(1);
 
-  // lane A, one block: the next block is discarded and follows the resent one
+  // lane A, one block: the next block is discarded and follows the resent one; READY is low in the restore
+  mismatches = mismatch_count_model;
   arm_injection(1'b0, 100, 1);
-  run_blocks(2);
+  blocks_limit += 2;
+  wait_mismatches(mismatches + 1);
+  wait_clk(40);
+  check_model_reg(REG_STATUS);
+  wait_idle(5000);
   check_all_registers();
   write_reg(REG_FAULT, 32'h1);
   check_all_registers();
@@ -390,6 +417,7 @@ task automatic test_rollback();
   replay_delay = 0;
 
   // failures of consecutive blocks: the resend commits and the block after it fails
+  set_ctrl(1'b1, OP_CMUL, 1'b1);
   mismatches = mismatch_count_model;
   arm_injection(1'b0, 30, 1);
   block = blocks_limit;
@@ -551,7 +579,6 @@ task automatic test_axi();
   logic [31:0] data;
   logic [31:0] old;
   logic [1:0] response;
-  logic [1:0] write_response_seen;
   bit done;
   int block;
   int index;
@@ -771,6 +798,12 @@ task automatic test_reset_core();
   core_reset(8);
   wait_idle(5000);
   check_all_registers();
+
+  // READY stays low through the memory clear
+  core_reset(8);
+  wait_clk(60);
+  check_reg(REG_STATUS, 32'h0);
+  wait_idle(5000);
 
   // between the last sample of a block and its verdict
   set_ctrl(1'b1, OP_CMAC, 1'b1);
