@@ -38,11 +38,14 @@ model-test:
 ci:
 	bash scripts/ci.sh
 
-# every level from a clean checkout to GDS, the project's own checks, then the sign-off command
+# every level from a clean checkout to GDS, the sign-off command, then the project's own checks
+# RECORD=--record writes the main figures into runs/signoff.csv.
+RECORD ?=
+
 signoff:
 	$(MAKE) slice-gds slice-abstract
 	$(MAKE) top-gds top-views
+	signoff run signoff/vpu_slice.toml -j $(JOBS) $(RECORD) --out $(BUILD)/vpu_slice/signoff
+	signoff run signoff/vpu_top.toml -j $(JOBS) $(RECORD) --out $(BUILD)/vpu_top/signoff
 	$(MAKE) slice-scan-shift top-scan-shift
 	$(MAKE) own-checks
-	signoff run signoff/vpu_slice.toml -j $(JOBS)
-	signoff run signoff/vpu_top.toml -j $(JOBS)
