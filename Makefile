@@ -6,6 +6,9 @@ ROOT := $(CURDIR)
 BUILD := build
 JOBS ?= 6
 
+# The layout-versus-schematic extraction crashed (exit -11) in a shell with no HOME, so give it one.
+export HOME := $(or $(HOME),/tmp)
+
 include tools/tools.mk
 include flow/vpu_slice/rules.mk
 include flow/vpu_top/rules.mk

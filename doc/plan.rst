@@ -864,3 +864,12 @@ The message model counts the discarded next block as released at a rollback,
 where the RTL keeps it counted (``STATUS.UNRELEASED``), and it marks an attempt
 as injected when its slot ``SLOT`` is accepted, where the RTL decides at the
 attempt's first sample. Neither difference changes the protocol.
+
+RTL freeze
+==========
+
+The RTL is frozen as of the first full pass through routing, GDS and
+sign-off at both levels (commit ``286bdec``, "Return once from the lanes'
+saturation functions and drop the slice's reset-blind assertion"). From here
+on an RTL change needs a reason from a report, a review or a failing test,
+and the commit that makes it and its record in ``runs/`` give that reason.
