@@ -32,3 +32,5 @@ vpu_slice_ir_fed_1,2026-12-23,vpu_slice,sign-off power and ir,,,,,,,,slice drop 
 top-18,2026-12-23,vpu_top,GDS,0.560,0.000,0.079,0,0,383404,15115,rebuilt from synthesis by make top-gds with the slice's GDS in the merge; layout as top-15; hand-off views (make top-views) and equivalence of the routed netlist with the RTL (make top-equiv) pass; see vpu_top_handoff_1.rst
 vpu_top_signoff_1,2026-12-23,vpu_top,sign-off,1.029,0.000,0.100,,0,383404,15115,SIGNOFF FAIL on gatesim; equiv; rtl; levels and record; equiv and rtl differ only at u_slice0/scan_in; layout; timing and decks pass; 204.0 mW; IR drop 0.24%; 13 min 54 s on 6 cores; see vpu_top_signoff_1.rst
 vpu_top_signoff_2,2026-12-23,vpu_top,sign-off (equiv rtl gatesim),,,,,,,,slices' scan inputs held at 0 under [[inserted]]; equiv and rtl pass; gatesim fails on the slice RTL's assertion as before and is now pending with levels and record
+signoff_2,2026-12-23,vpu_slice,sign-off,0.399,0.000,0.030,0,0,335831,22212,SIGNOFF PASS from a clean checkout; see signoff_2.rst
+signoff_2,2026-12-23,vpu_top,sign-off,1.029,0.000,0.100,0,0,383404,15115,SIGNOFF PASS from a clean checkout; levels passed on the slice run

@@ -68,7 +68,7 @@ check-channels:
 	python3 scripts/check_channels.py --def $(CHECK_TOP_DEF) --lef $(CHECK_SLICE_LEF)
 
 # the slice's starting utilization, from the floorplan's arithmetic and the placed slice
-check-utilization:
+check-utilization: slice-def
 	python3 scripts/check_utilization.py --netlist build/vpu_slice/synth/vpu_slice.v \
 	    --def build/vpu_slice/placed/vpu_slice.def $(foreach lef,$(CHECK_CELL_LEFS),--lef $(lef)) \
 	    --floorplan flow/vpu_slice/floorplan.tcl
