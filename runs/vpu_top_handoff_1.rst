@@ -69,7 +69,7 @@ these rules, so that the views and the SPEF match the corners that sign-off time
 Equivalence
 -----------
 
-``make top-equiv`` proves the routed netlist equal to the RTL with eqcheck, in the functional mode (``scan_en`` at
+``make top-equiv`` proves the routed netlist equal to the RTL with the equivalence checker, in the functional mode (``scan_en`` at
 0), register by register, with the 1,165 antenna diodes let off as cells that only load a net. The layout feeds the slices' ``scan_in`` from the ends of the top's own chains, which the
 RTL joins to ``scan_in`` directly, so ``tools/equivalence.py`` now takes ``--layout-pin u_slice*/scan_in`` and ties
 those pins low in both netlists. With ``u_slice1/scan_in`` alone left out, the check fails on ``u_slice0.scan_in``

@@ -56,7 +56,7 @@ trees, hold buffers, tie cells and antenna diodes.
 - DRC did not check density. The IR figures assume ideal supplies on the top's TopMetal2 straps; the chip's bump plan
   is not known here.
 - The slice's hold margin at the fast corner is +30 ps, at a scratchpad data input.
-- The hand-off SDC sources the sign-off command's helper for the port budgets; integrators without it need the
+- The hand-off SDC sources the sign-off command's SDC procedures for the port budgets; integrators without it need the
   numbers resolved.
 - The protocol models are scaled down (see the specification, section Protocol models).
 
