@@ -15,7 +15,7 @@ include flow/vpu_top/rules.mk
 include scripts/scan.mk
 include scripts/checks.mk
 
-.PHONY: help bench mutants model model-test ci signoff handoff
+.PHONY: help bench mutants model model-test ci signoff handoff reset-x
 
 help:
 	@echo "make ci        checks that run on every landing"
@@ -33,6 +33,23 @@ mutants:
 
 model:
 	$(MAKE) -C model/murphi
+
+# four-state test: no control output of the top is unknown once both resets have acted
+RESET_X := $(BUILD)/reset_x
+KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+reset-x:
+	mkdir -p $(RESET_X)
+	{ echo "-v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v"; \
+	  echo "-v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v"; \
+	  echo "-Itb"; \
+	  for model in 1P_256x32_c2_bm_bist 2P_256x32_c2_bm_bist 1P_core_behavioral_bm_bist 2P_core_behavioral_bm_bist_ideal; do \
+	    echo "$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_$$model.v"; done; \
+	  python3 -c 'import glob, json; [print(path) for entry in json.load(open("designs/vpu_top.json"))["files"] for path in sorted(glob.glob(entry))]'; \
+	  echo "tb/vpu_reset_x_tb.sv"; } > $(RESET_X)/files.f
+	$(call SIM_RTL,vpu_reset_x_tb) $(RESET_X)/files.f +period_ns=7.142 > $(RESET_X)/run.log 2>&1 || { tail -n 20 $(RESET_X)/run.log; exit 1; }
+	grep '^RESET-X' $(RESET_X)/run.log
+	grep -q '^RESET-X PASS' $(RESET_X)/run.log
 
 model-test:
 	python3 -m pytest -q tests/test_model.py

@@ -30,6 +30,7 @@ jobs=${JOBS:-6}
 
 step "locked limits" signoff lock
 step "reference model" python3 -m pytest -q tests/test_model.py
+step "four-state reset test" make reset-x
 
 # slice through global placement, with its checks, the equivalence proof and the early sign-off run
 step "slice: synthesis" make slice-synth
