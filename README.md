@@ -33,6 +33,7 @@ RTL freeze).
 | plain channels between slices | <= 40 um | | 39.84 um | `make own-checks` |
 | DRC (kit deck with extra rules), LVS | clean | clean | clean | sign-off |
 | equivalence of the final netlist | proved | proved (495 of 7,817 points of the RTL check by random cycles) | proved | sign-off `equiv`, `rtl` |
+| control outputs known after reset, four-state | none unknown | | pass | `make reset-x` |
 | scan chains, shift simulation | every chain | 4 chains, 560 to 561 flops | 4 chains of 3,292 to 3,297, 1 of 168 | `make slice-scan-shift top-scan-shift` |
 | coverage, mutants | 90%; 85% and 70% | 100%; 100% and 90% | 99.8% lines; 100% and 95% | sign-off |
 | size | about 18,500 a slice, 11,000 at the top, 85,000 in all | 17,730 synthesized, 22,212 placed | 9,721 synthesized, 15,115 placed | sign-off |
@@ -81,6 +82,7 @@ sign-off command `signoff`, which judges every level. Built files go to `build/`
 |---|---|
 | `make ci` | the checks of every landing (the test command): bench and mutants at both levels, the slice through global placement with its checks, the equivalence proof and the early sign-off run, the top on the slice's views |
 | `make bench` | the testbench on the RTL, at both levels |
+| `make reset-x` | the four-state test that no control output is unknown after reset |
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
 | `make signoff` | every level from a clean checkout to GDS and the hand-off views, the sign-off command at both levels, the scan shift simulation and the own checks (about 35 minutes on 8 cores); `RECORD=--record` writes `runs/signoff.csv` |
 | `make slice-place`, `make top-place` | a level through placement |
