@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.215]
+
+# outline at RTL freeze: the square die whose core holds cells and SRAMs at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1157100                       # 1,075.68 um square

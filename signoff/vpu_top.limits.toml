@@ -71,3 +71,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_block_cycles"
 max = 263
+
+# outline at RTL freeze: four slices of the 52% outline, the 40 um channel and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 5662500                       # 2,232.48 x 2,536.38 um
