@@ -1,7 +1,7 @@
 // Four-state check that no control output of vpu_top is unknown once both resets have been applied
 module vpu_reset_x_tb;
 
-  localparam int CHECK_CYCLES = 400;
+  localparam int CLEAR_CYCLES = 330;
 
   real period_ns = 7.142;
   real half_period_ns = 3.571;
@@ -114,26 +114,85 @@ module vpu_reset_x_tb;
     end
   end
 
-  // One register read once the memory clear has run, so the read path is seen to settle too.
-  initial begin
-    repeat (8) @(negedge clk);
-    rst_n = 1'b1;
-    axi_aresetn = 1'b1;
-    checking = 1'b1;
-    repeat (300) @(negedge clk);
+  // reads and writes in axi_clk
+  // Each request is driven at a falling clk edge and taken at the next rising axi_clk edge that finds its ready high.
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    data = 'x;
+    response = 'x;
     while (axi_clk !== 1'b1) @(negedge clk);
-    axi_araddr = 12'h004;
+    axi_araddr = address;
     axi_arvalid = 1'b1;
     for (int wait_cycles = 0; wait_cycles < 40 && !(axi_clk === 1'b0 && axi_arready === 1'b1); wait_cycles++) @(negedge clk);
     @(negedge clk);
     axi_arvalid = 1'b0;
     axi_araddr = 'x;
-    repeat (CHECK_CYCLES - 300) @(negedge clk);
-    if (unknown_cycles == 0) begin
+    for (int wait_cycles = 0; wait_cycles < 40 && axi_rvalid !== 1'b1; wait_cycles++) @(negedge clk);
+    data = axi_rdata;
+    response = axi_rresp;
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data);
+    bit address_taken;
+    bit data_taken;
+    while (axi_clk !== 1'b1) @(negedge clk);
+    axi_awaddr = address;
+    axi_awvalid = 1'b1;
+    axi_wdata = data;
+    axi_wstrb = 4'hf;
+    axi_wvalid = 1'b1;
+    for (int wait_cycles = 0; wait_cycles < 40 && (axi_awvalid || axi_wvalid); wait_cycles++) begin
+      @(negedge clk);
+      if (axi_clk === 1'b0) begin
+        address_taken = axi_awvalid && axi_awready === 1'b1;
+        data_taken = axi_wvalid && axi_wready === 1'b1;
+        @(negedge clk);
+        if (address_taken) begin
+          axi_awvalid = 1'b0;
+          axi_awaddr = 'x;
+        end
+        if (data_taken) begin
+          axi_wvalid = 1'b0;
+          axi_wdata = 'x;
+          axi_wstrb = 'x;
+        end
+      end
+    end
+    for (int wait_cycles = 0; wait_cycles < 40 && axi_bvalid !== 1'b1; wait_cycles++) @(negedge clk);
+  endtask
+
+  // Once the memory clear has run, STATUS must read READY alone, and sb_ready must rise when RUN is set. A slice
+  // ready flag that the reset left unknown shows in these two values only, because sb_ready stays low while RUN is
+  // clear.
+  int wrong_values = 0;
+  logic [31:0] status;
+  logic [1:0] response;
+
+  initial begin
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    axi_aresetn = 1'b1;
+    checking = 1'b1;
+    repeat (CLEAR_CYCLES) @(negedge clk);
+
+    axi_read(12'h004, status, response);
+    if (status !== 32'h1 || response !== 2'd0) begin
+      wrong_values++;
+      $display("STATUS after the memory clear reads %h (response %b), expected 00000001", status, response);
+    end
+
+    axi_write(12'h000, 32'h1);
+    for (int wait_cycles = 0; wait_cycles < 40 && sb_ready !== 1'b1; wait_cycles++) @(negedge clk);
+    if (sb_ready !== 1'b1) begin
+      wrong_values++;
+      $display("sb_ready is %b with RUN set after the memory clear", sb_ready);
+    end
+    repeat (40) @(negedge clk);
+
+    if (unknown_cycles == 0 && wrong_values == 0) begin
       $display("RESET-X PASS");
     end else begin
-      $display("RESET-X FAIL: control outputs unknown in %0d cycles", unknown_cycles);
-      $error("control outputs unknown after reset");
+      $display("RESET-X FAIL: control outputs unknown in %0d cycles, %0d wrong values", unknown_cycles, wrong_values);
+      $error("control outputs unknown or wrong after reset");
     end
     $finish;
   end
