@@ -27,6 +27,8 @@ export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_sl
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 export CORNERS = slow fast
+# every stage estimates wires at each corner with the spread that sign-off extracts with
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/corner_rc.tcl
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(SLICE_FLOW)/floorplan.tcl
@@ -65,9 +67,10 @@ export POST_CTS_TCL = $(SLICE_FLOW)/cts.tcl
 export SLICE_CONSTRAINTS = $(SDC_FILE)
 
 # timing repair
-# The SRAMs' inputs need 0.80 to 0.91 ns of hold at the slow corner. Hold repair aims 0.1 ns past every
-# requirement at both corners, which leaves room for the step from estimated to extracted wires.
-export HOLD_SLACK_MARGIN = 0.1
+# The SRAMs' inputs need 0.80 to 0.91 ns of hold at the slow corner. Hold repair aims 0.15 ns past every
+# requirement at both corners, because global routing overestimates the long write-bus nets that also feed the
+# signatures, and at the scratchpad inputs extraction took up to 0.09 ns from the estimate.
+export HOLD_SLACK_MARGIN = 0.15
 
 # routing and fill
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route.tcl

@@ -65,7 +65,7 @@ $(SLICE_NETLIST): $(SLICE_STAMPS)/synth
 # floorplan: outline, macros, ports, rows, power grid, scan flops
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 
-SLICE_FLOORPLAN_INPUTS := $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/floorplan.tcl $(SLICE_FLOW)/tracks.tcl \
+SLICE_FLOORPLAN_INPUTS := $(SLICE_FLOW)/config.mk flow/corner_rc.tcl $(SLICE_FLOW)/floorplan.tcl $(SLICE_FLOW)/tracks.tcl \
     $(SLICE_FLOW)/routing_layers.tcl $(SLICE_FLOW)/scan_swap.tcl $(SLICE_FLOW)/macros.tcl $(SLICE_FLOW)/pins.tcl \
     $(SLICE_FLOW)/rows.tcl $(SLICE_FLOW)/pdn.tcl $(SLICE_SDC)
 
@@ -83,13 +83,13 @@ slice-global-place: $(SLICE_RESULTS)/3_3_place_gp.odb
 slice-place: $(SLICE_RESULTS)/3_place.odb
 
 $(SLICE_STAMPS)/global_place: FORCE | $(SLICE_RESULTS)/2_floorplan.odb
-	@$(call slice_stamp,$(SLICE_RESULTS)/2_floorplan.odb $(SLICE_FLOW)/scan_stitch.tcl $(SLICE_FLOW)/pins.tcl $(SLICE_FLOW)/config.mk)
+	@$(call slice_stamp,$(SLICE_RESULTS)/2_floorplan.odb $(SLICE_FLOW)/scan_stitch.tcl $(SLICE_FLOW)/pins.tcl $(SLICE_FLOW)/config.mk flow/corner_rc.tcl)
 
 $(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_STAMPS)/global_place
 	$(SLICE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(SLICE_STAMPS)/place: FORCE | $(SLICE_RESULTS)/3_3_place_gp.odb
-	@$(call slice_stamp,$(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_FLOW)/place_repair.tcl $(SLICE_FLOW)/config.mk)
+	@$(call slice_stamp,$(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_FLOW)/place_repair.tcl $(SLICE_FLOW)/config.mk flow/corner_rc.tcl)
 
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_STAMPS)/place
 	$(SLICE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -110,7 +110,7 @@ $(SLICE_BUILD)/reports/place_timing.rpt: $(SLICE_STAMPS)/timing
 slice-cts: $(SLICE_RESULTS)/4_cts.odb
 
 $(SLICE_STAMPS)/cts: FORCE | $(SLICE_RESULTS)/3_place.odb
-	@$(call slice_stamp,$(SLICE_RESULTS)/3_place.odb $(SLICE_SDC) $(SLICE_FLOW)/cts.tcl $(SLICE_FLOW)/config.mk \
+	@$(call slice_stamp,$(SLICE_RESULTS)/3_place.odb $(SLICE_SDC) $(SLICE_FLOW)/cts.tcl $(SLICE_FLOW)/config.mk flow/corner_rc.tcl \
 	    $(TOOLS_DIR)/layout.mk)
 
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_STAMPS)/cts
@@ -120,7 +120,7 @@ $(SLICE_RESULTS)/4_cts.odb: $(SLICE_STAMPS)/cts
 slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
 
 $(SLICE_STAMPS)/grt: FORCE | $(SLICE_RESULTS)/4_cts.odb
-	@$(call slice_stamp,$(SLICE_RESULTS)/4_cts.odb $(SLICE_FLOW)/config.mk $(SLICE_FLOW)/global_route.tcl \
+	@$(call slice_stamp,$(SLICE_RESULTS)/4_cts.odb $(SLICE_FLOW)/config.mk flow/corner_rc.tcl $(SLICE_FLOW)/global_route.tcl \
 	    $(SLICE_FLOW)/route_ready.py)
 
 $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_STAMPS)/grt
@@ -133,7 +133,7 @@ $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_STAMPS)/grt
 slice-route: $(SLICE_RESULTS)/5_route.odb
 
 $(SLICE_STAMPS)/route: FORCE | $(SLICE_RESULTS)/5_1_grt.odb
-	@$(call slice_stamp,$(SLICE_RESULTS)/5_1_grt.odb $(SLICE_FLOW)/config.mk)
+	@$(call slice_stamp,$(SLICE_RESULTS)/5_1_grt.odb $(SLICE_FLOW)/config.mk flow/corner_rc.tcl)
 
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_STAMPS)/route
 	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -259,9 +259,13 @@ $(SLICE_BUILD)/views/vpu_slice_views.sdc: $(SLICE_STAMPS)/views
 	rm -f $(@D)/insertion_ns.txt
 	grep -v '^set_driving_cell' $(SLICE_SDC) > $@
 
+SLICE_CAP_SCALE_slow := 1.12
+SLICE_CAP_SCALE_typ := 1
+SLICE_CAP_SCALE_fast := 0.88
+
 $(SLICE_BUILD)/views/vpu_slice_%.lib: $(SLICE_BUILD)/views/vpu_slice_views.sdc
 	SLICE_DB=$(SLICE_VIEW_DB) SLICE_STAGE=$(SLICE_VIEW_STAGE) SLICE_SDC=$(SLICE_BUILD)/views/vpu_slice_views.sdc \
-	SLICE_CORNER=$* SLICE_SPEF=$(@D)/vpu_slice_$*.spef PLATFORM_DIR=$(SLICE_PLATFORM) \
+	SLICE_CORNER=$* SLICE_SPEF=$(@D)/vpu_slice_$*.spef SLICE_CAP_SCALE=$(SLICE_CAP_SCALE_$*) PLATFORM_DIR=$(SLICE_PLATFORM) \
 	SLICE_LIBS="$(SLICE_$(subst slow,SLOW,$(subst fast,FAST,$(subst typ,TYP,$*)))_LIBS)" SLICE_VIEW=$@ \
 	$(if $(filter slow,$*),SLICE_INSERTION=$(@D)/insertion_ns.txt) \
 	    $(LAYOUT_CMD) $(SLICE_FLOW)/views.tcl > $(@D)/views_$*.log 2>&1 || (tail -20 $(@D)/views_$*.log; exit 1)

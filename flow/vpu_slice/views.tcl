@@ -12,9 +12,28 @@ set routed [expr {$::env(SLICE_STAGE) eq "routed"}]
 set ::clock_tree_built $routed
 read_sdc $::env(SLICE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The platform's extraction rules are nominal. The slow and fast views take maximum and minimum RC as the
+# nominal capacitance times 1.12 and 0.88, as sign-off does, written as the SPEF's capacitance unit.
 if {$routed} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $::env(SLICE_SPEF)
+    set nominal $::env(SLICE_SPEF).nominal
+    write_spef $nominal
+    set source [open $nominal]
+    set spef [open $::env(SLICE_SPEF) w]
+    set scaled 0
+    while {[gets $source line] >= 0} {
+        if {!$scaled && [string match {\*C_UNIT *} $line]} {
+            set line "*C_UNIT $::env(SLICE_CAP_SCALE) PF"
+            set scaled 1
+        }
+        puts $spef $line
+    }
+    close $source
+    close $spef
+    file delete $nominal
+    if {!$scaled} {
+        error "no *C_UNIT line in the extracted SPEF"
+    }
     read_spef $::env(SLICE_SPEF)
 } else {
     estimate_parasitics -placement

@@ -29,6 +29,8 @@ export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(TABLE)_slow_1p08V_125C.lib $(SLI
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(TABLE)_fast_1p32V_m55C.lib $(SLICE_VIEWS)/vpu_slice_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(TABLE)_typ_1p20V_25C.lib
 export CORNERS = slow fast
+# every stage estimates wires at each corner with the spread that sign-off extracts with
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/corner_rc.tcl
 
 # floorplan
 # The outline follows from the slice's side (outline.py report prints the sums).

@@ -65,7 +65,7 @@ $(TOP_NETLIST): $(TOP_STAMPS)/synth $(TOP_BUILD)/cells/approved.mk
 # floorplan: outline, slices, coefficient tables, pins, rows, power grid
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
-TOP_FLOORPLAN_INPUTS := $(TOP_FLOW)/config.mk $(TOP_FLOW)/outline.py $(TOP_FLOW)/tracks.tcl $(TOP_FLOW)/layers.tcl \
+TOP_FLOORPLAN_INPUTS := $(TOP_FLOW)/config.mk flow/corner_rc.tcl $(TOP_FLOW)/outline.py $(TOP_FLOW)/tracks.tcl $(TOP_FLOW)/layers.tcl \
     $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/rows.tcl $(TOP_FLOW)/pdn.tcl $(TOP_SDC) \
     flow/vpu_slice/scan_swap.tcl
 
@@ -82,7 +82,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan $(TOP_NETLIST)
 top-place: $(TOP_RESULTS)/3_place.odb
 
 $(TOP_STAMPS)/place: $(TOP_RESULTS)/2_floorplan.odb FORCE
-	@$(call top_stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/channels.tcl \
+	@$(call top_stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/config.mk flow/corner_rc.tcl $(TOP_FLOW)/channels.tcl \
 	    $(TOP_FLOW)/scan_stitch.tcl)
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place $(TOP_RESULTS)/2_floorplan.odb
@@ -119,7 +119,7 @@ top-early: $(TOP_BUILD)/placed/vpu_top.def
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
 $(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_place.odb FORCE
-	@$(call top_stamp,$(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/channels.tcl \
+	@$(call top_stamp,$(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/config.mk flow/corner_rc.tcl $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/channels.tcl \
 	    $(TOP_SDC))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts $(TOP_RESULTS)/3_place.odb
@@ -129,7 +129,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts $(TOP_RESULTS)/3_place.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 
 $(TOP_STAMPS)/route: $(TOP_RESULTS)/4_cts.odb FORCE
-	@$(call top_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/layers.tcl $(TOP_FLOW)/antennas.tcl \
+	@$(call top_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/config.mk flow/corner_rc.tcl $(TOP_FLOW)/layers.tcl $(TOP_FLOW)/antennas.tcl \
 	    $(TOP_FLOW)/channels.tcl)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route $(TOP_RESULTS)/4_cts.odb

@@ -199,3 +199,34 @@ for {set chain 0} {$chain <= $axi_chain} {incr chain} {
   set input_net [port_net $block "scan_in\[$chain\]"]
   insert_buffer -net [$input_net getName] -buffer_cell $port_buffer -buffer_name scan_input -net_name scan_input
 }
+
+# port buffers
+# The timing-driven placer's repairs can fold a port's buffer into the logic behind it (rs_ready lost its buffer so
+# in one run). Every port that switches gets its buffer back, and its net is then kept as it stands through the
+# later repairs. The clock ports are left to the tree builder.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set rebuffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net isSpecial] || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set buffered 0
+  if {[llength $iterms] == 1} {
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    set buffered [get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer]
+  }
+  if {!$buffered} {
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
+    incr rebuffered
+    set net [$bterm getNet]
+  }
+  $net setDoNotTouch 1
+}
+utl::info FLW 139 "$rebuffered ports buffered again after placement; every signal port's net kept from here on"
