@@ -15,7 +15,7 @@ include flow/vpu_top/rules.mk
 include scripts/scan.mk
 include scripts/checks.mk
 
-.PHONY: help bench mutants model model-test ci signoff handoff reset-x
+.PHONY: help bench mutants model model-test ci signoff handoff reset-x layout-table size-table
 
 help:
 	@echo "make ci        checks that run on every landing"
@@ -69,3 +69,20 @@ signoff:
 	signoff run signoff/vpu_top.toml -j $(JOBS) $(RECORD) --out $(BUILD)/vpu_top/signoff
 	$(MAKE) slice-scan-shift top-scan-shift
 	$(MAKE) own-checks
+
+# everything that chip integration takes, in one folder with its manifest and checksums
+handoff: $(TOP_HANDOFF)/MANIFEST.txt
+
+# generated tables of the documents, each written from the routed databases of the checkout's build
+DOC_RUN ?= make signoff on commit $(shell git rev-parse --short HEAD)
+SIZE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+    $(foreach sram,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef) \
+    $(BUILD)/vpu_slice/views/vpu_slice.lef
+
+layout-table: $(BUILD)/vpu_top/final/vpu_top.def
+	python3 scripts/integration_layout.py --def $< --run "$(DOC_RUN)" --out doc/integration_layout.rst
+
+size-table: $(BUILD)/vpu_slice/final/vpu_slice.def $(BUILD)/vpu_top/final/vpu_top.def
+	python3 scripts/size_table.py --level vpu_slice $(BUILD)/vpu_slice/synth/vpu_slice.v $(BUILD)/vpu_slice/final/vpu_slice.def \
+	    --level vpu_top $(BUILD)/vpu_top/synth/vpu_top.v $(BUILD)/vpu_top/final/vpu_top.def \
+	    $(foreach lef,$(SIZE_LEFS),--lef $(lef)) --rst doc/size.rst

@@ -189,7 +189,9 @@ TOP_HANDOFF_FILES := vpu_top.gds vpu_top.lef vpu_top.v vpu_top_func.sdc vpu_top_
     $(foreach corner,slow typ fast,vpu_top_$(corner).lib vpu_top_$(corner).spef) \
     approved.txt dont_use.txt approved_cells.py
 
-top-views: $(TOP_HANDOFF)/MANIFEST.txt
+.PHONY: top-chains top-chains-case
+
+top-views: $(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_FILES))
 
 $(TOP_HANDOFF)/vpu_top.gds: $(TOP_BUILD)/final/vpu_top.gds
 	mkdir -p $(@D)
@@ -220,10 +222,8 @@ $(TOP_HANDOFF)/vpu_top_%.lib: $(TOP_BUILD)/final/vpu_top.def $(TOP_VIEWS)/vpu_to
 $(TOP_HANDOFF)/vpu_top_%.spef: $(TOP_HANDOFF)/vpu_top_%.lib
 	test -s $@
 
-# Each mode's constraints as one file, with the shared file read in place.
-$(TOP_HANDOFF)/vpu_top_%.sdc: constraints/vpu_top_%.sdc $(TOP_SDC)
-	mkdir -p $(@D)
-	sed -e '/^source constraints\/vpu_top.sdc/{r $(TOP_SDC)' -e 'd}' $< > $@
+# standalone constraints of each mode, their read-back and the port table
+include $(TOP_FLOW)/handoff_timing.mk
 
 $(TOP_HANDOFF)/approved_cells.py: scripts/approved_cells.py
 	mkdir -p $(@D)
@@ -233,7 +233,60 @@ $(TOP_HANDOFF)/%.txt: $(TOP_BUILD)/cells/%.txt
 	mkdir -p $(@D)
 	cp $< $@
 
-$(TOP_HANDOFF)/MANIFEST.txt: $(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_FILES)) $(TOP_FLOW)/manifest.py
+# scan chains, traced through the routed top and the routed slice
+TOP_CHAINS = CHAIN_LIBERTY=$(TOP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(LAYOUT_CMD) $(TOP_FLOW)/scan_chains.tcl
+
+top-chains: $(TOP_HANDOFF)/vpu_top_scan_chains.txt
+
+$(TOP_HANDOFF)/vpu_top_scan_chains.txt: $(TOP_BUILD)/final/vpu_top.def $(SLICE_FINAL)/vpu_slice.def \
+    $(TOP_FLOW)/scan_chains.tcl
+	mkdir -p $(@D) $(TOP_VIEWS)
+	rm -f $@
+	TOP_DB=$(TOP_FINAL_DB) SLICE_DB=$(SLICE_RESULTS)/6_final.odb CHAIN_FILE=$@ $(TOP_CHAINS) \
+	    > $(TOP_VIEWS)/scan_chains.log 2>&1 || (tail -20 $(TOP_VIEWS)/scan_chains.log; exit 1)
+	grep -A 10 '^wrote' $(TOP_VIEWS)/scan_chains.log
+
+# The tracer must describe the small case exactly, and stop on each broken case without writing a description.
+TOP_CHAIN_CASE := $(TOP_BUILD)/chains_case
+top_chain_case = TOP_DB=tests/cases/scan_chain_$(1).def SLICE_DB=tests/cases/scan_chain_block.def \
+    CHAIN_LEFS="$(TOP_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(TOP_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    tests/cases/scan_chain_block.lef" CHAIN_FILE=$(TOP_CHAIN_CASE)/$(1).txt $(TOP_CHAINS) > $(TOP_CHAIN_CASE)/$(1).log 2>&1
+
+top-chains-case:
+	mkdir -p $(TOP_CHAIN_CASE)
+	rm -f $(TOP_CHAIN_CASE)/*.txt
+	$(call top_chain_case,top) || (tail -20 $(TOP_CHAIN_CASE)/top.log; exit 1)
+	grep -qE '^ +0  scan_in\[0\] +scan_out\[0\] +clk +6 +2  true$$' $(TOP_CHAIN_CASE)/top.txt
+	grep -qE '^ +5  inverted  u_block1/first$$' $(TOP_CHAIN_CASE)/top.txt
+	for case in cut bypass; do \
+	  if $(call top_chain_case,$$case); then echo "the tracer described the broken case $$case"; exit 1; fi; \
+	  grep ERROR $(TOP_CHAIN_CASE)/$$case.log; \
+	done
+	grep -q 'FLW-0171.* top_second/SCD is not connected' $(TOP_CHAIN_CASE)/cut.log
+	grep -q 'FLW-0180.* on no chain, such as top_first' $(TOP_CHAIN_CASE)/bypass.log
+	test ! -e $(TOP_CHAIN_CASE)/cut.txt -a ! -e $(TOP_CHAIN_CASE)/bypass.txt
+
+# hand-off bundle for chip integration
+# The netlist instantiates vpu_slice, so the slice's timing models go with it. The port notes are written apart
+# from the layout, and make stops while one of the notes is missing.
+TOP_HANDOFF_DOCS := doc/integration.rst doc/integration_ports.rst doc/integration_layout.rst
+TOP_HANDOFF_BUNDLE := $(TOP_HANDOFF_FILES) vpu_top_scan_chains.txt \
+    $(foreach corner,slow typ fast,vpu_slice_$(corner).lib) $(notdir $(TOP_HANDOFF_DOCS))
+
+$(TOP_HANDOFF)/vpu_slice_%.lib: $(TOP_SLICE_VIEWS)/vpu_slice_%.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_HANDOFF_DOCS):
+	@echo "$@ is missing, and the hand-off bundle needs it"
+	@exit 1
+
+$(TOP_HANDOFF)/%.rst: doc/%.rst
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_HANDOFF)/MANIFEST.txt: $(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_BUNDLE)) $(TOP_FLOW)/manifest.py
 	python3 $(TOP_FLOW)/manifest.py --folder $(TOP_HANDOFF) \
 	    --view vpu_top.gds "$(TOP_BUILD)/final/vpu_top.gds" "copy of the merged GDS of make top-gds" \
 	    --view vpu_top.lef "$(TOP_FINAL_DB) $(TOP_FLOW)/abstract.tcl" "abstract of the routed database" \
@@ -243,11 +296,17 @@ $(TOP_HANDOFF)/MANIFEST.txt: $(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_FILES)) $
 	        "timing model at the $(corner) corner alone, from the flow constraints without set_driving_cell, propagated clocks, parasitics of vpu_top_$(corner).spef" \
 	        --view vpu_top_$(corner).spef "$(TOP_FINAL_DB) $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules" \
 	        "extraction with the platform's rules, capacitance unit $(TOP_CAP_SCALE_$(corner)) pF") \
-	    --view vpu_top_func.sdc "constraints/vpu_top_func.sdc $(TOP_SDC)" "functional mode, as sign-off reads it" \
-	    --view vpu_top_shift.sdc "constraints/vpu_top_shift.sdc" "scan shift mode, as sign-off reads it" \
+	    $(foreach mode,$(TOP_MODES),--view vpu_top_$(mode).sdc \
+	        "constraints/vpu_top_$(mode).sdc $(TOP_SDC) $(TOP_BUILD)/final/vpu_top.def $(TOP_HANDOFF)/vpu_top_slow.spef $(TOP_HANDOFF)/vpu_top_fast.spef $(TOP_FLOW)/handoff_sdc.tcl" \
+	        "$(mode) mode, every value resolved, sources nothing") \
 	    --view approved.txt "$(TOP_BUILD)/cells/approved.txt" "approved cell list of the top, by scripts/approved_cells.py" \
 	    --view dont_use.txt "$(TOP_BUILD)/cells/dont_use.txt" "cells left out, each with its reason" \
-	    --view approved_cells.py "scripts/approved_cells.py" "the cell-list script"
+	    --view approved_cells.py "scripts/approved_cells.py" "the cell-list script" \
+	    --view vpu_top_scan_chains.txt "$(TOP_FINAL_DB) $(SLICE_RESULTS)/6_final.odb $(TOP_FLOW)/scan_chains.tcl" \
+	        "scan chains in shift order with test control, traced along the scan data inputs of both routed databases" \
+	    $(foreach corner,slow typ fast,--view vpu_slice_$(corner).lib "$(TOP_SLICE_VIEWS)/vpu_slice_$(corner).lib" \
+	        "timing model of vpu_slice at the $(corner) corner, from make slice-abstract, for the instances in vpu_top.v") \
+	    $(foreach doc,$(TOP_HANDOFF_DOCS),--view $(notdir $(doc)) "$(doc)" "integration notes, copied from the checkout")
 	cat $@
 
 # equivalence of the routed netlist with the RTL, in functional mode
