@@ -18,7 +18,7 @@ CHECK_TOP_SIGNOFF ?= build/vpu_top/signoff
 
 OWN_CHECKS := check-flat-timing check-clock-tree check-channels check-utilization check-hold-share check-ir-split
 
-.PHONY: own-checks own-checks-cases slice-ir-fed $(OWN_CHECKS)
+.PHONY: own-checks own-checks-cases slice-ir-fed top-ir-ends $(OWN_CHECKS)
 
 # every own check, each one run even when an earlier one fails
 own-checks:
@@ -101,6 +101,16 @@ slice-ir-fed:
 	    --config signoff/vpu_slice.toml --out $(CHECK_IR_FED_CONFIG)
 	signoff run $(CHECK_IR_FED_CONFIG) --only power,ir -j $(CHECK_JOBS) --out $(CHECK_IR_FED)
 
+# The top's own run feeds its TopMetal2 straps along their whole length. This run feeds each strap only at its two
+# ends, which is the least that the chip may provide (see the integration notes, section Physical).
+CHECK_IR_ENDS ?= $(CHECK_BUILD)/top_ir_ends
+CHECK_IR_ENDS_CONFIG ?= $(CHECK_BUILD)/vpu_top_ends.toml
+
+top-ir-ends:
+	mkdir -p $(dir $(CHECK_IR_ENDS_CONFIG))
+	python3 scripts/top_ir_ends.py --def $(CHECK_TOP_DEF) --config signoff/vpu_top.toml --out $(CHECK_IR_ENDS_CONFIG)
+	signoff run $(CHECK_IR_ENDS_CONFIG) --only power,ir -j $(CHECK_JOBS) --out $(CHECK_IR_ENDS)
+
 # each check on its bad input from tests/cases, where every one must fail
 own-checks-cases:
 	@failed=""; \
@@ -123,5 +133,11 @@ own-checks-cases:
 	    $(foreach lef,$(CHECK_CELL_LEFS),--lef $(lef)); \
 	expect_fail "IR split" python3 scripts/check_ir_split.py --slice tests/cases/ir_report_high.json \
 	    --top tests/cases/ir_report_high.json; \
+	expect_fail "strap ends, upright straps" python3 scripts/top_ir_ends.py \
+	    --def tests/cases/vpu_top_upright_straps.def --config signoff/vpu_top.toml --out $(CHECK_BUILD)/bad_ends.toml; \
+	expect_fail "layout table, pin off the edge" python3 scripts/integration_layout.py \
+	    --def tests/cases/vpu_top_pin_inside.def --run case --out $(CHECK_BUILD)/bad_layout.rst; \
+	expect_fail "size table, stray buffer" python3 scripts/size_table.py --level vpu_slice tests/cases/size_table_stray.v \
+	    tests/cases/size_table_stray.def --lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef; \
 	if [ -n "$$failed" ]; then echo "passed on a bad input:$$failed"; exit 1; fi; \
 	echo "every own check failed on its bad input"
