@@ -7,7 +7,7 @@ TOP_HANDOFF_SDCS := $(foreach mode,$(TOP_MODES),$(TOP_HANDOFF)/vpu_top_$(mode).s
 # OpenROAD reads the routed DEF only with the platform's technology LEF, which has the generated vias.
 TOP_SDC_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(filter-out %/sg13g2_tech.lef,$(TOP_LEFS))
 
-.PHONY: top-handoff-sdc top-sdc-readback port-table handoff-timing-cases
+.PHONY: top-handoff-sdc top-sdc-readback port-table handoff-timing-cases top-crossing-slack
 
 # standalone SDC of each mode
 # The generator sources the mode's committed SDC as sign-off does, at both corners of the hand-off parasitics, and
@@ -75,3 +75,17 @@ handoff-timing-cases: $(TOP_HANDOFF_SDCS) $(TOP_HANDOFF)/vpu_top.v
 	    --out $(TOP_SDC_WORK)/integration_ports_case.rst; \
 	if [ -n "$$failed" ]; then echo "passed on a bad input:$$failed"; exit 1; fi; \
 	echo "every hand-off timing check failed on its bad input"
+
+# worst slack of the paths between the two clocks, which bounds the skew that the chip may leave between them
+TOP_CROSSING := $(TOP_SDC_WORK)/crossing
+
+top-crossing-slack: $(TOP_HANDOFF)/vpu_top_func.sdc $(TOP_HANDOFF)/vpu_top.v
+	mkdir -p $(TOP_CROSSING)
+	for corner in slow fast; do \
+	  libs="$(TOP_SIGNOFF_SLOW_LIBS)"; [ $$corner = fast ] && libs="$(TOP_SIGNOFF_FAST_LIBS)"; \
+	  spef=$$(ls $(TOP_SDC_SIGNOFF)/parasitics/$$corner*.spef) || exit 1; \
+	  CROSSING_LIBS="$$libs" CROSSING_NETLIST=$(TOP_HANDOFF)/vpu_top.v CROSSING_SPEF=$$spef \
+	  CROSSING_SDC=$(TOP_HANDOFF)/vpu_top_func.sdc sta -no_splash -threads 1 -exit $(TOP_FLOW)/crossing_slack.tcl \
+	    > $(TOP_CROSSING)/$$corner.log 2>&1 || { tail -20 $(TOP_CROSSING)/$$corner.log; exit 1; }; \
+	  grep '^crossing' $(TOP_CROSSING)/$$corner.log | sed "s/^/$$corner /"; \
+	done
