@@ -15,11 +15,12 @@ include flow/vpu_top/rules.mk
 include scripts/scan.mk
 include scripts/checks.mk
 
-.PHONY: help bench mutants model model-test ci signoff handoff reset-x layout-table size-table
+.PHONY: help bench bench-rules mutants model model-test ci signoff handoff reset-x layout-table size-table
 
 help:
 	@echo "make ci        checks that run on every landing"
 	@echo "make bench     testbench on the RTL at both levels"
+	@echo "make bench-rules  the testbench with the internal rules bound, on the RTL"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
 
@@ -50,6 +51,36 @@ reset-x:
 	$(call SIM_RTL,vpu_reset_x_tb) $(RESET_X)/files.f +period_ns=7.142 > $(RESET_X)/run.log 2>&1 || { tail -n 20 $(RESET_X)/run.log; exit 1; }
 	grep '^RESET-X' $(RESET_X)/run.log
 	grep -q '^RESET-X PASS' $(RESET_X)/run.log
+
+# the bench's twelve runs on the RTL with the internal rules of tb/vpu_rules_*.sv bound into it
+# The sign-off command's bench may not reach inside the design, so the bound rules run here, in the simulator, on
+# the RTL alone. Each run must end with BENCH PASS, and the simulator fails a run on any assertion.
+RULES := $(BUILD)/rules
+RULES_BENCH := tb/vpu_tb.sv tb/vpu_rules_pkg.sv tb/vpu_rules_slice.sv tb/vpu_rules_top.sv
+
+bench-rules:
+	mkdir -p $(RULES)
+	{ echo "-v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v"; \
+	  echo "-v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v"; \
+	  echo "-Itb"; \
+	  for model in 1P_256x32_c2_bm_bist 2P_256x32_c2_bm_bist 1P_core_behavioral_bm_bist 2P_core_behavioral_bm_bist_ideal; do \
+	    echo "$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_$$model.v"; done; \
+	  python3 -c 'import glob, json; [print(path) for entry in json.load(open("designs/vpu_top.json"))["files"] for path in sorted(glob.glob(entry))]'; \
+	  for file in $(RULES_BENCH); do echo $$file; done; } > $(RULES)/files.f
+	python3 -c 'import json; [print(run) for run in json.load(open("designs/vpu_top.json"))["bench"]["plusargs"]]' > $(RULES)/runs.txt
+	@failed=0; count=0; \
+	while read -r run; do \
+	  count=$$((count + 1)); log=$(RULES)/run_$$count.log; \
+	  if $(call SIM_RTL,vpu_tb) $(RULES)/files.f $$run +period_ns=7.142 > $$log 2>&1 && \
+	     [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	    echo "pass  $$run"; \
+	  else \
+	    echo "FAIL  $$run: $$(grep -m 1 -E 'Error|ERROR|FAIL|failed' $$log)"; failed=$$((failed + 1)); \
+	  fi; \
+	done < $(RULES)/runs.txt; \
+	if [ $$count -ne 12 ]; then echo "expected 12 runs, found $$count"; exit 1; fi; \
+	echo "bench with bound rules: $$((count - failed)) of $$count runs pass"; \
+	[ $$failed -eq 0 ]
 
 model-test:
 	python3 -m pytest -q tests/test_model.py

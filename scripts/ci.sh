@@ -31,6 +31,7 @@ jobs=${JOBS:-6}
 step "locked limits" signoff lock
 step "reference model" python3 -m pytest -q tests/test_model.py
 step "four-state reset test" make reset-x
+step "bench with the internal rules bound" make bench-rules
 
 # slice through global placement, with its checks, the equivalence proof and the early sign-off run
 step "slice: synthesis" make slice-synth
