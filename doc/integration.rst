@@ -11,8 +11,9 @@ and computed again from the same samples. The ports and registers are specified
 in *regen-vpu ports and registers*, and the design in *regen-vpu
 specification*.
 
-Several facts below are still open, because the layout has not yet been built.
-They are marked as open, and this document will be updated as they are fixed.
+The figures below come from the released layout (see the README for the run
+and the commit). The tables marked as generated are written by scripts from the
+routed database and the hand-off views, and each names its source.
 
 Clocks
 ======
@@ -42,9 +43,14 @@ must not deliver ``axi_clk`` from an unrelated source or with a phase other
 than aligned. The AXI4-Lite and fault ports are timed against ``axi_clk`` at
 the boundary, with 5.714 ns (40% of its period) outside the block on each side.
 
-The block's timing assumes that the two rising edges coincide at its ports. The
-skew that the chip's clock controller and tree leave between them is open, and
-it goes into the block's SDC as a clock latency once the chip gives it.
+The block's timing assumes that the two rising edges coincide at its ports.
+Inside the block the paths between the two clocks keep at least 3.80 ns of
+setup (slow corner) and 0.19 ns of hold (fast corner) with sign-off's
+parasitics (``make top-crossing-slack``). A skew between the ports takes from
+the hold of the paths in one direction or the other, so the chip must keep the
+skew between ``clk`` and ``axi_clk`` at the block's ports well inside 0.19 ns.
+A known skew can be entered in the hand-off SDC as a clock latency on
+``axi_clk``.
 
 Resets
 ======
@@ -151,72 +157,132 @@ the 40 ns scan clock. ``scan_mode`` holds the synchronized resets inactive, and
 ``scan_mode`` stays 1, at the scan clock. Capture is not timed as a mode of its
 own, because at 40 ns the functional paths have ample margin. In functional use
 both are tied to 0. The scan ports are timed at 16 ns (40% of the scan period).
-The chain lengths are open until the chains are stitched.
 
-The SRAM macros' built-in test ports are tied off inside the block, so the
-memories have no test access from the chip.
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 15 15 20
+
+   * - scan input
+     - scan output
+     - clock
+     - flops
+     - inverters on the way
+   * - ``scan_in[0]``
+     - ``scan_out[0]``
+     - ``clk``
+     - 3,292
+     - 26
+   * - ``scan_in[1]``
+     - ``scan_out[1]``
+     - ``clk``
+     - 3,297
+     - 16
+   * - ``scan_in[2]``
+     - ``scan_out[2]``
+     - ``clk``
+     - 3,296
+     - 18
+   * - ``scan_in[3]``
+     - ``scan_out[3]``
+     - ``clk``
+     - 3,297
+     - 10
+   * - ``scan_in[4]``
+     - ``scan_out[4]``
+     - ``axi_clk``
+     - 168
+     - 0
+
+Chain c of ``clk`` (c = 0 to 3) runs through 1,052 or 1,053 of the top's own
+flops and then through chain c of each slice (560 or 561 flops each). Chain 4
+holds the register file and the other ``axi_clk`` flops.
+The chains are traced in the routed databases, and the hand-off file
+``vpu_top_scan_chains.txt`` lists every flop in shift order with its polarity
+(every chain ends with true polarity). The scan shift simulation of the routed
+netlists shifts the same lengths.
+
+The built-in self-test pins of all 18 SRAM macros are tied low inside the
+block, so the chip has no test access to the arrays through the block's ports.
+The two coefficient tables can be written and read back over AXI, which gives a
+functional memory test. The slices' scratchpads and checkpoints are reached
+only through operation: a block of known samples and its result and signatures
+exercise every address. Test generation must treat the macros as black boxes
+and the flops that capture their read data as unknown.
 
 Physical
 ========
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
+The block is a hard macro of 2,232.48 x 2,536.38 um. It routes signals on
+Metal1 to Metal5 and TopMetal1, and its supply is the set of TopMetal2 straps
+that run east to west over the whole die. The LEF obstructs every layer over the
+whole outline, TopMetal2 included, so the chip routes nothing across the block.
+It connects only to the pins, and to the straps from above or at their ends.
 
-   * - item
-     - value
-   * - outline
-     - 2,232.48 × 2,536.38 µm from the present slice outline, provisional
-       until the top is placed and routed
-   * - west edge
-     - ``sb_*``, within the spine between the slice rows
-   * - east edge
-     - ``rs_*``, within the spine
-   * - south edge
-     - ``clk``, ``axi_clk``, ``rst_n`` and ``axi_aresetn`` side by side at the
-       mouth of the channel between the slice columns, and ``axi_*``,
-       ``fault_*`` and ``scan_*`` around them. Exact positions are open until
-       the top's pins are placed
-   * - routing inside the block
-     - Metal1 to TopMetal1
-   * - supply
-     - TopMetal2 straps over the whole die, the block's supply pins. Pitch and
-       width open
-   * - static IR drop
-     - at most 3% per rail inside the block, counted from its TopMetal2
-       straps. The chip's drop to those straps comes on top
+.. include:: integration_layout.rst
+
+The samples come in on the west edge and the results leave on the east edge,
+both within the spine between the slice rows. The clocks, resets, AXI, fault and
+scan pins sit together on the south edge at the mouth of the channel between
+the slice columns.
+
+The static IR drop inside the block is 0.267% of the supply (VSS, the worse
+rail) with every strap held at the supply along its length, as the top's
+sign-off takes it, and at most 0.083% more inside each slice. Fed only at both
+ends of each strap (``make top-ir-ends``), the drop is 0.556% on VDD and 0.585%
+on VSS. Either way it is inside the 1.5% that the specification gives the top,
+so the chip must feed every strap at least at both ends, from straps or bumps of
+its own on TopMetal2, and its own drop up to the straps comes on top of these
+figures.
+
+The block is delivered without metal fill. Its GDS passed the kit's DRC deck
+without the density rules, which can be judged only on the chip with its fill,
+so density must be checked after the chip's fill.
+
+Port timing
+===========
+
+.. include:: integration_ports.rst
 
 Hand-off views
 ==============
 
-The block delivers the following views, built by the repository's Makefile from
-a clean checkout.
+``make handoff`` builds every view from a clean checkout into
+``build/vpu_top/handoff``, with ``MANIFEST.txt`` (the source of each file and
+its checksum) and ``SHA256SUMS``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 32 68
 
-   * - view
-     - note
-   * - GDS
-     - the merged layout, the slices included
-   * - LEF
-     - the abstract, with pins and obstructions up to TopMetal2
-   * - Liberty, slow
-     - 1.08 V, 125 °C
-   * - Liberty, fast
-     - 1.32 V, −40 °C for the standard cells, with the SRAMs' fast view, which
-       the kit gives only at −55 °C
-   * - netlist
-     - the routed top netlist, with the slices as instances of ``vpu_slice``
-   * - SPEF
-     - the top's parasitics at each corner, and those of the slice
-   * - SDC
-     - the functional and shift constraints of the top
-   * - cell-list script
-     - ``scripts/approved_cells.py``, which derives the approved subset of
-       the kit's standard cells from the installed Liberty, so that the chip
-       can apply the same list to its synthesis and repair around the block
-
-The Makefile target that collects the views, and their file names, are open
-until the top's flow reaches routing.
+   * - file
+     - contents
+   * - ``vpu_top.gds``
+     - the merged layout, the slices and SRAMs included, without metal fill
+   * - ``vpu_top.lef``
+     - the abstract, with pins, the TopMetal2 supply straps and an obstruction
+       of every layer over the outline
+   * - ``vpu_top_slow.lib``, ``vpu_top_typ.lib``, ``vpu_top_fast.lib``
+     - timing models at 1.08 V and 125 °C, 1.2 V and 25 °C, and 1.32 V and
+       −40 °C (the SRAMs' fast view is the kit's −55 °C one), each written in a
+       session with that corner alone
+   * - ``vpu_top.v``
+     - the routed netlist, with the slices as instances of ``vpu_slice``
+   * - ``vpu_slice_slow.lib``, ``vpu_slice_typ.lib``, ``vpu_slice_fast.lib``
+     - the slice's timing models, needed to time ``vpu_top.v`` flat
+   * - ``vpu_top_slow.spef``, ``vpu_top_typ.spef``, ``vpu_top_fast.spef``
+     - the top's parasitics, extracted with the kit's rules and scaled 1.12,
+       1 and 0.88 in capacitance
+   * - ``vpu_top_func.sdc``, ``vpu_top_shift.sdc``
+     - the constraints of each mode with every value resolved, reading no
+       other file. The port budgets count from a named register near the mean
+       clock arrival, and the file gives that arrival at each corner
+   * - ``vpu_top_scan_chains.txt``
+     - the scan chains in shift order, with the test controls and the memory
+       test statement
+   * - ``approved_cells.py``, ``approved.txt``, ``dont_use.txt``
+     - the cell-list script, which derives the approved subset of the kit's
+       standard cells from the installed Liberty, the list that it wrote for
+       this block and the cells left out with their reasons
+   * - ``integration.rst``, ``integration_ports.rst``,
+       ``integration_layout.rst``
+     - these notes and their generated tables

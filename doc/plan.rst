@@ -719,6 +719,63 @@ instances. The slice came to 17,471 cells with ``NUM_ACC`` = 2, 19,575 with 3,
 list in force), and ``NUM_ACC`` was set to 2. The sign-off cell ceilings are
 twice each level's own estimate.
 
+Measured size
+-------------
+
+The estimates counted synthesized cells with the repair buffers that a layout
+usually adds, and they hold for synthesis: the slice came to 17,730 cells and
+the top to 9,819, so the whole block has 80,739 synthesized cells and 18 SRAMs
+against the 85,000 planned. The layout then adds what the estimate left out, so
+the corrected planned size is the placed count of the signed-off layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - level
+     - synthesized
+     - placed
+     - corrected plan
+   * - slice, with 4 SRAMs
+     - 17,730
+     - 22,697
+     - 22,700
+   * - top, with 2 SRAMs
+     - 9,819
+     - 14,997
+     - 15,000
+   * - block, with 18 SRAMs
+     - 80,739
+     - 105,785
+     - 106,000
+
+In the slice the layout removes 584 of the synthesized buffers and cells and
+adds 5,551 instances. The largest shares are 1,971 timing and electrical repair
+buffers, 1,828 hold buffers (mostly at the SRAM inputs, which need 0.8 to
+0.9 ns of hold), 1,064 tie cells (the SRAMs' unused test pins and the flops'
+unused resets), 385 clock tree buffers and 293 port buffers. The top adds 2,216
+repair buffers, 1,165 antenna diodes beside the slices' pins, 811 tie cells, 704
+clock tree buffers (134 of them repeaters in the channels), 406 hold buffers and
+388 port buffers. Scan conversion adds no instance, because every flop is
+swapped in place. Fill cells are not counted.
+
+The lanes came out larger than planned and the rest of the slice smaller. Lane A
+has 8,132 synthesized cells and lane B 9,361, against 7,000 and 7,800, because
+the multipliers alone take 4,399 and 5,222. The slice control, port registers
+and clock gates take 237 cells against 3,700, since the repair buffers that the
+estimate put there are counted in the layout's share. At the top the result
+FIFO is the largest unit (5,155 synthesized, 6,663 placed, against 3,500),
+because its 2,116 flops hold two blocks of results. The comparator and event
+counters take 410 cells against 2,000, and the register file and bridge 965
+against 2,200.
+
+The tables below are written by ``make size-table`` from the synthesized
+netlists and the routed DEFs of the signed-off run. A synthesized cell without a
+name of its own (the netlists are flat) is counted in the unit whose registers,
+macros or ports it feeds.
+
+.. include:: size.rst
+
 Protocol models
 ===============
 

@@ -34,3 +34,9 @@ vpu_top_signoff_1,2026-12-23,vpu_top,sign-off,1.029,0.000,0.100,,0,383404,15115,
 vpu_top_signoff_2,2026-12-23,vpu_top,sign-off (equiv rtl gatesim),,,,,,,,slices' scan inputs held at 0 under [[inserted]]; equiv and rtl pass; gatesim fails on the slice RTL's assertion as before and is now pending with levels and record
 signoff_2,2026-12-23,vpu_slice,sign-off,0.399,0.000,0.030,0,0,335831,22212,SIGNOFF PASS from a clean checkout; see signoff_2.rst
 signoff_2,2026-12-23,vpu_top,sign-off,1.029,0.000,0.100,0,0,383404,15115,SIGNOFF PASS from a clean checkout; levels passed on the slice run
+corner_rc_1,2026-12-23,vpu_slice,sign-off slack,0.823,0.000,0.022,,,,,scratch build: wire capacitance at 1.12 and 0.88 of nominal by corner in every stage and in the slice views; hold margin 0.1; worst hold lane A A_DIN[29]; not kept; see closure_1.rst
+corner_rc_2,2026-12-23,vpu_slice,sign-off slack,0.806,0.000,0.070,,,343863,22697,scratch build: corner_rc_1 with slice hold margin 0.15 ns; kept; see closure_1.rst
+corner_rc_2,2026-12-23,vpu_top,sign-off slack,0.789,0.000,0.087,,,,,scratch build on corner_rc_2 slice views; port_buffers fails at rs_ready (placer folded its buffer into a nand2)
+corner_rc_3,2026-12-23,vpu_top,sign-off slack,0.925,0.000,0.102,,,382347,14997,scratch build: ports buffered again after global placement and their nets kept; 3 ports rebuffered; electrical and clocks pass; kept
+signoff_3,2026-12-23,vpu_slice,sign-off,0.806,0.000,0.070,0,0,343863,22697,SIGNOFF PASS from a clean clone of 4c89e11 with the outline goal judged; hold buffers 4.14%; 43.1 mW; see closure_1.rst
+signoff_3,2026-12-23,vpu_top,sign-off,0.925,0.000,0.102,0,0,382347,14997,SIGNOFF PASS from a clean clone of 4c89e11 with the outline goal judged; flat +0.759/+0.070 ns; hold buffers 0.77%; 206.1 mW; see closure_1.rst

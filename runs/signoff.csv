@@ -1,30 +1,30 @@
 name,figure,value
 vpu_slice,bench_block_cycles,263
 vpu_slice,bench_cycles,6105
-vpu_slice,cell_area_um2,335831
+vpu_slice,cell_area_um2,343863
 vpu_slice,core_area_um2,1.12427e+06
 vpu_slice,die_area_um2,1.15709e+06
 vpu_slice,excepted_endpoints,0
 vpu_slice,exceptions,2
-vpu_slice,hold_slack_ns,0.030294
+vpu_slice,hold_slack_ns,0.069735
 vpu_slice,period_ns,7.142
-vpu_slice,power_mw,42.6264
-vpu_slice,setup_slack_ns,0.398533
+vpu_slice,power_mw,43.1126
+vpu_slice,setup_slack_ns,0.806229
 vpu_slice,synth_cells,17730
 vpu_slice,timed_endpoints,9530
-vpu_slice,wire_length_um,1.00211e+06
+vpu_slice,wire_length_um,1.0219e+06
 vpu_top,bench_block_cycles,263
 vpu_top,bench_cycles,6105
-vpu_top,cell_area_um2,383404
+vpu_top,cell_area_um2,382347
 vpu_top,core_area_um2,5.14583e+06
 vpu_top,die_area_um2,5.66242e+06
 vpu_top,excepted_endpoints,8
 vpu_top,exceptions,8
-vpu_top,hold_slack_ns,0.100111
+vpu_top,hold_slack_ns,0.101974
 vpu_top,max_delays_ns,7.142
 vpu_top,period_ns,7.142
-vpu_top,power_mw,203.989
-vpu_top,setup_slack_ns,1.02917
-vpu_top,synth_cells,9721
+vpu_top,power_mw,206.079
+vpu_top,setup_slack_ns,0.925387
+vpu_top,synth_cells,9819
 vpu_top,timed_endpoints,18972
-vpu_top,wire_length_um,1.28472e+06
+vpu_top,wire_length_um,1.28663e+06

@@ -12,53 +12,58 @@ result FIFO and an AXI4-Lite register file. The block has 18 SRAMs (four per sli
 
 ## Status
 
-Both levels are signed off: `make signoff` on a clean checkout gave **SIGNOFF PASS** for `vpu_slice` and for
-`vpu_top`, and the project's own checks pass. The figures below come from that run, on commit `d4eac8b` with the
-Makefile of `3438793` (same RTL, constraints and flow); its record is [runs/signoff_2.rst](runs/signoff_2.rst) and
-the recorded figures are in [runs/signoff.csv](runs/signoff.csv). The RTL is frozen (see the specification, section
-RTL freeze).
+Both levels are signed off with the outline goals of the RTL freeze judged: `make signoff` on a clean clone of
+commit `4c89e11` (run `signoff_3`) gave **SIGNOFF PASS** for `vpu_slice` and for `vpu_top`, the scan shift simulation
+passed on all nine chains and every own check passed. The figures below come from that run; its record is
+[runs/closure_1.rst](runs/closure_1.rst) and the recorded figures are in [runs/signoff.csv](runs/signoff.csv). The
+RTL is frozen (see the specification, section RTL freeze). The hand-off bundle for chip integration is built by
+`make handoff` (see [doc/integration.rst](doc/integration.rst)).
 
 | target | limit | slice | top | from |
 |---|---|---|---|---|
-| setup, slow corner, 5% OCV, 215 ps uncertainty | 7.142 ns, slack >= 0 | +0.399 ns | +1.029 ns | sign-off |
-| hold, fast corner, 50 ps uncertainty | slack >= 0 | +0.030 ns | +0.100 ns | sign-off |
-| flat timing, top with four slices | slack >= 0 | | setup +0.398 ns, hold +0.030 ns; hold into `op_*` >= +0.220, `vd_*` >= +0.362 ns | `make own-checks` |
-| slice clock pins lead the top's registers by the slice's insertion delay | within 0.15 ns | | -0.012 to +0.015 ns | `make own-checks` |
+| setup, slow corner, 5% OCV, 215 ps uncertainty | 7.142 ns, slack >= 0 | +0.806 ns | +0.925 ns | sign-off |
+| hold, fast corner, 50 ps uncertainty | slack >= 0 | +0.070 ns | +0.102 ns | sign-off |
+| flat timing, top with four slices | slack >= 0 | | setup +0.759 ns, hold +0.070 ns; hold into `op_*` >= +0.268, `vd_*` >= +0.373 ns | `make own-checks` |
+| slice clock pins lead the top's registers by the slice's insertion delay | within 0.15 ns | | -0.090 to +0.003 ns | `make own-checks` |
+| outline (goal at RTL freeze) | 1,157,100 um2; 5,662,500 um2 | 1,075.68 um square | 2,232.48 x 2,536.38 um | sign-off `goals` |
 | block interval, sustained workload | <= 263 cycles | | 263 | bench `+test=workload` |
 | port budgets (sample buffer 4.643 ns, result stream 3.2 ns, AXI and faults 5.714 ns) | as locked | 60% of the period | met | sign-off `sdc`, `slack` |
-| static IR drop per rail | 1.5% per level, 3% together | 0.084% | 0.242% (sum 0.326%) | sign-off `ir`, `make own-checks` |
-| hold buffers | < 10% of cell area | 3.00% | 1.30% | `make own-checks` |
+| static IR drop per rail, straps fed along their length | 1.5% per level, 3% together | 0.083% | 0.267% (sum 0.342%) | sign-off `ir`, `make own-checks` |
+| static IR drop, top's straps fed at their ends only | 1.5% | | VDD 0.556%, VSS 0.585% | `make top-ir-ends` |
+| hold buffers | < 10% of cell area | 4.14% | 0.77% | `make own-checks` |
 | instances outside the approved list | 0 | 0 | 0 | `scripts/check_approved.py` on every netlist and DEF |
 | starting utilization of the slice | 52% | 52.24% | | `make own-checks` |
 | plain channels between slices | <= 40 um | | 39.84 um | `make own-checks` |
 | DRC (kit deck with extra rules), LVS | clean | clean | clean | sign-off |
-| equivalence of the final netlist | proved | proved (495 of 7,817 points of the RTL check by random cycles) | proved | sign-off `equiv`, `rtl` |
+| equivalence of the final netlist | proved | proved (482 of 7,817 points of the RTL check by random cycles) | proved | sign-off `equiv`, `rtl` |
 | control outputs known after reset, four-state | none unknown | | pass | `make reset-x` |
+| internal rules bound into the RTL | no assertion fires | 12 of 12 runs pass | | `make bench-rules` |
 | scan chains, shift simulation | every chain | 4 chains, 560 to 561 flops | 4 chains of 3,292 to 3,297, 1 of 168 | `make slice-scan-shift top-scan-shift` |
 | coverage, mutants | 90%; 85% and 70% | 100%; 100% and 90% | 99.8% lines; 100% and 95% | sign-off |
-| size | about 18,500 a slice, 11,000 at the top, 85,000 in all | 17,730 synthesized, 22,212 placed | 9,721 synthesized, 15,115 placed | sign-off |
+| size | about 18,500 a slice, 11,000 at the top, 85,000 in all | 17,730 synthesized, 22,697 placed | 9,819 synthesized, 14,997 placed | sign-off `size`, `placement` |
 | SRAMs | 18 | 4 | 2 | |
-| power, sustained workload, typical corner | | 42.6 mW | 204.0 mW with the slices | sign-off `power` |
+| power, sustained workload, typical corner | | 43.1 mW | 206.1 mW with the slices | sign-off `power` |
 
-The slice is 1,075.68 um square (NUM_ACC = 2), the top 2,232.48 x 2,536.38 um. The whole block has 80,641
-synthesized and about 104,000 placed instances, above the estimate of 85,000 because the layout adds scan buffers, clock
-trees, hold buffers, tie cells and antenna diodes.
+The whole block has 80,739 synthesized and 105,785 placed instances with 18 SRAMs. Synthesis met the estimate of
+85,000; the layout adds repair and hold buffers, tie cells, clock trees and antenna diodes, and the specification's
+section Size gives the counts by level and unit.
 
 ### Open and known weaknesses
 
-- Three mutants survive inside the bars: the `~reset_n` term of lane A's output-word clock-gate enable and the
-  `~flush` term of the accumulator load (slice), and a reset term of the slice's ready flag (drawn in the top's run). None shows at the
-  ports in the present bench.
-- The checkpoint copy has exactly one cycle of slack against the verdict (E+6 against the copy's first write at E+7).
-  A longer verdict path or a shorter gap between blocks would silently drop the copy of address 0, and no assertion
-  guards it. The protocol model shows the same bound.
-- The assertions of the RTL were taken out, because the gate-level runs start from random states and the synthesis
-  reader takes no disable clause; the bench judges the same rules at the ports.
-- DRC did not check density. The IR figures assume ideal supplies on the top's TopMetal2 straps; the chip's bump plan
-  is not known here.
-- The slice's hold margin at the fast corner is +30 ps, at a scratchpad data input.
-- The hand-off SDC sources the sign-off command's SDC procedures for the port budgets; integrators without it need the
-  numbers resolved.
+- Two mutants survive in the slice's draw, inside the bars: the `~reset_n` term of lane A's output-word clock-gate
+  enable (the word then reloads between valid beats, which no port shows) and the `~flush` term of accumulator 0's
+  load (slot 0 of the next block overwrites it before any read). The top's survivor, a reset term of slice 0's ready
+  flag, is killed by `make reset-x`, which the sign-off command does not run, so it still counts there. See
+  [runs/closure_1.rst](runs/closure_1.rst).
+- The internal rules (copy once per committed block and never before its verdict, restore before replay, one
+  signature update per slot, one action per AXI write) run only in `make bench-rules`, because the sign-off command's
+  bench may not reach inside the design. Its coverage and mutants checks do not see them.
+- The checkpoint copy still has exactly one cycle of slack against the verdict (E+6 against the first copy write at
+  E+7); the bound rule now fails a copy that starts one cycle early.
+- DRC did not check density: the block is delivered without metal fill, and density must be checked after the
+  chip's fill. The IR figures assume ideal supplies at the top's TopMetal2 straps.
+- The slice's hold margin at the fast corner is +70 ps (lane A scratchpad `A_DIN[1]`), after the flow's corner
+  parasitics were aligned with sign-off's; no hold repair runs on extracted parasitics after routing.
 - The protocol models are scaled down (see the specification, section Protocol models).
 
 ## Documents
@@ -83,8 +88,11 @@ sign-off command `signoff`, which judges every level. Built files go to `build/`
 | `make ci` | the checks of every landing (the test command): bench and mutants at both levels, the slice through global placement with its checks, the equivalence proof and the early sign-off run, the top on the slice's views |
 | `make bench` | the testbench on the RTL, at both levels |
 | `make reset-x` | the four-state test that no control output is unknown after reset |
+| `make bench-rules` | the bench's twelve runs on the RTL with the internal rules bound |
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
-| `make signoff` | every level from a clean checkout to GDS and the hand-off views, the sign-off command at both levels, the scan shift simulation and the own checks (about 35 minutes on 8 cores); `RECORD=--record` writes `runs/signoff.csv` |
+| `make signoff` | every level from a clean checkout to GDS and the hand-off views, the sign-off command at both levels, the scan shift simulation and the own checks (about 30 minutes on 8 cores); `RECORD=--record` writes `runs/signoff.csv` |
 | `make slice-place`, `make top-place` | a level through placement |
+| `make handoff` | the hand-off bundle of the top in `build/vpu_top/handoff/`, with its manifest and checksums |
+| `make top-ir-ends`, `make top-crossing-slack`, `make top-sdc-readback` | the top's drop fed at the strap ends, the slack between its two clocks, and the standalone SDC read back against sign-off |
 
-The hand-off views of the top (GDS, LEF, slow, typical and fast Liberty, netlist, SPEF per corner, SDC by mode and the cell-list script with its output) are written to `build/vpu_top/handoff/` by `make top-views`.
+The hand-off bundle holds the GDS, LEF, slow, typical and fast Liberty, netlist, SPEF per corner, the standalone SDC by mode, the scan chain description, the slice's timing views, the cell-list script with its output and the integration notes.
