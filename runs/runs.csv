@@ -40,3 +40,5 @@ corner_rc_2,2026-12-23,vpu_top,sign-off slack,0.789,0.000,0.087,,,,,scratch buil
 corner_rc_3,2026-12-23,vpu_top,sign-off slack,0.925,0.000,0.102,,,382347,14997,scratch build: ports buffered again after global placement and their nets kept; 3 ports rebuffered; electrical and clocks pass; kept
 signoff_3,2026-12-23,vpu_slice,sign-off,0.806,0.000,0.070,0,0,343863,22697,SIGNOFF PASS from a clean clone of 4c89e11 with the outline goal judged; hold buffers 4.14%; 43.1 mW; see closure_1.rst
 signoff_3,2026-12-23,vpu_top,sign-off,0.925,0.000,0.102,0,0,382347,14997,SIGNOFF PASS from a clean clone of 4c89e11 with the outline goal judged; flat +0.759/+0.070 ns; hold buffers 0.77%; 206.1 mW; see closure_1.rst
+release_1,2026-12-23,vpu_slice,sign-off and release,0.806,0.000,0.070,0,0,343863,22697,make signoff on a clean clone of cf16bb7 (record compared) and signoff run --release: both SIGNOFF PASS; see release_1.rst
+release_1,2026-12-23,vpu_top,sign-off and release,0.925,0.000,0.102,0,0,382347,14997,make signoff on a clean clone of cf16bb7 (record compared) and signoff run --release: both SIGNOFF PASS; own checks pass; SDC read-back 5.6 ps over its 5 ps tolerance on port items; see release_1.rst

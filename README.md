@@ -12,12 +12,14 @@ result FIFO and an AXI4-Lite register file. The block has 18 SRAMs (four per sli
 
 ## Status
 
-Both levels are signed off with the outline goals of the RTL freeze judged: `make signoff` on a clean clone of
-commit `4c89e11` (run `signoff_3`) gave **SIGNOFF PASS** for `vpu_slice` and for `vpu_top`, the scan shift simulation
-passed on all nine chains and every own check passed. The figures below come from that run; its record is
-[runs/closure_1.rst](runs/closure_1.rst) and the recorded figures are in [runs/signoff.csv](runs/signoff.csv). The
-RTL is frozen (see the specification, section RTL freeze). The hand-off bundle for chip integration is built by
-`make handoff` (see [doc/integration.rst](doc/integration.rst)).
+**Release 1.0** is commit `cf16bb7` (tag `v1.0`). On a clean clone of it, `make signoff` (run `release_1`) gave
+**SIGNOFF PASS** for `vpu_slice` and for `vpu_top` with every figure within the record of
+[runs/signoff.csv](runs/signoff.csv) and the outline goals of the RTL freeze judged, the scan shift simulation passed
+on all nine chains and every own check passed; `signoff run --release` then passed at both levels. Every figure below
+comes from `release_1`, whose record is [runs/release_1.rst](runs/release_1.rst); they equal those of the closure run
+`signoff_3` ([runs/closure_1.rst](runs/closure_1.rst)), which rebuilt the same layout. The RTL is frozen (see the
+specification, section RTL freeze). `make handoff` builds the bundle for chip integration (see
+[doc/integration.rst](doc/integration.rst)).
 
 | target | limit | slice | top | from |
 |---|---|---|---|---|
@@ -64,6 +66,12 @@ section Size gives the counts by level and unit.
   chip's fill. The IR figures assume ideal supplies at the top's TopMetal2 straps.
 - The slice's hold margin at the fast corner is +70 ps (lane A scratchpad `A_DIN[1]`), after the flow's corner
   parasitics were aligned with sign-off's; no hold repair runs on extracted parasitics after routing.
+- The standalone hand-off SDC, read back in plain OpenSTA, gives every register-to-register item exactly as
+  sign-off does, but five port items differ by 5.0 to 5.6 ps, over the read-back's 5 ps tolerance, so
+  `make top-sdc-readback` fails. One file must name one reference register for both corners, where sign-off picks the
+  nearest in each corner's session (see [runs/release_1.rst](runs/release_1.rst)).
+- The release runs leave the kit's extra DRC rules out, as the sign-off command does above 10,000 cells; the whole
+  runs of `make signoff` ran them and passed.
 - The protocol models are scaled down (see the specification, section Protocol models).
 
 ## Documents
