@@ -11,9 +11,12 @@ and computed again from the same samples. The ports and registers are specified
 in *regen-vpu ports and registers*, and the design in *regen-vpu
 specification*.
 
-The figures below come from the released layout (see the README for the run
-and the commit). The tables marked as generated are written by scripts from the
-routed database and the hand-off views, and each names its source.
+The figures below come from the layout of release 1.0: the sign-off run
+``release_1`` on a clean clone of commit ``cf16bb7``, and the make targets named
+beside each figure, which ran on that build. The closure run ``signoff_3`` built
+the same layout and gave the same figures. The generated tables are written by
+scripts from the routed database and the hand-off views, and each names its
+source.
 
 Clocks
 ======
