@@ -190,7 +190,9 @@ block that left the word there has committed.
 
 For the block after E, the first read word is registered at the macro at E+5
 and written into the checkpoint at E+7, one cycle after the verdict has acted.
-Because each read of address n precedes the write of address n, the copy always
+That one cycle is the only slack, so the testbench's bound rules
+(``make bench-rules``) fail any checkpoint write before the verdict and any
+address copied twice or not at all for a committed block. Because each read of address n precedes the write of address n, the copy always
 takes the previous block's word before it is overwritten, and it finishes with
 address 255 one cycle before the current block's last write. Gaps in the slot
 stream delay reads and writes alike, and the argument holds with stalls. Port A
