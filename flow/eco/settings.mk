@@ -1,0 +1,24 @@
+# Settings of the ECO (flow/eco/rules.mk); the ECO's run record derives each of them.
+
+# threads of every ECO session, pinned so that a rerun repeats exactly
+ECO_THREADS := 6
+
+# Slack that each change must leave, in ns, at the fast corner for hold and the slow corner for setup. Each is
+# sign-off's goal (+0.030 hold, +0.25 setup) plus the most by which the ECO's session read more slack than sign-off
+# at an endpoint near the goal, on the released layouts (hold +0.010 slice and +0.017 top, setup none), plus an
+# allowance for the estimated wires of the nets that a removal merges (see the ECO's run record).
+ECO_HOLD_MARGIN := 0.05
+ECO_SETUP_MARGIN := 0.30
+# The power recovery spends setup slack only down to this margin, which leaves room for what the estimated wires of
+# merged nets miss once they are routed.
+ECO_RECOVERY_MARGIN := 0.45
+
+# The apply step repairs the extracted ECO layout where an end falls under these floors.
+ECO_SETUP_FLOOR := 0.28
+ECO_HOLD_FLOOR := 0.035
+
+# Tie sharing: at most the Liberty's default fanout limit of 8 loads per tie cell, each within 60 um (Manhattan) of
+# it. Pins that set an SRAM's mode or enable its ports keep a tie of their own.
+ECO_TIE_FANOUT := 8
+ECO_TIE_DISTANCE := 60
+ECO_TIE_ALONE := */*_BIST_EN */*_DLY */*_BIST_CLK */*_REN */*_WEN */*_MEN
