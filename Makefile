@@ -12,10 +12,12 @@ export HOME := $(or $(HOME),/tmp)
 include tools/tools.mk
 include flow/vpu_slice/rules.mk
 include flow/vpu_top/rules.mk
+include flow/eco/rules.mk
 include scripts/scan.mk
 include scripts/checks.mk
 
-.PHONY: help bench bench-rules mutants model model-test ci signoff handoff reset-x layout-table size-table
+.PHONY: help bench bench-rules mutants model model-test ci signoff handoff reset-x layout-table size-table \
+        size-table-cases lef-compare lef-compare-cases
 
 help:
 	@echo "make ci        checks that run on every landing"
@@ -89,17 +91,66 @@ model-test:
 ci:
 	bash scripts/ci.sh
 
-# every level from a clean checkout to GDS, the sign-off command, then the project's own checks
-# RECORD=--record writes the main figures into runs/signoff.csv.
+# every level from a clean checkout to GDS, release 1.0 and its ECO, then the sign-off command on each layout, the
+# hand-off views, the scan shift simulation and the project's own checks
+# The steps run one at a time in the order listed, and make keeps going after a failed step with every step that
+# does not need it. The target fails if any step failed. RECORD=--record writes the main figures into
+# runs/signoff.csv.
 RECORD ?=
+SIGNOFF_STEPS := signoff-layout-slice signoff-layout-top signoff-layout-slice-eco signoff-layout-top-eco \
+    signoff-run-slice signoff-run-top signoff-run-slice-eco signoff-run-top-eco signoff-handoff \
+    signoff-scan signoff-scan-eco signoff-checks signoff-checks-eco
+.PHONY: signoff-steps $(SIGNOFF_STEPS)
 
 signoff:
-	$(MAKE) slice-gds slice-abstract
-	$(MAKE) top-gds top-views
+	$(MAKE) --keep-going signoff-steps
+
+.NOTPARALLEL: signoff-steps
+signoff-steps: $(SIGNOFF_STEPS)
+
+# Some rules look for the other level's files when make reads them, so each layout step is a make of its own. These
+# makes stop at their first error, so that no later stage of the flow runs on what an earlier run left behind.
+signoff-layout-slice:
+	$(MAKE) --stop slice-gds slice-abstract
+
+signoff-layout-top: signoff-layout-slice
+	$(MAKE) --stop top-gds
+
+signoff-layout-slice-eco: signoff-layout-slice
+	$(MAKE) --stop slice-eco slice-eco-views
+
+signoff-layout-top-eco: signoff-layout-top signoff-layout-slice-eco
+	$(MAKE) --stop top-eco
+
+# The top's runs read the slice's report of the same release, so the slice runs first. A failed slice run still
+# leaves its report, and the top's run goes ahead.
+signoff-run-slice: signoff-layout-slice
 	signoff run signoff/vpu_slice.toml -j $(JOBS) $(RECORD) --out $(BUILD)/vpu_slice/signoff
+
+signoff-run-top: signoff-layout-top
 	signoff run signoff/vpu_top.toml -j $(JOBS) $(RECORD) --out $(BUILD)/vpu_top/signoff
+
+signoff-run-slice-eco: signoff-layout-slice-eco
+	signoff run signoff/vpu_slice_eco.toml -j $(JOBS) $(RECORD) --out $(BUILD)/vpu_slice/eco/signoff
+
+signoff-run-top-eco: signoff-layout-top-eco
+	signoff run signoff/vpu_top_eco.toml -j $(JOBS) $(RECORD) --out $(BUILD)/vpu_top/eco/signoff
+
+# The hand-off views are those of the ECO layout, and their constraints take the parasitics of the top's ECO run.
+signoff-handoff: signoff-layout-top-eco
+	$(MAKE) --stop top-views
+
+signoff-scan: signoff-layout-top
 	$(MAKE) slice-scan-shift top-scan-shift
+
+signoff-scan-eco: signoff-layout-top-eco
+	$(MAKE) slice-scan-shift-eco top-scan-shift-eco
+
+signoff-checks: signoff-layout-top
 	$(MAKE) own-checks
+
+signoff-checks-eco: signoff-layout-top-eco
+	$(MAKE) own-checks-eco
 
 # everything that chip integration takes, in one folder with its manifest and checksums
 handoff: $(TOP_HANDOFF)/MANIFEST.txt
@@ -113,7 +164,71 @@ SIZE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 layout-table: $(BUILD)/vpu_top/final/vpu_top.def
 	python3 scripts/integration_layout.py --def $< --run "$(DOC_RUN)" --out doc/integration_layout.rst
 
+# The ECO's routed DEFs are counted beside release 1.0 once they are there. A DEF given on the command line must
+# exist, and SIZE_SLICE_ECO_DEF= SIZE_TOP_ECO_DEF= counts release 1.0 alone.
+SIZE_SLICE_ECO_DEF ?= $(BUILD)/vpu_slice/eco/final/vpu_slice.def
+SIZE_TOP_ECO_DEF ?= $(BUILD)/vpu_top/eco/final/vpu_top.def
+SIZE_RST ?= doc/size.rst
+size_eco_def = $(if $(filter file,$(origin $(1))),$(wildcard $($(1))),$($(1)))
+
 size-table: $(BUILD)/vpu_slice/final/vpu_slice.def $(BUILD)/vpu_top/final/vpu_top.def
 	python3 scripts/size_table.py --level vpu_slice $(BUILD)/vpu_slice/synth/vpu_slice.v $(BUILD)/vpu_slice/final/vpu_slice.def \
 	    --level vpu_top $(BUILD)/vpu_top/synth/vpu_top.v $(BUILD)/vpu_top/final/vpu_top.def \
-	    $(foreach lef,$(SIZE_LEFS),--lef $(lef)) --rst doc/size.rst
+	    $(if $(call size_eco_def,SIZE_SLICE_ECO_DEF),--eco vpu_slice $(call size_eco_def,SIZE_SLICE_ECO_DEF)) \
+	    $(if $(call size_eco_def,SIZE_TOP_ECO_DEF),--eco vpu_top $(call size_eco_def,SIZE_TOP_ECO_DEF)) \
+	    $(foreach lef,$(SIZE_LEFS),--lef $(lef)) --rst $(SIZE_RST)
+
+# the size table on its bad inputs, each of which must fail, and on the released layout of the ECO case
+SIZE_CASE_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+size-table-cases:
+	@failed=""; \
+	expect_fail() { name=$$1; echo "=== $$name"; shift; if "$$@"; then failed="$$failed, $$name"; fi; }; \
+	expect_fail "stray buffer" python3 scripts/size_table.py --level vpu_slice tests/cases/size_table_stray.v \
+	    tests/cases/size_table_stray.def --lef $(SIZE_CASE_LEF); \
+	echo "=== released layout of the ECO case, which must be read"; \
+	python3 scripts/size_table.py --level vpu_slice tests/cases/size_table_stray.v tests/cases/size_table_released.def \
+	    --lef $(SIZE_CASE_LEF) > /dev/null || failed="$$failed, released layout"; \
+	expect_fail "ECO with a dangling hold buffer" python3 scripts/size_table.py --level vpu_slice \
+	    tests/cases/size_table_stray.v tests/cases/size_table_released.def \
+	    --eco vpu_slice tests/cases/size_table_eco_dangling.def --lef $(SIZE_CASE_LEF); \
+	if [ -n "$$failed" ]; then echo "size table cases that ended otherwise: $${failed#, }"; exit 1; fi; \
+	echo "the size table failed on every bad input"
+
+# abstracts of release 1.0 and of the ECO, compared in what chip integration takes from them
+# The hand-off LEF is the ECO's, so the top's release 1.0 abstract is written again from the released database, into
+# a folder of its own. That rule takes the database as it is and never runs the layout again.
+LEF_RELEASE := $(BUILD)/vpu_top/release_1_0
+LEF_RELEASE_DB := $(TOP_RESULTS)/6_final.odb
+LEF_SLICE_FIRST ?= $(BUILD)/vpu_slice/views/vpu_slice.lef
+LEF_SLICE_ECO ?= $(BUILD)/vpu_slice/eco/views/vpu_slice.lef
+LEF_TOP_FIRST ?= $(LEF_RELEASE)/vpu_top.lef
+LEF_TOP_ECO ?= $(BUILD)/vpu_top/handoff/vpu_top.lef
+
+$(LEF_RELEASE)/vpu_top.lef: $(LEF_RELEASE_DB) $(TOP_FLOW)/abstract.tcl
+	mkdir -p $(@D)
+	TOP_DB=$(LEF_RELEASE_DB) TOP_LEF=$@ $(LAYOUT_CMD) $(TOP_FLOW)/abstract.tcl > $(@D)/abstract.log 2>&1 \
+	    || (tail -20 $(@D)/abstract.log; exit 1)
+
+lef-compare: $(LEF_TOP_FIRST)
+	@status=0; \
+	echo "=== vpu_slice"; \
+	python3 scripts/lef_compare.py --labels 1.0 1.1 $(LEF_SLICE_FIRST) $(LEF_SLICE_ECO) || status=1; \
+	echo "=== vpu_top"; \
+	python3 scripts/lef_compare.py --labels 1.0 1.1 $(LEF_TOP_FIRST) $(LEF_TOP_ECO) || status=1; \
+	exit $$status
+
+# the comparison on its cases, each against tests/cases/lef_compare_block.lef
+# The reordered copy must be equal, a moved or a missing pin must differ and an unread statement must stop it.
+LEF_CASES := tests/cases/lef_compare
+
+lef-compare-cases:
+	@failed=""; \
+	expect() { echo "=== $$2, exit $$1 expected"; python3 scripts/lef_compare.py --labels block $$2 \
+	    $(LEF_CASES)_block.lef $(LEF_CASES)_$$2.lef; status=$$?; [ $$status -eq $$1 ] || failed="$$failed $$2"; }; \
+	expect 0 reordered; \
+	expect 1 pin_moved; \
+	expect 1 pin_missing; \
+	expect 2 unparsed; \
+	if [ -n "$$failed" ]; then echo "LEF comparison cases that ended otherwise:$$failed"; exit 1; fi; \
+	echo "every LEF comparison case ended as expected"

@@ -9,26 +9,66 @@ CHECK_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 CHECK_SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 CHECK_CELL_LEFS := $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef \
                    $(foreach sram,$(CHECK_SRAMS),$(CHECK_KIT)/sg13g2_sram/lef/$(sram).lef)
-CHECK_SLICE_LEF := build/vpu_slice/views/vpu_slice.lef
 
-CHECK_SLICE_DEF := build/vpu_slice/final/vpu_slice.def
+# layout of release 1.0
+CHECK_SLICE_LEF ?= build/vpu_slice/views/vpu_slice.lef
+CHECK_SLICE_DEF ?= build/vpu_slice/final/vpu_slice.def
+CHECK_SLICE_NETLIST ?= build/vpu_slice/final/vpu_slice.v
+CHECK_SLICE_DB ?= build/vpu_slice/orfs/results/ihp-sg13g2/vpu_slice/base/6_final.odb
 CHECK_SLICE_SIGNOFF ?= build/vpu_slice/signoff
+CHECK_SLICE_CONFIG ?= signoff/vpu_slice.toml
 CHECK_TOP_DEF ?= build/vpu_top/final/vpu_top.def
+CHECK_TOP_NETLIST ?= build/vpu_top/final/vpu_top.v
+CHECK_TOP_DB ?= build/vpu_top/orfs/results/ihp-sg13g2/vpu_top/base/6_final.odb
 CHECK_TOP_SIGNOFF ?= build/vpu_top/signoff
+CHECK_TOP_CONFIG ?= signoff/vpu_top.toml
+
+# placed slice, for its starting utilization
+CHECK_SLICE_SYNTH ?= build/vpu_slice/synth/vpu_slice.v
+CHECK_SLICE_PLACED ?= build/vpu_slice/placed/vpu_slice.def
+
+# layout of release 1.1, with its own sign-off runs and work folders
+# Each path is written as the ECO's sign-off configuration writes it, because the checks look up the DEF's checksum
+# in the sign-off report under that name.
+CHECK_ECO := CHECK_SLICE_LEF=build/vpu_slice/eco/views/vpu_slice.lef \
+    CHECK_SLICE_DEF=build/vpu_slice/eco/final/vpu_slice.def \
+    CHECK_SLICE_NETLIST=build/vpu_slice/eco/final/vpu_slice.v \
+    CHECK_SLICE_DB=build/vpu_slice/eco/vpu_slice.odb \
+    CHECK_SLICE_SIGNOFF=build/vpu_slice/eco/signoff \
+    CHECK_SLICE_CONFIG=signoff/vpu_slice_eco.toml \
+    CHECK_TOP_DEF=build/vpu_top/eco/final/vpu_top.def \
+    CHECK_TOP_NETLIST=build/vpu_top/eco/final/vpu_top.v \
+    CHECK_TOP_DB=build/vpu_top/eco/vpu_top.odb \
+    CHECK_TOP_SIGNOFF=build/vpu_top/eco/signoff \
+    CHECK_TOP_CONFIG=signoff/vpu_top_eco.toml \
+    CHECK_FLAT=$(CHECK_BUILD)/flat_eco \
+    CHECK_IR_FED=$(CHECK_BUILD)/slice_ir_fed_eco \
+    CHECK_IR_FED_CONFIG=$(CHECK_BUILD)/vpu_slice_eco_fed.toml \
+    CHECK_IR_ENDS=$(CHECK_BUILD)/top_ir_ends_eco \
+    CHECK_IR_ENDS_CONFIG=$(CHECK_BUILD)/vpu_top_eco_ends.toml
 
 OWN_CHECKS := check-flat-timing check-clock-tree check-channels check-utilization check-hold-share check-ir-split
 
-.PHONY: own-checks own-checks-cases slice-ir-fed top-ir-ends $(OWN_CHECKS)
+# The ECO changes only the routed layout, so check-utilization judges the placed slice of release 1.0 and runs
+# unchanged. The ECO's rules have no final checks of their own, so its cell list is checked here.
+OWN_CHECKS_ECO := $(OWN_CHECKS) check-approved
 
-# every own check, each one run even when an earlier one fails
-own-checks:
-	@failed=""; \
-	for check in $(OWN_CHECKS); do \
+.PHONY: own-checks own-checks-eco own-checks-cases slice-ir-fed top-ir-ends $(OWN_CHECKS_ECO)
+
+# $(call own_checks,CHECKS,VARIABLES) runs every check, each one even when an earlier one fails
+own_checks = failed=""; \
+	for check in $(1); do \
 	    echo "=== $$check"; \
-	    $(CHECK_MAKE) $$check || failed="$$failed $$check"; \
+	    $(CHECK_MAKE) $$check $(2) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
+
+own-checks:
+	@$(call own_checks,$(OWN_CHECKS))
+
+own-checks-eco:
+	@$(call own_checks,$(OWN_CHECKS_ECO),$(CHECK_ECO))
 
 # flat timing of the top with the four slices, one session for each mode and corner
 # Sign-off times with the platform's copy of the cell library, which is an older revision than the kit's, so we
@@ -69,8 +109,8 @@ check-channels:
 
 # the slice's starting utilization, from the floorplan's arithmetic and the placed slice
 check-utilization: slice-def
-	python3 scripts/check_utilization.py --netlist build/vpu_slice/synth/vpu_slice.v \
-	    --def build/vpu_slice/placed/vpu_slice.def $(foreach lef,$(CHECK_CELL_LEFS),--lef $(lef)) \
+	python3 scripts/check_utilization.py --netlist $(CHECK_SLICE_SYNTH) \
+	    --def $(CHECK_SLICE_PLACED) $(foreach lef,$(CHECK_CELL_LEFS),--lef $(lef)) \
 	    --floorplan flow/vpu_slice/floorplan.tcl
 
 # hold buffers against the standard-cell area, at each level
@@ -82,6 +122,15 @@ check-hold-share:
 	echo "vpu_top:"; \
 	python3 flow/vpu_slice/hold_share.py --def $(CHECK_TOP_DEF) \
 	    $(foreach lef,$(CHECK_CELL_LEFS) $(CHECK_SLICE_LEF),--lef $(lef)) || status=1; \
+	exit $$status
+
+# approved cells alone in the routed netlist, DEF and database of each level
+check-approved:
+	@status=0; \
+	python3 scripts/check_approved.py --approved build/vpu_slice/cells/approved.txt \
+	    $(CHECK_SLICE_NETLIST) $(CHECK_SLICE_DEF) $(CHECK_SLICE_DB) || status=1; \
+	python3 scripts/check_approved.py --approved build/vpu_top/cells/approved.txt \
+	    $(CHECK_TOP_NETLIST) $(CHECK_TOP_DEF) $(CHECK_TOP_DB) || status=1; \
 	exit $$status
 
 # static IR drop shared between the levels
@@ -98,7 +147,7 @@ check-ir-split:
 slice-ir-fed:
 	mkdir -p $(dir $(CHECK_IR_FED_CONFIG))
 	python3 scripts/slice_ir_sources.py --top-def $(CHECK_TOP_DEF) --lef $(CHECK_SLICE_LEF) \
-	    --config signoff/vpu_slice.toml --out $(CHECK_IR_FED_CONFIG)
+	    --config $(CHECK_SLICE_CONFIG) --out $(CHECK_IR_FED_CONFIG)
 	signoff run $(CHECK_IR_FED_CONFIG) --only power,ir -j $(CHECK_JOBS) --out $(CHECK_IR_FED)
 
 # The top's own run feeds its TopMetal2 straps along their whole length. This run feeds each strap only at its two
@@ -108,13 +157,21 @@ CHECK_IR_ENDS_CONFIG ?= $(CHECK_BUILD)/vpu_top_ends.toml
 
 top-ir-ends:
 	mkdir -p $(dir $(CHECK_IR_ENDS_CONFIG))
-	python3 scripts/top_ir_ends.py --def $(CHECK_TOP_DEF) --config signoff/vpu_top.toml --out $(CHECK_IR_ENDS_CONFIG)
+	python3 scripts/top_ir_ends.py --def $(CHECK_TOP_DEF) --config $(CHECK_TOP_CONFIG) --out $(CHECK_IR_ENDS_CONFIG)
 	signoff run $(CHECK_IR_ENDS_CONFIG) --only power,ir -j $(CHECK_JOBS) --out $(CHECK_IR_ENDS)
 
 # each check on its bad input from tests/cases, where every one must fail
-own-checks-cases:
+# Several cases pair a bad input with files of the built layout. Those files must exist first, or such a case would
+# fail for want of them, and a check that no longer sees its fault would go unnoticed.
+CHECK_CASE_INPUTS := $(CHECK_SLICE_SYNTH) $(CHECK_SLICE_PLACED) $(CHECK_SLICE_LEF) $(CHECK_SLICE_DEF) \
+    $(CHECK_SLICE_SIGNOFF)/report.json $(CHECK_TOP_DEF) build/vpu_slice/cells/approved.txt
+
+own-checks-cases: slice-def
+	@missing=""; \
+	for input in $(CHECK_CASE_INPUTS); do test -s $$input || missing="$$missing $$input"; done; \
+	if [ -n "$$missing" ]; then echo "own check cases cannot run without:$$missing"; exit 1; fi
 	@failed=""; \
-	expect_fail() { echo "=== $$1"; shift; if "$$@"; then failed="$$failed $$1"; fi; }; \
+	expect_fail() { name=$$1; echo "=== $$name"; shift; if "$$@"; then failed="$$failed '$$name'"; fi; }; \
 	expect_fail "flat timing, u_slice0 clocked late" $(CHECK_MAKE) check-flat-timing \
 	    CHECK_FLAT=$(CHECK_BUILD)/flat_late_slice CHECK_FUNC_SDC=tests/cases/vpu_top_func_late_slice.sdc; \
 	expect_fail "clock tree, u_slice0 clocked late" $(CHECK_MAKE) check-clock-tree \
@@ -124,13 +181,15 @@ own-checks-cases:
 	expect_fail "channels" python3 scripts/check_channels.py --def tests/cases/vpu_top_wide_channel.def \
 	    --lef $(CHECK_SLICE_LEF); \
 	expect_fail "utilization, loose floorplan" python3 scripts/check_utilization.py \
-	    --netlist build/vpu_slice/synth/vpu_slice.v --def build/vpu_slice/placed/vpu_slice.def \
+	    --netlist $(CHECK_SLICE_SYNTH) --def $(CHECK_SLICE_PLACED) \
 	    $(foreach lef,$(CHECK_CELL_LEFS),--lef $(lef)) --floorplan tests/cases/vpu_slice_loose_floorplan.tcl; \
 	expect_fail "utilization, sparse placement" python3 scripts/check_utilization.py \
-	    --netlist build/vpu_slice/synth/vpu_slice.v --def tests/cases/vpu_slice_bad_floorplan.def \
+	    --netlist $(CHECK_SLICE_SYNTH) --def tests/cases/vpu_slice_bad_floorplan.def \
 	    $(foreach lef,$(CHECK_CELL_LEFS),--lef $(lef)) --floorplan flow/vpu_slice/floorplan.tcl; \
 	expect_fail "hold share" python3 flow/vpu_slice/hold_share.py --def tests/cases/hold_heavy.def \
 	    $(foreach lef,$(CHECK_CELL_LEFS),--lef $(lef)); \
+	expect_fail "approved cells, netlist with unapproved cells" $(CHECK_MAKE) check-approved \
+	    CHECK_SLICE_NETLIST=tests/cases/unapproved_cells.v; \
 	expect_fail "IR split" python3 scripts/check_ir_split.py --slice tests/cases/ir_report_high.json \
 	    --top tests/cases/ir_report_high.json; \
 	expect_fail "strap ends, upright straps" python3 scripts/top_ir_ends.py \

@@ -57,9 +57,8 @@ step "cell-list check fails on a bad netlist" fails python3 scripts/check_approv
 step "scan chain tracer describes its small case and stops on broken ones" make top-chains-case
 step "layout table fails on a pin off the edge" fails python3 scripts/integration_layout.py \
   --def tests/cases/vpu_top_pin_inside.def --run case --out build/ci/bad_layout.rst
-step "size table fails on a stray buffer" fails python3 scripts/size_table.py --level vpu_slice \
-  tests/cases/size_table_stray.v tests/cases/size_table_stray.def \
-  --lef "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"
+step "size table on its cases" make size-table-cases
+step "LEF comparison on its cases" make lef-compare-cases
 step "strap-end feed fails on upright straps" fails python3 scripts/top_ir_ends.py \
   --def tests/cases/vpu_top_upright_straps.def --config signoff/vpu_top.toml --out build/ci/bad_ends.toml
 

@@ -15,19 +15,35 @@ SCAN_SHIFT = python3 scripts/scan_shift.py --liberty $(SCAN_KIT)/sg13g2_stdcell/
     --simulator "$(call SIM_NETLIST,scan_shift_tb,$(SCAN_SEED))"
 SCAN_TOP_LOGS := $(TOP_BUILD)/orfs/logs/ihp-sg13g2/vpu_top/base
 
-.PHONY: slice-scan-shift top-scan-shift scan-shift-case
+# routed netlists of release 1.0 and of the ECO
+SCAN_SLICE_NETLIST ?= $(SLICE_FINAL)/vpu_slice.v
+SCAN_TOP_NETLIST ?= $(TOP_BUILD)/final/vpu_top.v
+SCAN_SLICE_ECO_NETLIST ?= $(SLICE_ECO)/final/vpu_slice.v
+SCAN_TOP_ECO_NETLIST ?= $(TOP_ECO)/final/vpu_top.v
 
-# These read the netlists that slice-final and top-final leave, and fail where one is missing, rather than start
-# the layout flow.
+# $(call scan_slice,NETLIST,OUT) and $(call scan_top,NETLIST,SLICE_NETLIST,OUT)
+# The ECO leaves every chain in its order, so the stitch logs of release 1.0 describe its netlists too.
+scan_slice = $(SCAN_SHIFT) --top vpu_slice --netlist $(1) \
+    --stitch-log vpu_slice=$(SLICE_LOGS)/3_3_place_gp.log --out $(2)
+scan_top = $(SCAN_SHIFT) --top vpu_top --netlist $(1) --netlist $(2) \
+    --stitch-log vpu_top=$(SCAN_TOP_LOGS)/3_3_place_gp.log --stitch-log vpu_slice=$(SLICE_LOGS)/3_3_place_gp.log \
+    --out $(3)
+
+.PHONY: slice-scan-shift top-scan-shift slice-scan-shift-eco top-scan-shift-eco scan-shift-case
+
+# These read the routed netlists as they stand, and fail where one is missing, rather than start the layout flow.
 slice-scan-shift:
-	$(SCAN_SHIFT) --top vpu_slice --netlist $(SLICE_FINAL)/vpu_slice.v \
-	    --stitch-log vpu_slice=$(SLICE_LOGS)/3_3_place_gp.log --out $(SCAN_BUILD)/vpu_slice
+	$(call scan_slice,$(SCAN_SLICE_NETLIST),$(SCAN_BUILD)/vpu_slice)
+
+slice-scan-shift-eco:
+	$(call scan_slice,$(SCAN_SLICE_ECO_NETLIST),$(SCAN_BUILD)/vpu_slice_eco)
 
 # The top's core chains pass through the four slices, so the slice's routed netlist is simulated inside it.
 top-scan-shift:
-	$(SCAN_SHIFT) --top vpu_top --netlist $(TOP_BUILD)/final/vpu_top.v --netlist $(SLICE_FINAL)/vpu_slice.v \
-	    --stitch-log vpu_top=$(SCAN_TOP_LOGS)/3_3_place_gp.log --stitch-log vpu_slice=$(SLICE_LOGS)/3_3_place_gp.log \
-	    --out $(SCAN_BUILD)/vpu_top
+	$(call scan_top,$(SCAN_TOP_NETLIST),$(SCAN_SLICE_NETLIST),$(SCAN_BUILD)/vpu_top)
+
+top-scan-shift-eco:
+	$(call scan_top,$(SCAN_TOP_ECO_NETLIST),$(SCAN_SLICE_ECO_NETLIST),$(SCAN_BUILD)/vpu_top_eco)
 
 # Chains 2 and 3 of the case are faulty, so the check must fail on exactly those two.
 scan-shift-case:

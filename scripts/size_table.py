@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+import textwrap
 from collections import Counter, defaultdict
 from pathlib import Path
 
@@ -236,6 +237,8 @@ def read_def(path, masters):
         statement, head = head, None
         if section == "COMPONENTS":
             parts = statement.split()
+            if len(parts) < 3:
+                raise SizeError(f"{path}: cannot read '{statement[:60]}'")
             name, master = bare(parts[1]), parts[2]
             if master not in masters:
                 raise SizeError(f"{path}: {name} is a {master}, which no LEF file holds")
@@ -369,8 +372,8 @@ def inside(name, master, places, masters, boxes):
                for left, bottom, right, top in boxes)
 
 
-def measure(level, synth_path, def_path, masters, levels):
-    synth, synth_outputs = read_netlist(synth_path, masters)
+def measure(level, netlist, def_path, masters, levels):
+    synth, synth_outputs = netlist
     components, places, final_pins, final_outputs = read_def(def_path, masters)
     categories = {name: classify(name, master, synth) for name, master in components.items()}
 
@@ -412,6 +415,9 @@ def level_figures(result, masters):
         "buffers": sum(1 for name in cells if re.fullmatch(PLAIN_BUFFER, synth[name]["master"])),
         "ties": sum(1 for name in cells if re.fullmatch(r"sg13g2_tie(hi|lo)", synth[name]["master"])),
         "in_channels": len(result["in_channels"]),
+        "area": sum(masters[components[name]]["size"][0] * masters[components[name]]["size"][1]
+                    for name, category in categories.items()
+                    if category not in PHYSICAL and not is_macro(components[name], masters)),
     }
 
 
@@ -441,57 +447,87 @@ def unit_table(level, result, masters):
     return [(unit, table[unit]) for unit in order if unit in table]
 
 
-def sections(levels, results, masters):
-    figures = {level: level_figures(results[level], masters) for level in levels}
+def copies_of(levels, results):
     top = [level for level in levels if not any(level in result["components"].values() for result in results.values())]
     if len(top) != 1:
         raise SizeError(f"the levels {' '.join(levels)} do not form one hierarchy")
     copies = {level: sum(1 for master in results[top[0]]["components"].values() if master == level) for level in levels}
     copies[top[0]] = 1
-    for level in levels:
-        figures[level]["srams"] = figures[level]["macros"] - sum(
-            1 for record in results[level]["synth"].values() if record["master"] in levels)
+    return copies
+
+
+# Each release is a label and the results of its layouts. With two releases every layout figure gets a column for
+# each, and the per-unit tables count the last one.
+def sections(levels, releases, masters):
+    labels = [label for label, _ in releases]
+    figures = [{level: level_figures(results[level], masters) for level in levels} for _, results in releases]
+    copies = copies_of(levels, releases[0][1])
+    for label, results in releases[1:]:
+        if copies_of(levels, results) != copies:
+            raise SizeError(f"release {label} places another number of copies of a level than release {labels[0]}")
+    for level_table, (_, results) in zip(figures, releases):
+        for level in levels:
+            level_table[level]["srams"] = level_table[level]["macros"] - sum(
+                1 for record in results[level]["synth"].values() if record["master"] in levels)
+    paired = lambda name: [name] if len(labels) == 1 else [f"{name} {label}" for label in labels]
+    block = lambda value: sum(copies[level] * value(level) for level in levels)
+    first = figures[0]
     found = []
 
     # per level
-    keys = ["synthesized", "srams", "removed", "kept", "added", "placed", "physical"]
-    header = ["level", "copies", "synthesized", "SRAMs", "removed", "kept", "added", "placed", "fill"]
-    rows = [[level, copies[level]] + [figures[level][key] for key in keys] for level in levels]
-    rows.append(["whole block", ""] + [sum(copies[level] * figures[level][key] for level in levels) for key in keys])
-    found.append(("Instances per level", header, rows))
+    keys = [("removed", "removed"), ("added", "added"), ("placed", "placed"), ("physical", "fill")]
+    if len(labels) == 1:
+        keys.insert(1, ("kept", "kept"))
+    header = ["level", "copies", "synthesized", "SRAMs"] + [column for _, name in keys for column in paired(name)]
+    rows = [[level, copies[level], first[level]["synthesized"], first[level]["srams"]]
+            + [table[level][key] for key, _ in keys for table in figures] for level in levels]
+    rows.append(["whole block", "", block(lambda level: first[level]["synthesized"]),
+                 block(lambda level: first[level]["srams"])]
+                + [block(lambda level: table[level][key]) for key, _ in keys for table in figures])
+    found.append(("Instances per level", header, rows, None))
 
     # what the layout adds
-    header = ["category", "masters"] + levels + ["whole block"]
+    header = ["category", "masters"] + [column for name in levels + ["whole block"] for column in paired(name)]
     rows = []
     for category, _, _ in CATEGORIES:
-        seen = sorted({results[level]["components"][name] for level in levels
+        seen = sorted({results[level]["components"][name] for _, results in releases for level in levels
                        for name, kind in results[level]["categories"].items() if kind == category})
         label = " ".join(master.replace("sg13g2_", "") for master in seen[:4]) + (" ..." if len(seen) > 4 else "")
-        counts = [figures[level]["categories"][category] for level in levels]
-        rows.append([category, label or "-"] + counts + [sum(copies[level] * figures[level]["categories"][category]
-                                                             for level in levels)])
+        counts = [table[level]["categories"][category] for level in levels for table in figures]
+        rows.append([category, label or "-"] + counts
+                    + [block(lambda level: table[level]["categories"][category]) for table in figures])
     for label, key in (("flops made scan flops", "converted"), ("synthesized cells resized", "resized"),
                        ("added buffers in the channels", "in_channels")):
-        rows.append([label, "(within the above)"] + [figures[level][key] for level in levels]
-                    + [sum(copies[level] * figures[level][key] for level in levels)])
-    found.append(("Instances that the layout adds", header, rows))
+        rows.append([label, "(within the above)"] + [table[level][key] for level in levels for table in figures]
+                    + [block(lambda level: table[level][key]) for table in figures])
+    found.append(("Instances that the layout adds", header, rows, None))
+
+    # standard-cell area
+    header = ["level", "copies"] + [f"{column} (µm²)" for column in paired("area")]
+    rows = [[level, copies[level]] + [round(table[level]["area"]) for table in figures] for level in levels]
+    rows.append(["whole block", ""] + [round(block(lambda level: table[level]["area"])) for table in figures])
+    note = ("The area adds up the LEF outlines of the standard cells that the placed count takes. "
+            "Fill, decap and tap cells are left out, and so are the SRAMs and the slices.")
+    found.append(("Standard-cell area", header, rows, note))
 
     # per unit
-    labels = [label for label, _ in COLUMNS]
-    header = ["unit", "synthesized", "registers", "macros", "removed", "kept"] + labels + ["placed"]
+    columns = [label for label, _ in COLUMNS]
+    header = ["unit", "synthesized", "registers", "macros", "removed", "kept"] + columns + ["placed"]
     for level in levels:
         rows = [[unit, counts["synthesized"], counts["registers"], counts["macros"], counts["removed"], counts["kept"]]
-                + [counts[label] for label in labels] + [counts["placed"]]
-                for unit, counts in unit_table(level, results[level], masters)]
+                + [counts[label] for label in columns] + [counts["placed"]]
+                for unit, counts in unit_table(level, releases[-1][1][level], masters)]
         rows.append(["total"] + [sum(row[index] for row in rows) for index in range(1, len(header))])
-        found.append((f"{level} by unit", header, rows))
+        title = f"{level} by unit" if len(labels) == 1 else f"{level} by unit in release {labels[-1]}"
+        found.append((title, header, rows, None))
 
     # as the size figures count
-    header = ["level", "synthesized", "buffers", "ties", "synthesized, buffers and ties aside", "placed"]
-    rows = [[level, figures[level]["synthesized"], figures[level]["buffers"], figures[level]["ties"],
-             figures[level]["synthesized"] - figures[level]["buffers"] - figures[level]["ties"], figures[level]["placed"]]
+    header = ["level", "synthesized", "buffers", "ties", "synthesized, buffers and ties aside"] + paired("placed")
+    rows = [[level, first[level]["synthesized"], first[level]["buffers"], first[level]["ties"],
+             first[level]["synthesized"] - first[level]["buffers"] - first[level]["ties"]]
+            + [table[level]["placed"] for table in figures]
             for level in levels]
-    found.append(("Buffers and ties of the synthesized netlists", header, rows))
+    found.append(("Buffers and ties of the synthesized netlists", header, rows, None))
     return found
 
 
@@ -503,17 +539,36 @@ def text_table(header, rows):
     return "\n".join(lines)
 
 
-def rst_table(title, header, rows):
+def rst_table(title, header, rows, note):
     widths = [max(len(str(row[index])) for row in [header] + rows) for index in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     line = lambda row: "  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip()
-    return "\n".join([title, "-" * len(title), "", rule, line(header), rule] + [line(row) for row in rows] + [rule, ""])
+    lines = [title, "-" * len(title), "", rule, line(header), rule] + [line(row) for row in rows] + [rule, ""]
+    if note:
+        lines += textwrap.wrap(note, 80) + [""]
+    return "\n".join(lines)
+
+
+def sources(arguments, labels):
+    quoted = lambda paths: " and ".join(f"``{path}``" for path in paths)
+    netlists = quoted(synth for _, synth, _ in arguments.level)
+    layouts = quoted(layout for _, _, layout in arguments.level)
+    if not arguments.eco:
+        return f"The layout figures count the routed DEFs {layouts}, set against the synthesized netlists {netlists}."
+    eco = dict(arguments.eco)
+    return (f"The columns of release {labels[0]} count the routed DEFs {layouts}, and those of release {labels[1]} "
+            f"the ECO's DEFs {quoted(eco[name] for name, _, _ in arguments.level)}. The tables by unit count release "
+            f"{labels[1]}. Both layouts are set against the synthesized netlists {netlists}.")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", nargs=3, action="append", required=True, metavar=("NAME", "SYNTH", "DEF"),
                         help="a level, its synthesized netlist and its routed DEF")
+    parser.add_argument("--eco", nargs=2, action="append", default=[], metavar=("NAME", "DEF"),
+                        help="the routed DEF of a level after the ECO, counted beside the first DEF")
+    parser.add_argument("--releases", nargs=2, default=["1.0", "1.1"], metavar=("FIRST", "ECO"),
+                        help="labels of the first layouts and of the ECO's")
     parser.add_argument("--lef", action="append", required=True, help="LEF of the cells, SRAMs and hardened levels")
     parser.add_argument("--rst", help="also write the tables as reStructuredText")
     arguments = parser.parse_args()
@@ -523,22 +578,46 @@ def main():
         unknown = [name for name in levels if name not in UNITS]
         if unknown:
             raise SizeError(f"no units are known for {' '.join(unknown)}")
+        eco = dict(arguments.eco)
+        strangers = sorted(set(eco) - set(levels))
+        if strangers:
+            raise SizeError(f"the ECO's DEF is given for {' '.join(strangers)}, which no --level names")
+        if len(eco) != len(arguments.eco):
+            raise SizeError("the ECO's DEF is given twice for one level")
+        for path in eco.values():
+            if not Path(path).is_file():
+                raise SizeError(f"{path}: no such file")
+        if eco and set(eco) != set(levels):
+            raise SizeError(f"the ECO's DEF is given for {' '.join(sorted(eco))} alone, so the whole block can't be "
+                            f"counted (give one for each of {' '.join(levels)})")
         masters = read_lefs(arguments.lef)
-        results = {name: measure(name, synth, layout, masters, set(levels)) for name, synth, layout in arguments.level}
-        tables = sections(levels, results, masters)
+        netlists = {name: read_netlist(synth, masters) for name, synth, _ in arguments.level}
+        releases = [(arguments.releases[0], {name: measure(name, netlists[name], layout, masters, set(levels))
+                                             for name, _, layout in arguments.level})]
+        if eco:
+            releases.append((arguments.releases[1], {name: measure(name, netlists[name], eco[name], masters,
+                                                                   set(levels)) for name in levels}))
+        tables = sections(levels, releases, masters)
     except SizeError as error:
         print(f"size_table: {error}", file=sys.stderr)
         return 1
 
-    for title, header, rows in tables:
+    labels = [label for label, _ in releases]
+    print(textwrap.fill(sources(arguments, labels).replace("``", ""), 118))
+    print()
+    for title, header, rows, note in tables:
         print(title)
         print(text_table(header, rows))
+        if note:
+            print(textwrap.fill(note, 118))
         print()
     if arguments.rst:
-        sources = " ".join(path for _, synth, layout in arguments.level for path in (synth, layout))
-        text = [f".. generated by scripts/size_table.py from {sources}", ""]
-        text += [rst_table(title, header, rows) for title, header, rows in tables]
-        Path(arguments.rst).write_text("\n".join(text))
+        paths = [path for _, synth, layout in arguments.level for path in (synth, layout)]
+        paths += [layout for _, layout in arguments.eco]
+        text = [f".. generated by scripts/size_table.py from {' '.join(paths)}", ""]
+        text += textwrap.wrap(sources(arguments, labels), 80) + [""]
+        text += [rst_table(title, header, rows, note) for title, header, rows, note in tables]
+        Path(arguments.rst).write_text("\n".join(text), encoding="utf-8")
     return 0
 
 

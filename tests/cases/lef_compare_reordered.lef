@@ -1,0 +1,76 @@
+# The block of lef_compare_block.lef written in another order, with comments and another antenna figure, which
+# the comparison must find equal
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+UNITS
+    DATABASE MICRONS 1000 ;
+END UNITS
+
+MACRO lef_block
+  CLASS BLOCK ;
+  SIZE 40.320 BY 30.240 ;
+  FOREIGN lef_block 0 0 ;
+  OBS
+    LAYER Metal3 ;
+     RECT  0 0 40.32 30.24 ;
+    LAYER Metal1 ;
+     RECT  0 0 40.32 30.24 ;
+  END
+  PIN VSS
+    USE GROUND ;
+    DIRECTION INOUT ;
+    PORT
+      LAYER TopMetal1 ;
+        RECT  35.28 2.52 37.48 27.72 ;
+        RECT  15.12 2.52 17.32 27.72 ;
+    END
+  END VSS
+  PIN data_out[0] # east edge
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  39.60 15.02 40.32 15.22 ;
+    END
+  END data_out[0]
+  PIN data_in[1]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal2 ;
+        RECT  18.34 0.72 18.14 0 ;
+    END
+  END data_in[1]
+  PIN data_in[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal2 ;
+        RECT  14.3 0 14.5 0.72 ;
+    END
+  END data_in[0]
+  PIN clk
+    USE SIGNAL ;
+    DIRECTION INPUT ;
+    ANTENNAGATEAREA 0.3614 LAYER Metal2 ;
+    PORT
+      LAYER Metal2 ;
+        RECT  10.46 0 10.66 0.72 ;
+    END
+  END clk
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER TopMetal1 ;
+        RECT  25.2 2.52 27.4 27.72 ;
+        RECT  5.04 2.52 7.24 27.72 ;
+    END
+  END VDD
+  OBS
+    LAYER Metal2 ;
+     RECT  0 0 40.32 30.24 ;
+  END
+END lef_block
+END LIBRARY
