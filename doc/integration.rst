@@ -275,10 +275,13 @@ its checksum) and ``SHA256SUMS``.
    * - ``vpu_top_slow.spef``, ``vpu_top_typ.spef``, ``vpu_top_fast.spef``
      - the top's parasitics, extracted with the kit's rules and scaled 1.12,
        1 and 0.88 in capacitance
-   * - ``vpu_top_func.sdc``, ``vpu_top_shift.sdc``
-     - the constraints of each mode with every value resolved, reading no
-       other file. The port budgets count from a named register near the mean
-       clock arrival, and the file gives that arrival at each corner
+   * - ``vpu_top_func_slow.sdc``, ``vpu_top_func_typ.sdc``,
+       ``vpu_top_func_fast.sdc``, ``vpu_top_shift_slow.sdc``,
+       ``vpu_top_shift_typ.sdc``, ``vpu_top_shift_fast.sdc``
+     - the constraints of each mode at one corner, with every value resolved,
+       reading no other file. The port budgets count from the register that
+       sign-off names at that corner, and the file gives sign-off's mean clock
+       arrival there
    * - ``vpu_top_scan_chains.txt``
      - the scan chains in shift order, with the test controls and the memory
        test statement
@@ -289,3 +292,60 @@ its checksum) and ``SHA256SUMS``.
    * - ``integration.rst``, ``integration_ports.rst``,
        ``integration_layout.rst``
      - these notes and their generated tables
+
+The port budgets count from the mean clock arrival at the block's registers.
+Sign-off times each corner in a run of its own and names the register nearest
+that corner's mean arrival as the ``-reference_pin`` of every port delay, so the
+register changes with the corner. On the release 1.0 layout ``clk`` counts from
+``u_result_fifo.g_beat[9].beat_q[118]$_DFF_P_/CLK`` at the slow corner and from
+``u_port2.sig_a_q[16]$_DFF_P_/CLK`` at the fast one. One file per mode must
+name one register for every corner, and in release 1.0 that left five port
+items up to 5.6 ps off sign-off. The bundle therefore holds one file per mode
+and corner, and a chip timing run must read the file of the corner that it
+times.
+
+Each file is written by ``flow/vpu_top/handoff_sdc.tcl`` with only its corner
+loaded, from sign-off's parasitics and cell library of that corner, so that the
+mode's SDC picks the same register as sign-off. The generator stops unless the
+sign-off run was made on the present DEF, so a new layout needs its sign-off
+run before its hand-off. Written from the hand-off SPEF and the kit's Liberty
+instead, the files named other registers, and the functional port items moved
+by up to 11.2 ps at the slow corner and 8.9 ps at the fast one (trial runs in
+the run record *vpu_top hand-off 2: standalone SDC per mode and corner*). By
+default the bundle is built from the ECO layout and its sign-off run, and the
+make variables described in ``flow/vpu_top/rules.mk`` point it at another
+layout, such as that of release 1.0, and at a bundle folder of its own.
+
+``make top-sdc-readback`` reads each file back in plain OpenSTA at its own
+corner, with the hand-off netlist and sign-off's parasitics and cell library.
+It fails unless every setup, hold, output setup and output hold slack is within
+5 ps of sign-off's report, the budgets count from the registers that sign-off
+named, and the file gives the timer the same constraints as the committed SDC.
+Run on the release 1.0 layout (top DEF sha256 ``56747aab``) against a passing
+sign-off run of that layout, every file passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - file
+     - worst difference to sign-off
+   * - ``vpu_top_func_slow.sdc``
+     - 0.0 ps
+   * - ``vpu_top_func_typ.sdc``
+     - 0.0 ps
+   * - ``vpu_top_func_fast.sdc``
+     - 0.1 ps
+   * - ``vpu_top_shift_slow.sdc``
+     - 0.4 ps
+   * - ``vpu_top_shift_typ.sdc``
+     - 0.2 ps
+   * - ``vpu_top_shift_fast.sdc``
+     - 0.3 ps
+
+The differences left come from sign-off's report, which rounds each slack to
+the picosecond. An integrator who times the same files with the hand-off SPEF
+and the kit's Liberty sees functional setup +0.760 ns at the slow corner and
+hold +0.092 ns at the fast one, both met, against sign-off's +0.925 ns and
++0.102 ns. Most of that setup gap comes from the library, because the kit's
+slow Liberty on sign-off's parasitics already gives +0.778 ns.

@@ -179,13 +179,38 @@ doc/images/vpu_top_routed.png: $(TOP_BUILD)/final/vpu_top.def
 	klayout -zz -rd def_file=$< -rd lefs="$(TOP_LEFS)" -rd png=$(abspath $@) -rd width=900 -r $(TOP_FLOW)/picture.py
 
 # hand-off views of the routed top for chip integration
+# The bundle is built from the ECO layouts of the top and the slice and from the top's ECO sign-off run, whose
+# parasitics and cell library the SDC and its read-back take. Another layout is named on the command line together
+# with a bundle folder of its own, for example release 1.0:
+#   make handoff TOP_HANDOFF=build/vpu_top/handoff_1_0 TOP_HANDOFF_LAYOUT=build/vpu_top/final \
+#     TOP_HANDOFF_DB=build/vpu_top/orfs/results/ihp-sg13g2/vpu_top/base/6_final.odb \
+#     TOP_HANDOFF_SLICE_VIEWS=build/vpu_slice/views TOP_HANDOFF_SLICE_LAYOUT=build/vpu_slice/final \
+#     TOP_HANDOFF_SLICE_DB=build/vpu_slice/orfs/results/ihp-sg13g2/vpu_slice/base/6_final.odb \
+#     TOP_HANDOFF_SIGNOFF=build/vpu_top/signoff
+# Give such paths relative to the checkout, as here. The layout rules are written for absolute paths, so make then
+# takes the released files as they are and never starts the layout again.
 TOP_HANDOFF := $(TOP_BUILD)/handoff
-TOP_VIEWS := $(TOP_BUILD)/views
-TOP_FINAL_DB := $(TOP_RESULTS)/6_final.odb
+TOP_HANDOFF_LAYOUT := $(TOP_BUILD)/eco/final
+TOP_HANDOFF_DB := $(TOP_BUILD)/eco/vpu_top.odb
+TOP_HANDOFF_SLICE_VIEWS := $(abspath build/vpu_slice/eco/views)
+TOP_HANDOFF_SLICE_LAYOUT := $(abspath build/vpu_slice/eco/final)
+TOP_HANDOFF_SLICE_DB := $(abspath build/vpu_slice/eco/vpu_slice.odb)
+TOP_HANDOFF_SIGNOFF := $(TOP_BUILD)/eco/signoff
+TOP_VIEWS := $(TOP_HANDOFF)_views
+
+# libraries of each corner, with the slice's views of the bundle's layout
+TOP_HANDOFF_LIBS_slow := $(subst $(TOP_SLICE_VIEWS)/,$(TOP_HANDOFF_SLICE_VIEWS)/,$(TOP_SLOW_LIBS))
+TOP_HANDOFF_LIBS_typ := $(subst $(TOP_SLICE_VIEWS)/,$(TOP_HANDOFF_SLICE_VIEWS)/,$(TOP_TYP_LIBS))
+TOP_HANDOFF_LIBS_fast := $(subst $(TOP_SLICE_VIEWS)/,$(TOP_HANDOFF_SLICE_VIEWS)/,$(TOP_FAST_LIBS))
+TOP_HANDOFF_LEFS := $(subst $(TOP_SLICE_VIEWS)/,$(TOP_HANDOFF_SLICE_VIEWS)/,$(TOP_LEFS))
+
 TOP_CAP_SCALE_slow := 1.12
 TOP_CAP_SCALE_typ := 1
 TOP_CAP_SCALE_fast := 0.88
-TOP_HANDOFF_FILES := vpu_top.gds vpu_top.lef vpu_top.v vpu_top_func.sdc vpu_top_shift.sdc \
+TOP_MODES := func shift
+TOP_SDC_CORNERS := slow typ fast
+TOP_HANDOFF_SDC_FILES := $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_SDC_CORNERS),vpu_top_$(mode)_$(corner).sdc))
+TOP_HANDOFF_FILES := vpu_top.gds vpu_top.lef vpu_top.v $(TOP_HANDOFF_SDC_FILES) \
     $(foreach corner,slow typ fast,vpu_top_$(corner).lib vpu_top_$(corner).spef) \
     approved.txt dont_use.txt approved_cells.py
 
@@ -193,17 +218,17 @@ TOP_HANDOFF_FILES := vpu_top.gds vpu_top.lef vpu_top.v vpu_top_func.sdc vpu_top_
 
 top-views: $(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_FILES))
 
-$(TOP_HANDOFF)/vpu_top.gds: $(TOP_BUILD)/final/vpu_top.gds
+$(TOP_HANDOFF)/vpu_top.gds: $(TOP_HANDOFF_LAYOUT)/vpu_top.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(TOP_HANDOFF)/vpu_top.v: $(TOP_BUILD)/final/vpu_top.def
+$(TOP_HANDOFF)/vpu_top.v: $(TOP_HANDOFF_LAYOUT)/vpu_top.def
 	mkdir -p $(@D)
-	cp $(TOP_BUILD)/final/vpu_top.v $@
+	cp $(TOP_HANDOFF_LAYOUT)/vpu_top.v $@
 
-$(TOP_HANDOFF)/vpu_top.lef: $(TOP_BUILD)/final/vpu_top.def $(TOP_FLOW)/abstract.tcl
+$(TOP_HANDOFF)/vpu_top.lef: $(TOP_HANDOFF_LAYOUT)/vpu_top.def $(TOP_FLOW)/abstract.tcl
 	mkdir -p $(@D) $(TOP_VIEWS)
-	TOP_DB=$(TOP_FINAL_DB) TOP_LEF=$@ $(LAYOUT_CMD) $(TOP_FLOW)/abstract.tcl > $(TOP_VIEWS)/abstract.log 2>&1 \
+	TOP_DB=$(TOP_HANDOFF_DB) TOP_LEF=$@ $(LAYOUT_CMD) $(TOP_FLOW)/abstract.tcl > $(TOP_VIEWS)/abstract.log 2>&1 \
 	    || (tail -20 $(TOP_VIEWS)/abstract.log; exit 1)
 
 # The views are timed from the flow's constraints without the driving cells, which would count the port's
@@ -212,10 +237,10 @@ $(TOP_VIEWS)/vpu_top_views.sdc: $(TOP_SDC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(TOP_HANDOFF)/vpu_top_%.lib: $(TOP_BUILD)/final/vpu_top.def $(TOP_VIEWS)/vpu_top_views.sdc $(TOP_FLOW)/views.tcl
+$(TOP_HANDOFF)/vpu_top_%.lib: $(TOP_HANDOFF_LAYOUT)/vpu_top.def $(TOP_VIEWS)/vpu_top_views.sdc $(TOP_FLOW)/views.tcl
 	mkdir -p $(@D)
-	TOP_DB=$(TOP_FINAL_DB) TOP_SDC=$(TOP_VIEWS)/vpu_top_views.sdc TOP_CORNER=$* TOP_VIEW=$@ \
-	TOP_LIBS="$(TOP_$(subst slow,SLOW,$(subst fast,FAST,$(subst typ,TYP,$*)))_LIBS)" \
+	TOP_DB=$(TOP_HANDOFF_DB) TOP_SDC=$(TOP_VIEWS)/vpu_top_views.sdc TOP_CORNER=$* TOP_VIEW=$@ \
+	TOP_LIBS="$(TOP_HANDOFF_LIBS_$*)" \
 	TOP_SPEF=$(@D)/vpu_top_$*.spef TOP_CAP_SCALE=$(TOP_CAP_SCALE_$*) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	    $(LAYOUT_CMD) $(TOP_FLOW)/views.tcl > $(TOP_VIEWS)/views_$*.log 2>&1 || (tail -20 $(TOP_VIEWS)/views_$*.log; exit 1)
 
@@ -239,11 +264,11 @@ TOP_CHAINS = CHAIN_LIBERTY=$(TOP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20
 
 top-chains: $(TOP_HANDOFF)/vpu_top_scan_chains.txt
 
-$(TOP_HANDOFF)/vpu_top_scan_chains.txt: $(TOP_BUILD)/final/vpu_top.def $(SLICE_FINAL)/vpu_slice.def \
+$(TOP_HANDOFF)/vpu_top_scan_chains.txt: $(TOP_HANDOFF_LAYOUT)/vpu_top.def $(TOP_HANDOFF_SLICE_LAYOUT)/vpu_slice.def \
     $(TOP_FLOW)/scan_chains.tcl
 	mkdir -p $(@D) $(TOP_VIEWS)
 	rm -f $@
-	TOP_DB=$(TOP_FINAL_DB) SLICE_DB=$(SLICE_RESULTS)/6_final.odb CHAIN_FILE=$@ $(TOP_CHAINS) \
+	TOP_DB=$(TOP_HANDOFF_DB) SLICE_DB=$(TOP_HANDOFF_SLICE_DB) CHAIN_FILE=$@ $(TOP_CHAINS) \
 	    > $(TOP_VIEWS)/scan_chains.log 2>&1 || (tail -20 $(TOP_VIEWS)/scan_chains.log; exit 1)
 	grep -A 10 '^wrote' $(TOP_VIEWS)/scan_chains.log
 
@@ -274,7 +299,7 @@ TOP_HANDOFF_DOCS := doc/integration.rst doc/integration_ports.rst doc/integratio
 TOP_HANDOFF_BUNDLE := $(TOP_HANDOFF_FILES) vpu_top_scan_chains.txt \
     $(foreach corner,slow typ fast,vpu_slice_$(corner).lib) $(notdir $(TOP_HANDOFF_DOCS))
 
-$(TOP_HANDOFF)/vpu_slice_%.lib: $(TOP_SLICE_VIEWS)/vpu_slice_%.lib
+$(TOP_HANDOFF)/vpu_slice_%.lib: $(TOP_HANDOFF_SLICE_VIEWS)/vpu_slice_%.lib
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -288,24 +313,25 @@ $(TOP_HANDOFF)/%.rst: doc/%.rst
 
 $(TOP_HANDOFF)/MANIFEST.txt: $(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_BUNDLE)) $(TOP_FLOW)/manifest.py
 	python3 $(TOP_FLOW)/manifest.py --folder $(TOP_HANDOFF) \
-	    --view vpu_top.gds "$(TOP_BUILD)/final/vpu_top.gds" "copy of the merged GDS of make top-gds" \
-	    --view vpu_top.lef "$(TOP_FINAL_DB) $(TOP_FLOW)/abstract.tcl" "abstract of the routed database" \
-	    --view vpu_top.v "$(TOP_FINAL_DB) $(TOP_FLOW)/export.tcl" "final netlist of the routed database, filler cells left out" \
+	    --view vpu_top.gds "$(TOP_HANDOFF_LAYOUT)/vpu_top.gds" "copy of the merged GDS of the layout" \
+	    --view vpu_top.lef "$(TOP_HANDOFF_DB) $(TOP_FLOW)/abstract.tcl" "abstract of the routed database" \
+	    --view vpu_top.v "$(TOP_HANDOFF_LAYOUT)/vpu_top.v $(TOP_HANDOFF_DB)" \
+	        "copy of the final netlist that was written from the routed database" \
 	    $(foreach corner,slow typ fast,--view vpu_top_$(corner).lib \
-	        "$(TOP_FINAL_DB) $(TOP_VIEWS)/vpu_top_views.sdc $(TOP_$(subst slow,SLOW,$(subst fast,FAST,$(subst typ,TYP,$(corner))))_LIBS)" \
+	        "$(TOP_HANDOFF_DB) $(TOP_VIEWS)/vpu_top_views.sdc $(TOP_HANDOFF_LIBS_$(corner))" \
 	        "timing model at the $(corner) corner alone, from the flow constraints without set_driving_cell, propagated clocks, parasitics of vpu_top_$(corner).spef" \
-	        --view vpu_top_$(corner).spef "$(TOP_FINAL_DB) $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules" \
+	        --view vpu_top_$(corner).spef "$(TOP_HANDOFF_DB) $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules" \
 	        "extraction with the platform's rules, capacitance unit $(TOP_CAP_SCALE_$(corner)) pF") \
-	    $(foreach mode,$(TOP_MODES),--view vpu_top_$(mode).sdc \
-	        "constraints/vpu_top_$(mode).sdc $(TOP_SDC) $(TOP_BUILD)/final/vpu_top.def $(TOP_HANDOFF)/vpu_top_slow.spef $(TOP_HANDOFF)/vpu_top_fast.spef $(TOP_FLOW)/handoff_sdc.tcl" \
-	        "$(mode) mode, every value resolved, sources nothing") \
+	    $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_SDC_CORNERS),--view vpu_top_$(mode)_$(corner).sdc \
+	        "$(call top_handoff_sdc_sources,$(mode),$(corner))" \
+	        "$(mode) mode at the $(corner) corner alone, reference registers as sign-off chose them, every value resolved, sources nothing")) \
 	    --view approved.txt "$(TOP_BUILD)/cells/approved.txt" "approved cell list of the top, by scripts/approved_cells.py" \
 	    --view dont_use.txt "$(TOP_BUILD)/cells/dont_use.txt" "cells left out, each with its reason" \
 	    --view approved_cells.py "scripts/approved_cells.py" "the cell-list script" \
-	    --view vpu_top_scan_chains.txt "$(TOP_FINAL_DB) $(SLICE_RESULTS)/6_final.odb $(TOP_FLOW)/scan_chains.tcl" \
+	    --view vpu_top_scan_chains.txt "$(TOP_HANDOFF_DB) $(TOP_HANDOFF_SLICE_DB) $(TOP_FLOW)/scan_chains.tcl" \
 	        "scan chains in shift order with test control, traced along the scan data inputs of both routed databases" \
-	    $(foreach corner,slow typ fast,--view vpu_slice_$(corner).lib "$(TOP_SLICE_VIEWS)/vpu_slice_$(corner).lib" \
-	        "timing model of vpu_slice at the $(corner) corner, from make slice-abstract, for the instances in vpu_top.v") \
+	    $(foreach corner,slow typ fast,--view vpu_slice_$(corner).lib "$(TOP_HANDOFF_SLICE_VIEWS)/vpu_slice_$(corner).lib" \
+	        "timing model of vpu_slice at the $(corner) corner, from the slice's views, for the instances in vpu_top.v") \
 	    $(foreach doc,$(TOP_HANDOFF_DOCS),--view $(notdir $(doc)) "$(doc)" "integration notes, copied from the checkout")
 	cat $@
 
