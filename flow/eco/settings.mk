@@ -5,12 +5,12 @@ ECO_THREADS := 6
 
 # Slack that each change must leave, in ns, at the fast corner for hold and the slow corner for setup. Each is
 # sign-off's goal (+0.030 hold, +0.25 setup) plus the most by which the ECO's session read more slack than sign-off
-# at an endpoint near the goal, on the released layouts (hold +0.010 slice and +0.017 top, setup none), plus an
+# at an endpoint near the goal, on the released layouts (hold +0.010 at both levels, setup none), plus an
 # allowance for the estimated wires of the nets that a removal merges (see the ECO's run record).
 ECO_HOLD_MARGIN := 0.05
 ECO_SETUP_MARGIN := 0.30
 # The power recovery spends setup slack only down to this margin, which leaves room for what the estimated wires of
-# merged nets miss once they are routed.
+# merged nets miss once they are routed (up to 0.2 ns on the slice).
 ECO_RECOVERY_MARGIN := 0.45
 
 # The apply step repairs the extracted ECO layout where an end falls under these floors.
