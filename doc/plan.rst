@@ -771,8 +771,38 @@ because its 2,116 flops hold two blocks of results. The comparator and event
 counters take 410 cells against 2,000, and the register file and bridge 965
 against 2,200.
 
+Release 1.1 is an ECO of those layouts (run record *ECO of release 1.1*). It
+takes 708 hold buffers, 425 repair buffers and 602 tie cells out of each slice,
+and 154 hold buffers, 254 repair buffers and 185 tie cells out of the top, and
+it adds no cell. Each slice then has 20,962 placed instances and the top
+14,404, so the whole block has 98,252 (goals of 21,000, 14,000 and 98,000; the
+top's goal and the whole block's are missed by 404 and 252). Most of the top's
+remaining repair buffers build fanout trees at the library's fanout limit of 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - level
+     - synthesized
+     - placed, release 1.0
+     - placed, release 1.1
+   * - slice, with 4 SRAMs
+     - 17,730
+     - 22,697
+     - 20,962
+   * - top, with 2 SRAMs
+     - 9,819
+     - 14,997
+     - 14,404
+   * - block, with 18 SRAMs
+     - 80,739
+     - 105,785
+     - 98,252
+
 The tables below are written by ``make size-table`` from the synthesized
-netlists and the routed DEFs of the signed-off run. A synthesized cell without a
+netlists and the routed DEFs of both releases, and the tables by unit count
+release 1.1. A synthesized cell without a
 name of its own (the netlists are flat) is counted in the unit whose registers,
 macros or ports it feeds.
 

@@ -96,7 +96,7 @@ run    change                                       cells      area um2    mW   
 ap2    all lists, recovery down to 0.30 ns            20,962     326,770    42.66  0.212  0.039
 ap3    recovery down to 0.45 ns                       20,962     327,209    42.68  0.375  0.041
 ap4    as ap3, hold margin 0.04 ns                    20,904     326,752    42.67  0.355  0.035
-eco    as ap3, setup read with the kit's library      see below
+eco_1  as ap3, setup read with the kit's library      20,962     328,982    42.75  0.637  0.039
 =====  ===========================================  =========  ==========  =======  =====  ======
 
 The slice figures of ap2 to ap4 come from ``signoff run --only placement,frozen,power,timing`` on each trial's DEF.
@@ -121,4 +121,41 @@ tree across the die, and was not tried.
 Results
 -------
 
-Figures of the whole sign-off runs of ``make signoff``; see the release record for the run.
+``eco_1`` is the ECO as ``make`` runs it, judged by whole sign-off runs of ``signoff/vpu_slice_eco.toml`` and
+``signoff/vpu_top_eco.toml`` on this build (recorded with ``--record``)::
+
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail power_mw: 42.752 (at most 42.4)
+    SIGNOFF FAIL vpu_slice_eco (not signed off): 29 passed; failed: goals
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail vpu_slice: build/vpu_slice/eco/signoff/report.json says FAIL
+    FAIL  goals        4 of 7 items passed, 0 s
+            fail placed_cells: 14404 (at most 14000)
+            fail cell_area_um2: 3.776e+05 (at most 3.74e+05)
+            fail power_mw: 204.5 (at most 203)
+    SIGNOFF FAIL vpu_top_eco (not signed off): 29 passed; failed: levels, goals
+
+=======================  ===========  ===========  ===========  ===========
+figure                   slice 1.0    slice 1.1    top 1.0      top 1.1
+=======================  ===========  ===========  ===========  ===========
+placed instances         22,697       20,962       14,997       14,404
+cell area (um2)          343,863      328,982      382,347      377,598
+power, workload (mW)     43.11        42.75        206.08       204.5
+setup, slow (ns)         +0.806       +0.637       +0.925       +0.664
+hold, fast (ns)          +0.070       +0.039       +0.102       +0.072
+=======================  ===========  ===========  ===========  ===========
+
+Every other check passed at both levels: the frozen ports, pins, pin order, outline, logic and clock tree, the
+equivalence and RTL proofs, DRC and LVS, antennas, the grid and IR drop, and the bench on the final netlists. The
+apply step routed 2,402 nets of the slice and 365 of the top again with no router violation; the slice's repair of
+the last misses resized 4 cells and added none. The goals that were missed stand in ``signoff/pending``.
+
+Both ECO layouts were read in the routed pictures ``doc/images/vpu_slice_eco_routed.png`` and
+``doc/images/vpu_top_eco_routed.png``, which show the released floorplans unchanged. The slice's worst setup path
+after the ECO, in sign-off's functional run at the slow corner, runs from ``u_lane_b.u_imag_real.product[6]`` to
+accumulator 0 of lane B (``imag_q[40]``, +0.637 ns), and its worst hold path at the fast corner from
+``u_lane_b.u_copy.checkpoint_address_q[3]`` to the address pins of lane B's checkpoint SRAM (+0.039 ns), where the
+ECO took out hold buffers down to its margin.
+
+Not done: a rebuild of whole fanout trees at the top, and the stricter antenna deck of the closing notes on the
+ECO's GDS (the diodes and the slices' pins are unchanged, and the rerouted nets passed sign-off's antenna check).

@@ -42,3 +42,8 @@ signoff_3,2026-12-23,vpu_slice,sign-off,0.806,0.000,0.070,0,0,343863,22697,SIGNO
 signoff_3,2026-12-23,vpu_top,sign-off,0.925,0.000,0.102,0,0,382347,14997,SIGNOFF PASS from a clean clone of 4c89e11 with the outline goal judged; flat +0.759/+0.070 ns; hold buffers 0.77%; 206.1 mW; see closure_1.rst
 release_1,2026-12-23,vpu_slice,sign-off and release,0.806,0.000,0.070,0,0,343863,22697,make signoff on a clean clone of cf16bb7 (record compared) and signoff run --release: both SIGNOFF PASS; see release_1.rst
 release_1,2026-12-23,vpu_top,sign-off and release,0.925,0.000,0.102,0,0,382347,14997,make signoff on a clean clone of cf16bb7 (record compared) and signoff run --release: both SIGNOFF PASS; own checks pass; SDC read-back 5.6 ps over its 5 ps tolerance on port items; see release_1.rst
+eco_ap2,2026-12-23,vpu_slice,ECO routed,0.212,0.000,0.039,0,,326770,20962,ECO trial: all lists with the recovery down to 0.30 ns; setup lost 0.2 ns on estimated merged nets; 42.66 mW; see eco_1.rst
+eco_ap3,2026-12-23,vpu_slice,ECO routed,0.375,0.000,0.041,0,,327209,20962,ECO trial: recovery down to 0.45 ns; 42.68 mW; slice view's minimum period 7.1429 ns failed the top's check; see eco_1.rst
+eco_ap4,2026-12-23,vpu_slice,ECO routed,0.355,0.000,0.035,0,,326752,20904,ECO trial: as eco_ap3 with a hold margin of 0.04 ns; 42.67 mW; see eco_1.rst
+eco_1,2026-12-23,vpu_slice,sign-off,0.637,0.000,0.039,0,0,328982,20962,ECO with setup read in the kit's slow library and the dont-use list set; SIGNOFF FAIL on power_mw 42.75 (goal 42.4) alone; see eco_1.rst
+eco_1,2026-12-23,vpu_top,sign-off,0.664,0.000,0.072,0,0,377598,14404,ECO on the slice ECO's views; SIGNOFF FAIL on levels and on the goals placed_cells 14404, cell_area_um2 377598 and power_mw 204.5; see eco_1.rst
