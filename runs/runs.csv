@@ -47,3 +47,5 @@ eco_ap3,2026-12-23,vpu_slice,ECO routed,0.375,0.000,0.041,0,,327209,20962,ECO tr
 eco_ap4,2026-12-23,vpu_slice,ECO routed,0.355,0.000,0.035,0,,326752,20904,ECO trial: as eco_ap3 with a hold margin of 0.04 ns; 42.67 mW; see eco_1.rst
 eco_1,2026-12-23,vpu_slice,sign-off,0.637,0.000,0.039,0,0,328982,20962,ECO with setup read in the kit's slow library and the dont-use list set; SIGNOFF FAIL on power_mw 42.75 (goal 42.4) alone; see eco_1.rst
 eco_1,2026-12-23,vpu_top,sign-off,0.664,0.000,0.072,0,0,377598,14404,ECO on the slice ECO's views; SIGNOFF FAIL on levels and on the goals placed_cells 14404, cell_area_um2 377598 and power_mw 204.5; see eco_1.rst
+release_2,2026-12-23,vpu_slice,sign-off and release,0.637,0.000,0.039,0,0,328982,20962,make signoff on a clean clone of 6482912: release 1.0 SIGNOFF PASS again; ECO SIGNOFF OPEN on power_mw (record compared); --release FAIL on the open goal; see release_2.rst
+release_2,2026-12-23,vpu_top,sign-off and release,0.664,0.000,0.072,0,0,377598,14404,make signoff on a clean clone of 6482912: release 1.0 SIGNOFF PASS again; ECO SIGNOFF OPEN on levels and three goals; flat +0.636/+0.039 ns; SDC read-back within 0.4 ps; see release_2.rst

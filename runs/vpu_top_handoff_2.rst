@@ -123,29 +123,25 @@ The generator was also pointed at the slice's sign-off run (``TOP_HANDOFF_SIGNOF
 scratch bundle folder) and stopped with ``build/vpu_slice/signoff/report.json was not made on the present
 build/vpu_top/final/vpu_top.def``.
 
-ECO layout, rules only
-----------------------
+ECO layout
+----------
 
-The ECO sign-off run of the top (``build/vpu_top/eco/signoff``, made on ECO top DEF sha256 ``14d9e1b5``) failed
-while this record was written::
+A first ECO sign-off run of the top (ECO top DEF sha256 ``14d9e1b5``) failed the top's minimum period check at the
+slices' clock pins by 0.85 ps, and the rules were then only tried against it. The ECO was mended (see the run record
+*ECO of release 1.1*), and on the clean clone of release 1.1 (``release_2``, ECO top DEF sha256 ``eb410146``) the ECO
+sign-off run of the top was SIGNOFF OPEN with every timing item passed. There ``make handoff`` built the bundle from
+the ECO layout with its default sources, and ``make top-sdc-readback`` read each file back against that run::
 
-    slack min_period/func/slow_1p08V_125C: -0.00085 ns (at least 0), u_slice0/clk; 4 of 4 endpoints miss, by 0.0034 ns in all
-    levels vpu_slice: build/vpu_slice/eco/signoff/report.json says FAIL
-    goals placed_cells: 14280 (at most 14000)
-    goals cell_area_um2: 3.7667e+05 (at most 3.74e+05)
-    goals power_mw: 204.21 (at most 203)
+    func   slow   vpu_top_func_slow.sdc                  0.0
+    func   typ    vpu_top_func_typ.sdc                   0.0
+    func   fast   vpu_top_func_fast.sdc                  0.1
+    shift  slow   vpu_top_shift_slow.sdc                 0.4
+    shift  typ    vpu_top_shift_typ.sdc                  0.3
+    shift  fast   vpu_top_shift_fast.sdc                 0.4
+    tolerance 5 ps against /work/rel11/build/vpu_top/eco/signoff/report.json
+    PASS each corner's standalone SDC times as sign-off does
 
-So no ECO bundle was handed off. To try the default sources, we ran ``make -j4 handoff`` and
-``make top-sdc-readback`` with only ``TOP_HANDOFF`` set, to a scratch folder outside the checkout, and with ``-o``
-on the ECO DEFs, GDS files and slice views so that make could not start the ECO again. The bundle was written in
-16 s from the ECO databases and the ECO slice views, and the read-back passed against that failing run, with every
-reference register equal to sign-off's and the worst difference 0.4 ps (``shift`` at the fast corner). These
-figures only show that the rules work on the ECO layout. They are not a result of release 1.1.
-
-Not checked
------------
-
-``make handoff`` and ``make top-sdc-readback`` with their default sources have not run against a passing ECO
-sign-off run, because none existed. ``make handoff-timing-cases`` and ``make top-crossing-slack`` ran on release
-1.0 only. The files depend on the sign-off run, so a new layout needs its sign-off run before its hand-off. No
-layout step and no sign-off run was made for this record.
+Every reference register equals sign-off's, for example ``u_result_fifo.g_beat[12].beat_q[111]$_DFF_P_/CLK`` for
+``clk`` at the slow corner and ``u_result_fifo.g_beat[11].beat_q[24]$_DFF_P_/CLK`` at the fast one. With the
+hand-off SPEF and the kit's Liberty the functional setup at the slow corner reads +0.519 ns and the hold at the fast
+corner +0.036 ns, against sign-off's +0.664 and +0.072 ns.

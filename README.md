@@ -12,13 +12,44 @@ result FIFO and an AXI4-Lite register file. The block has 18 SRAMs (four per sli
 
 ## Status
 
+**Release 1.1** is commit `6482912` (tag `v1.1`), an ECO of release 1.0's routed layouts at both levels that takes out
+hold buffers, repair buffers and tie cells that the layouts' own parasitics show are not needed, and makes cells
+smaller where setup allows (see [runs/eco_1.rst](runs/eco_1.rst)). The RTL, the 1.0 flow and its settings are
+unchanged, and make still rebuilds the released DEFs to their checksums (slice sha256 `247a4538`, top `56747aab`).
+On a clean clone of it (run `release_2`, record [runs/release_2.rst](runs/release_2.rst)), `make signoff` rebuilt
+both releases, gave **SIGNOFF PASS** again for release 1.0 at both levels and **SIGNOFF OPEN** for the ECO at both
+levels, with every figure within the record of [runs/signoff.csv](runs/signoff.csv); the scan shift simulation passed
+on every chain of both releases and every own check passed on both. `signoff run --release` fails on the ECO
+configurations, because four goals are open. `make handoff` builds the bundle from the ECO layout. The figures of
+release 1.1 below come from `release_2`.
+
+| release 1.1 goal | release 1.0 | goal | release 1.1 | state |
+|---|---|---|---|---|
+| slice placed cells | 22,697 | at most 21,000 | 20,962 | met |
+| slice cell area | 343,863 um2 | at most 333,000 | 328,982 um2 | met |
+| slice power, workload, typical | 43.11 mW | at most 42.4 | 42.75 mW | **open** (pending) |
+| top placed cells | 14,997 | at most 14,000 | 14,404 | **open** (pending) |
+| top cell area | 382,347 um2 | at most 374,000 | 377,598 um2 | **open** (pending) |
+| top power with the four slices | 206.08 mW | at most 203.0 | 204.5 mW | **open** (pending) |
+| setup, slice and top | +0.806, +0.925 ns | at least +0.25 | +0.637, +0.664 ns | met |
+| hold, slice and top | +0.070, +0.102 ns | at least +0.030 | +0.039, +0.072 ns | met |
+| whole block, placed instances (size table) | 105,785 | at most 98,000 | 98,252 | **open** |
+| flat timing, top with four slices | setup +0.759, hold +0.070 ns | at least +0.25, +0.030 | setup +0.636, hold +0.039 ns | met |
+
+The ECO sign-off runs are therefore SIGNOFF OPEN, not signed off: the slice's power and the top's cell count, area
+and power goals are pending rows in [signoff/pending](signoff/pending), with their best figures and causes, and the
+top's `levels` check stays open while the slice's run is open. Every other check passed at both levels, the
+`[frozen]` check of ports, pins, pin order, outline, logic and clock tree included. The slice goal was missed in
+three ECO runs and the top's in two: the ECO keeps the SRAMs, registers and clock tree, which take 35.9 of the
+slice's 42.75 mW, and most of the top's remaining repair buffers build fanout trees at the Liberty limit of 8.
+
 **Release 1.0** is commit `cf16bb7` (tag `v1.0`). On a clean clone of it, `make signoff` (run `release_1`) gave
 **SIGNOFF PASS** for `vpu_slice` and for `vpu_top` with every figure within the record of
 [runs/signoff.csv](runs/signoff.csv) and the outline goals of the RTL freeze judged, the scan shift simulation passed
-on all nine chains and every own check passed; `signoff run --release` then passed at both levels. Every figure below
-comes from `release_1`, whose record is [runs/release_1.rst](runs/release_1.rst); they equal those of the closure run
-`signoff_3` ([runs/closure_1.rst](runs/closure_1.rst)), which rebuilt the same layout. The RTL is frozen (see the
-specification, section RTL freeze). `make handoff` builds the bundle for chip integration (see
+on all nine chains and every own check passed; `signoff run --release` then passed at both levels. The table below
+gives release 1.0's figures, from `release_1`, whose record is [runs/release_1.rst](runs/release_1.rst); they equal
+those of the closure run `signoff_3` ([runs/closure_1.rst](runs/closure_1.rst)). The RTL is frozen (see the
+specification, section RTL freeze). `make handoff` builds the bundle for chip integration from the ECO layout (see
 [doc/integration.rst](doc/integration.rst)).
 
 | target | limit | slice | top | from |
@@ -46,9 +77,9 @@ specification, section RTL freeze). `make handoff` builds the bundle for chip in
 | SRAMs | 18 | 4 | 2 | |
 | power, sustained workload, typical corner | | 43.1 mW | 206.1 mW with the slices | sign-off `power` |
 
-The whole block has 80,739 synthesized and 105,785 placed instances with 18 SRAMs. Synthesis met the estimate of
-85,000; the layout adds repair and hold buffers, tie cells, clock trees and antenna diodes, and the specification's
-section Size gives the counts by level and unit.
+The whole block has 80,739 synthesized instances with 18 SRAMs, and 105,785 placed in release 1.0 and 98,252 in
+release 1.1. Synthesis met the estimate of 85,000; the layout adds repair and hold buffers, tie cells, clock trees
+and antenna diodes, and the specification's section Size gives the counts of both releases by level and unit.
 
 ### Open and known weaknesses
 
@@ -64,12 +95,23 @@ section Size gives the counts by level and unit.
   E+7); the bound rule now fails a copy that starts one cycle early.
 - DRC did not check density: the block is delivered without metal fill, and density must be checked after the
   chip's fill. The IR figures assume ideal supplies at the top's TopMetal2 straps.
-- The slice's hold margin at the fast corner is +70 ps (lane A scratchpad `A_DIN[1]`), after the flow's corner
-  parasitics were aligned with sign-off's; no hold repair runs on extracted parasitics after routing.
-- The standalone hand-off SDC, read back in plain OpenSTA, gives every register-to-register item exactly as
-  sign-off does, but five port items differ by 5.0 to 5.6 ps, over the read-back's 5 ps tolerance, so
-  `make top-sdc-readback` fails. One file must name one reference register for both corners, where sign-off picks the
-  nearest in each corner's session (see [runs/release_1.rst](runs/release_1.rst)).
+- The slice's hold margin at the fast corner is +39 ps in release 1.1 (lane B checkpoint SRAM address pins), where
+  the ECO took hold buffers out down to its margin, and +70 ps in release 1.0. The ECO repairs hold on extracted
+  parasitics only where an end falls under +35 ps.
+- The ECO judges each removal on the released parasitics, with the merged net only estimated. The estimate was
+  close for hold (within 29 ps) but missed setup by up to 0.2 ns on the slice, so the power recovery stops 0.45 ns
+  short and the apply step repairs setup under +0.28 ns on the extracted layout. Its session reads setup with the
+  kit's slow library, which is slower than sign-off's copy on some paths, so the ECO gives away less than sign-off
+  would allow. See [runs/eco_1.rst](runs/eco_1.rst).
+- Release 1.1 misses four of its goals (slice power, the top's cells, area and power) and the whole block's 98,000
+  instances; the top's goals were tried in two ECO runs, not three.
+- The release 1.0 bundle holds one standalone SDC per mode. It names one reference register for every corner, where
+  sign-off picks the nearest in each corner's session, so five of its port items miss the read-back's 5 ps tolerance
+  by up to 0.6 ps (see [runs/release_1.rst](runs/release_1.rst)). The bundle now holds one file per mode and corner,
+  written with sign-off's parasitics and cell library. Read back on the release 1.0 layout, `make top-sdc-readback`
+  passes with all 24 items within 0.4 ps of sign-off and every reference register equal to sign-off's
+  ([runs/vpu_top_handoff_2.rst](runs/vpu_top_handoff_2.rst)). On the ECO layout of release 1.1, read back against its sign-off run, every file is within 0.4 ps
+  of sign-off as well (`release_2`).
 - The release runs leave the kit's extra DRC rules out, as the sign-off command does above 10,000 cells; the whole
   runs of `make signoff` ran them and passed.
 - The protocol models are scaled down (see the specification, section Protocol models).
@@ -98,9 +140,11 @@ sign-off command `signoff`, which judges every level. Built files go to `build/`
 | `make reset-x` | the four-state test that no control output is unknown after reset |
 | `make bench-rules` | the bench's twelve runs on the RTL with the internal rules bound |
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
-| `make signoff` | every level from a clean checkout to GDS and the hand-off views, the sign-off command at both levels, the scan shift simulation and the own checks (about 30 minutes on 8 cores); `RECORD=--record` writes `runs/signoff.csv` |
+| `make signoff` | every level from a clean checkout to GDS, release 1.0 and its ECO, the sign-off command on the four configurations (`signoff/vpu_slice.toml`, `vpu_top.toml`, `vpu_slice_eco.toml`, `vpu_top_eco.toml`), the hand-off views, the scan shift simulation and the own checks of both releases; `RECORD=--record` writes `runs/signoff.csv` |
+| `make slice-eco`, `make top-eco` | the ECO of a level on its released routed layout (`flow/eco/`), with its database, DEF, netlist and GDS in `build/LEVEL/eco/` |
 | `make slice-place`, `make top-place` | a level through placement |
-| `make handoff` | the hand-off bundle of the top in `build/vpu_top/handoff/`, with its manifest and checksums |
-| `make top-ir-ends`, `make top-crossing-slack`, `make top-sdc-readback` | the top's drop fed at the strap ends, the slack between its two clocks, and the standalone SDC read back against sign-off |
+| `make handoff` | the hand-off bundle of the top, from the ECO layout and its sign-off run, in `build/vpu_top/handoff/`, with its manifest and checksums; the `TOP_HANDOFF_*` variables point it at another layout and folder (see `flow/vpu_top/rules.mk`) |
+| `make lef-compare`, `make size-table` | the abstracts of releases 1.0 and 1.1 compared, and the instance counts of both |
+| `make top-ir-ends`, `make top-crossing-slack`, `make top-sdc-readback` | the top's drop fed at the strap ends, the slack between its two clocks, and each corner's standalone SDC read back against sign-off |
 
-The hand-off bundle holds the GDS, LEF, slow, typical and fast Liberty, netlist, SPEF per corner, the standalone SDC by mode, the scan chain description, the slice's timing views, the cell-list script with its output and the integration notes.
+The hand-off bundle holds the GDS, LEF, slow, typical and fast Liberty, netlist, SPEF per corner, the standalone SDC by mode and corner, the scan chain description, the slice's timing views, the cell-list script with its output and the integration notes.
