@@ -22,6 +22,8 @@ read_sdc $::env(ECO_SDC)
 read_spef -corner slow $::env(ECO_LISTS)/released/slow.spef
 read_spef -corner fast $::env(ECO_LISTS)/released/fast.spef
 source [file join [file dirname [info script]] session.tcl]
+# new nets are estimated with the platform's wire resistance and capacitance, as in the analysis
+source $::env(ECO_SETRC)
 foreach script $::env(ECO_ROUTE_TCL) {
   source $script
 }
@@ -158,6 +160,49 @@ foreach row [rows $lists/resize.tsv] {
 }
 puts "resized $resized cells"
 
+# fanout trees, rebuilt as the analysis planned and sized them (trees.tcl), last as there
+source [file join [file dirname [info script]] trees.tcl]
+set tree_cells [dict create]
+set tree_nets [dict create]
+set tree_plans [dict create]
+foreach row [rows $lists/trees.tsv] {
+  lassign $row root kind name master x y input output loads
+  switch -- $kind {
+    remove { dict lappend tree_cells $root $name }
+    net { dict lappend tree_nets $root $name }
+    cell { dict lappend tree_plans $root [list $name $master $x $y $input $output [split $loads " "]] }
+    default { error "trees.tsv: unknown kind $kind" }
+  }
+}
+set tree_new_cells {}
+# A tree whose sinks all fit on its root has no new cells, only cells that go.
+dict for {root names} $tree_cells {
+  set plan [expr {[dict exists $tree_plans $root] ? [dict get $tree_plans $root] : {}}]
+  set net [$block findNet $root]
+  if {$net eq "NULL"} {
+    error "no net $root in the database"
+  }
+  set tree [dict create cells [dict get $tree_cells $root] nets [dict get $tree_nets $root]]
+  foreach name [dict get $tree cells] {
+    find_inst $name
+  }
+  foreach name [dict get $tree nets] {
+    set inner [$block findNet $name]
+    if {$inner ne "NULL" && [$inner getWire] ne "NULL"} {
+      odb::dbWire_destroy [$inner getWire]
+    }
+  }
+  if {[catch {tree_build $net $tree $plan} message]} {
+    error "rebuilding the tree of $root: $message\n$::errorInfo"
+  }
+  dict set changed $root 1
+  foreach cell $plan {
+    dict set changed [lindex $cell 5] 1
+    lappend tree_new_cells [lindex $cell 0]
+  }
+}
+puts "rebuilt [dict size $tree_cells] fanout trees with [llength $tree_new_cells] cells"
+
 # placement and wires
 # Only the cells that changed size can overlap a neighbour; everything else keeps its place.
 foreach inst [$block getInsts] {
@@ -165,8 +210,20 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# Resized cells that a rebuilt tree then took out are gone.
+set tree_removed [dict create]
+dict for {root names} $tree_cells {
+  foreach name $names {
+    dict set tree_removed $name 1
+  }
+}
 foreach row [rows $lists/resize.tsv] {
-  [find_inst [lindex $row 0]] setPlacementStatus PLACED
+  if {![dict exists $tree_removed [lindex $row 0]]} {
+    [find_inst [lindex $row 0]] setPlacementStatus PLACED
+  }
+}
+foreach name $tree_new_cells {
+  [find_inst $name] setPlacementStatus PLACED
 }
 detailed_placement
 foreach inst [$block getInsts] {
@@ -224,9 +281,22 @@ if {$setup_miss || $hold_miss} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_remap \
       -skip_cell_moves -skip_last_gasp -skip_buffer_removal -skip_vt_swap
   }
-  if {[worst min] < $::env(ECO_HOLD_FLOOR)} {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_FLOOR) -setup_margin $::env(ECO_SETUP_FLOOR) -skip_pin_swap \
-      -skip_gate_cloning -skip_remap -skip_cell_moves
+  # Hold is mended at each end under the floor with one buffer before its pin per round, which is what the few ends
+  # that the ECO leaves there need: the layout tool's hold repair, run on the whole slice for two such ends, added
+  # 196 buffers.
+  for {set round 0} {$round < 4 && [worst min] < $::env(ECO_HOLD_FLOOR)} {incr round} {
+    set ends {}
+    foreach path [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $::env(ECO_HOLD_FLOOR)] {
+      lappend ends [get_full_name [$path pin]]
+    }
+    foreach end $ends {
+      # the end's own cell (a held register or macro) only gets a new net on this pin, and is held again below
+      unset_dont_touch [get_cells -of_objects [get_pins $end]]
+      insert_buffer -load_pins [get_pins $end] -buffer_cell sg13g2_buf_1 -buffer_name eco_hold -net_name eco_hold_net
+    }
+    hold_fixed_cells
+    puts [format "hold round %d: %d ends under the floor, one buffer each; worst hold %.4f ns" $round [llength $ends] [worst min]]
   }
   set changed_cells 0
   foreach inst [$block getInsts] {

@@ -26,13 +26,14 @@ ECO_SRAM_fast = $(foreach sram,$(1),$(ECO_KIT)/sg13g2_sram/lib/$(sram)_fast_1p32
 # the LEFs that sign-off reads a layout with
 ECO_LEFS = $(ECO_PLATFORM)/lef/sg13g2_tech.lef $(ECO_PLATFORM)/lef/sg13g2_stdcell.lef \
     $(foreach sram,$(1),$(ECO_KIT)/sg13g2_sram/lef/$(sram).lef)
-ECO_SCRIPTS := $(ECO_FLOW)/analysis.tcl $(ECO_FLOW)/apply.tcl $(ECO_FLOW)/session.tcl $(ECO_FLOW)/settings.mk
+ECO_SCRIPTS := $(ECO_FLOW)/analysis.tcl $(ECO_FLOW)/apply.tcl $(ECO_FLOW)/session.tcl $(ECO_FLOW)/trees.tcl \
+    $(ECO_FLOW)/settings.mk
 
 # settings that both steps read
-ECO_ENV = ECO_THREADS=$(ECO_THREADS) ECO_RULES=$(ECO_RULES) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+ECO_ENV = ECO_THREADS=$(ECO_THREADS) ECO_RULES=$(ECO_RULES) ECO_SETRC=$(ECO_PLATFORM)/setRC.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
     ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_TIE_FANOUT=$(ECO_TIE_FANOUT) ECO_TIE_DISTANCE=$(ECO_TIE_DISTANCE) \
     ECO_TIE_ALONE="$(ECO_TIE_ALONE)" ECO_RECOVERY_MARGIN=$(ECO_RECOVERY_MARGIN) \
-    ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR)
+    ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_TREE_SLEW=$(ECO_TREE_SLEW) ECO_TREE_REACH=$(ECO_TREE_REACH) ECO_TREE_SPAN=$(ECO_TREE_SPAN) ECO_HOLD_WIRE_RC="$(ECO_HOLD_WIRE_RC)"
 
 .PHONY: slice-eco slice-eco-views top-eco eco eco-pictures
 
@@ -68,7 +69,7 @@ $(SLICE_ECO)/apply/eco.odb: $(SLICE_ECO)/analysis/summary.txt
 	mkdir -p $(@D)
 	$(SLICE_ECO_ENV) ECO_LISTS=$(<D) ECO_OUT=$(@D) ECO_DB_OUT=$@ $(LAYOUT_CMD) $(ECO_FLOW)/apply.tcl \
 	    > $(@D)/apply.log 2>&1 || (tail -30 $(@D)/apply.log; rm -f $@; exit 1)
-	grep -E '^(before|removed|moved|resized|nets to|routed|hold repair|after hold|final):' $(@D)/apply.log
+	grep -E '^(before|removed|moved|resized|rebuilt|nets to|routed|repair of|after repair|final)' $(@D)/apply.log
 
 # The flow's final report and GDS merge run as its variant "eco", which starts from 6_1_fill.odb and its SDC.
 $(SLICE_ECO)/final/vpu_slice.def: $(SLICE_ECO)/apply/eco.odb
@@ -143,7 +144,7 @@ $(TOP_ECO)/apply/eco.odb: $(TOP_ECO)/analysis/summary.txt
 	mkdir -p $(@D)
 	$(TOP_ECO_ENV) ECO_LISTS=$(<D) ECO_OUT=$(@D) ECO_DB_OUT=$@ $(LAYOUT_CMD) $(ECO_FLOW)/apply.tcl \
 	    > $(@D)/apply.log 2>&1 || (tail -30 $(@D)/apply.log; rm -f $@; exit 1)
-	grep -E '^(before|removed|moved|resized|nets to|routed|hold repair|after hold|final):' $(@D)/apply.log
+	grep -E '^(before|removed|moved|resized|rebuilt|nets to|routed|repair of|after repair|final)' $(@D)/apply.log
 
 $(TOP_ECO)/final/vpu_top.def: $(TOP_ECO)/apply/eco.odb
 	rm -rf $(TOP_ECO_RESULTS)
@@ -175,3 +176,18 @@ doc/images/vpu_top_eco_routed.png: $(TOP_ECO)/final/vpu_top.def
 	mkdir -p $(@D)
 	klayout -zz -rd def_file=$< -rd lefs="$(subst $(TOP_SLICE_VIEWS)/,$(TOP_ECO_SLICE_VIEWS)/,$(TOP_LEFS))" -rd png=$(abspath $@) \
 	    -rd width=900 -r $(TOP_FLOW)/picture.py
+
+# The placement estimate of the nets that the ECO makes, compared with sign-off's extraction on the released layouts
+# (flow/eco/wire_estimate.tcl); the ECO's run record quotes the last line of each log.
+.PHONY: eco-wire-estimate
+eco-wire-estimate: $(SLICE_ECO)/analysis/wire_estimate.tsv $(TOP_ECO)/analysis/wire_estimate.tsv
+
+$(SLICE_ECO)/analysis/wire_estimate.tsv: $(SLICE_ECO)/analysis/summary.txt $(ECO_FLOW)/wire_estimate.tcl
+	$(SLICE_ECO_ENV) ECO_LISTS=$(<D) ECO_OUT=$@ $(LAYOUT_CMD) $(ECO_FLOW)/wire_estimate.tcl > $(@D)/wire_estimate.log 2>&1 \
+	    || (tail -20 $(@D)/wire_estimate.log; rm -f $@; exit 1)
+	tail -1 $(@D)/wire_estimate.log
+
+$(TOP_ECO)/analysis/wire_estimate.tsv: $(TOP_ECO)/analysis/summary.txt $(ECO_FLOW)/wire_estimate.tcl
+	$(TOP_ECO_ENV) ECO_LISTS=$(<D) ECO_OUT=$@ $(LAYOUT_CMD) $(ECO_FLOW)/wire_estimate.tcl > $(@D)/wire_estimate.log 2>&1 \
+	    || (tail -20 $(@D)/wire_estimate.log; rm -f $@; exit 1)
+	tail -1 $(@D)/wire_estimate.log

@@ -22,3 +22,16 @@ ECO_HOLD_FLOOR := 0.035
 ECO_TIE_FANOUT := 8
 ECO_TIE_DISTANCE := 60
 ECO_TIE_ALONE := */*_BIST_EN */*_DLY */*_BIST_CLK */*_REN */*_WEN */*_MEN
+
+# The new cells of a rebuilt fanout tree grow until the slew on their nets at the slow corner is at most this, in
+# ns, about what the repair's own trees give on their long nets.
+ECO_TREE_SLEW := 0.30
+# The cells that a tree's root drives stand within this distance of it, in um (Manhattan), so that the root's net
+# stays short.
+ECO_TREE_REACH := 25
+# Wires between the new cells of a tree longer than this, in um (Manhattan), get evenly spaced repeaters.
+ECO_TREE_SPAN := 500
+# Wire resistance (kOhm/um) and capacitance (pF/um) with which a rebuilt tree's hold is read: the least resistance of
+# the platform's routing layers (Metal4) and 0.72 of its signal capacitance, the 10th percentile of extracted over
+# estimated wire capacitance on the released slice (make eco-wire-estimate).
+ECO_HOLD_WIRE_RC := 6.31424E-04 1.246E-04
