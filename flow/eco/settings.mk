@@ -13,9 +13,11 @@ ECO_SETUP_MARGIN := 0.30
 # merged nets miss once they are routed (up to 0.2 ns on the slice).
 ECO_RECOVERY_MARGIN := 0.45
 
-# The apply step repairs the extracted ECO layout where an end falls under these floors.
+# The apply step repairs the extracted ECO layout where an end falls under these floors. The hold floor is sign-off's
+# goal plus the 10 ps by which the session read more hold than sign-off (at 0.035, an end the session read at
+# +0.036 ns came out at +0.031 ns in sign-off).
 ECO_SETUP_FLOOR := 0.28
-ECO_HOLD_FLOOR := 0.035
+ECO_HOLD_FLOOR := 0.040
 
 # Tie sharing: at most the Liberty's default fanout limit of 8 loads per tie cell, each within 60 um (Manhattan) of
 # it. Pins that set an SRAM's mode or enable its ports keep a tie of their own.

@@ -6,12 +6,13 @@
 # with the polarity that it receives (inverted or not). A rebuilt tree keeps every sink's polarity: the inverted
 # sinks hang below one inverter. Each driver of the new tree drives at most 8 pins, the Liberty's fanout limit.
 #
-# Sinks are gathered into groups, farthest from the root first: each group is the farthest sink and its nearest
-# neighbours, at most 8, and gets a buffer at its centre, which then counts as a sink of the level above. Groups are
-# made only until the root (or the inverter) drives no more than its limit, so the tree has the fewest cells that the
-# limit allows. Groups are made level by level, so that the tree is as deep as a
-# balanced one. The new cells start at the smallest size and grow until their nets keep the capacitance share of
-# the other changes and a slew of ECO_TREE_SLEW at the slow corner.
+# Sinks are gathered level by level: each group is the item farthest from the root and its nearest neighbours, at
+# most 8, and gets a buffer, which counts as an item of the level above. A level makes only as many groups as bring
+# the items under the driver's limit (or groups them all), so the tree has about the fewest cells that the limit
+# allows and the depth of a balanced tree. Each new cell then stands at the median of its loads and its driver; the
+# root's own cells stand beside the root (ECO_TREE_REACH), and longer wires than ECO_TREE_SPAN between new cells get
+# repeaters. The new cells start at the smallest size and grow until their nets keep the capacitance share of the
+# other changes and a slew of ECO_TREE_SLEW at the slow corner.
 #
 # The analysis builds each tree in a trial and keeps it only if every sink keeps both margins (or loses nothing),
 # and writes what it kept to trees.tsv, which the apply step rebuilds unchanged with the same procedures.
