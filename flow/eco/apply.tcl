@@ -22,8 +22,6 @@ read_sdc $::env(ECO_SDC)
 read_spef -corner slow $::env(ECO_LISTS)/released/slow.spef
 read_spef -corner fast $::env(ECO_LISTS)/released/fast.spef
 source [file join [file dirname [info script]] session.tcl]
-# new nets are estimated with the platform's wire resistance and capacitance, as in the analysis
-source $::env(ECO_SETRC)
 foreach script $::env(ECO_ROUTE_TCL) {
   source $script
 }
