@@ -394,7 +394,9 @@ foreach net [$block getNets] {
     continue
   }
   set driver [driver_of $net]
-  if {$driver eq "" || [tree_is_repair [$driver getInst]]} {
+  # An SRAM's outputs keep their trees: their Liberty allows 64 fF, and a rebuilt tree at one of them came to 66 fF
+  # in sign-off.
+  if {$driver eq "" || [tree_is_repair [$driver getInst]] || [[[$driver getInst] getMaster] isBlock]} {
     continue
   }
   foreach iterm [$net getITerms] {
