@@ -15,18 +15,18 @@ vpu_slice,timed_endpoints,9530
 vpu_slice,wire_length_um,1.0219e+06
 vpu_slice_eco,bench_block_cycles,263
 vpu_slice_eco,bench_cycles,6105
-vpu_slice_eco,cell_area_um2,328982
+vpu_slice_eco,cell_area_um2,328782
 vpu_slice_eco,core_area_um2,1.12427e+06
 vpu_slice_eco,die_area_um2,1.15709e+06
 vpu_slice_eco,excepted_endpoints,0
 vpu_slice_eco,exceptions,2
-vpu_slice_eco,hold_slack_ns,0.038803
+vpu_slice_eco,hold_slack_ns,0.037388
 vpu_slice_eco,period_ns,7.142
-vpu_slice_eco,power_mw,42.752
-vpu_slice_eco,setup_slack_ns,0.636919
+vpu_slice_eco,power_mw,42.9019
+vpu_slice_eco,setup_slack_ns,0.531949
 vpu_slice_eco,synth_cells,17730
 vpu_slice_eco,timed_endpoints,9530
-vpu_slice_eco,wire_length_um,1.01118e+06
+vpu_slice_eco,wire_length_um,1.0334e+06
 vpu_top,bench_block_cycles,263
 vpu_top,bench_cycles,6105
 vpu_top,cell_area_um2,382347
@@ -44,16 +44,16 @@ vpu_top,timed_endpoints,18972
 vpu_top,wire_length_um,1.28663e+06
 vpu_top_eco,bench_block_cycles,263
 vpu_top_eco,bench_cycles,6105
-vpu_top_eco,cell_area_um2,377598
+vpu_top_eco,cell_area_um2,378656
 vpu_top_eco,core_area_um2,5.14583e+06
 vpu_top_eco,die_area_um2,5.66242e+06
 vpu_top_eco,excepted_endpoints,8
 vpu_top_eco,exceptions,8
-vpu_top_eco,hold_slack_ns,0.072226
+vpu_top_eco,hold_slack_ns,0.06947
 vpu_top_eco,max_delays_ns,7.142
 vpu_top_eco,period_ns,7.142
-vpu_top_eco,power_mw,204.504
-vpu_top_eco,setup_slack_ns,0.664444
+vpu_top_eco,power_mw,205.274
+vpu_top_eco,setup_slack_ns,0.537822
 vpu_top_eco,synth_cells,9819
 vpu_top_eco,timed_endpoints,18972
-vpu_top_eco,wire_length_um,1.28352e+06
+vpu_top_eco,wire_length_um,1.31909e+06
