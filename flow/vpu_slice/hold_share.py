@@ -5,8 +5,8 @@ import argparse
 import re
 import sys
 
-# Hold repair names every buffer that it adds hold<N>.
-HOLD_NAME = re.compile(r"hold\d+$")
+# Hold repair names every buffer that it adds hold<N>; the ECO names its last few eco_hold<N>.
+HOLD_NAME = re.compile(r"(eco_)?hold\d+$")
 
 # Fill and decap cells are left out of the cell area, as sign-off counts it.
 PHYSICAL = re.compile(r"sg13g2_(fill|decap)_\d+$")
