@@ -16,8 +16,9 @@ Release 1.1
 
 Release 1.1 replaces release 1.0's views. It is an ECO of the released layouts
 of both levels that removes hold buffers, repair buffers and tie cells which
-the layout's own parasitics show are not needed, and makes some cells smaller
-(run record *ECO of release 1.1*). The function, ports, outline, pins, power
+the layout's own parasitics show are not needed, makes some cells smaller, and
+rebuilds the repair's fanout trees with fewer cells (run records *ECO of
+release 1.1* and *ECO of release 1.1, second form*). The function, ports, outline, pins, power
 grid, clock tree, registers and scan chains are unchanged, and sign-off's frozen
 check compares ports, pin shapes, pin order, outline, logic and clock tree with
 release 1.0 and finds them equal.
@@ -30,14 +31,14 @@ For the chip this changes:
   obstructions on 7 layers; vpu_slice 296 pins, 5 layers).
 - The GDS, the netlist and the SPEF of every corner are new, and so are the
   Liberty views of the top and of the slice, whose arcs follow the new layout.
-  The slice's slow view gives a minimum period of 6.829 ns (release 1.0:
+  The slice's slow view gives a minimum period of 6.813 ns (release 1.0:
   6.529 ns), against the clock period of 7.142 ns.
 - The SDC files are new: the bundle holds one file per mode and corner, each
   naming the reference register that sign-off names at that corner on the new
   layout.
-- Sign-off's slack of the top is setup +0.664 ns and hold +0.072 ns (release
-  1.0: +0.925 and +0.102 ns), and the slice's +0.637 and +0.039 ns. The power
-  on the sustained workload at the typical corner is 204.5 mW with the four
+- Sign-off's slack of the top is setup +0.538 ns and hold +0.069 ns (release
+  1.0: +0.925 and +0.102 ns), and the slice's +0.532 and +0.037 ns. The power
+  on the sustained workload at the typical corner is 205.27 mW with the four
   slices (release 1.0: 206.08 mW).
 
 The port timing tables and the scan description below were written from the

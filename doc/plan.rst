@@ -771,13 +771,16 @@ because its 2,116 flops hold two blocks of results. The comparator and event
 counters take 410 cells against 2,000, and the register file and bridge 965
 against 2,200.
 
-Release 1.1 is an ECO of those layouts (run record *ECO of release 1.1*). It
-takes 708 hold buffers, 425 repair buffers and 602 tie cells out of each slice,
-and 154 hold buffers, 254 repair buffers and 185 tie cells out of the top, and
-it adds no cell. Each slice then has 20,962 placed instances and the top
-14,404, so the whole block has 98,252 (goals of 21,000, 14,000 and 98,000; the
-top's goal and the whole block's are missed by 404 and 252). Most of the top's
-remaining repair buffers build fanout trees at the library's fanout limit of 8.
+Release 1.1 is an ECO of those layouts (run records *ECO of release 1.1* and
+*ECO of release 1.1, second form*). It takes 708 hold buffers, 425 repair
+buffers and 602 tie cells out of each slice, and 154 hold buffers, 254 repair
+buffers and 185 tie cells out of the top, then rebuilds the repair's remaining
+fanout trees where fewer cells serve (458 cells replaced by 291 in each slice,
+419 by 323 at the top) and adds 11 hold buffers to each slice. Each slice then
+has 20,806 placed instances and the top 14,308, so the whole block has 97,532
+(goals of 21,000, 14,000 and 98,000; the top's goal is missed by 308). Most of
+the top's remaining repair trees keep their cells because a rebuilt root net
+would break its slew or capacitance share.
 
 .. list-table::
    :header-rows: 1
@@ -790,15 +793,15 @@ remaining repair buffers build fanout trees at the library's fanout limit of 8.
    * - slice, with 4 SRAMs
      - 17,730
      - 22,697
-     - 20,962
+     - 20,806
    * - top, with 2 SRAMs
      - 9,819
      - 14,997
-     - 14,404
+     - 14,308
    * - block, with 18 SRAMs
      - 80,739
      - 105,785
-     - 98,252
+     - 97,532
 
 The tables below are written by ``make size-table`` from the synthesized
 netlists and the routed DEFs of both releases, and the tables by unit count

@@ -101,12 +101,64 @@ extracted the routed layout, and its session then read hold up to 28 ps above si
 ``eco_1``): sign-off's worst end, lane A's scratchpad ``A_DIN[23]``, read +0.050 ns in the session and +0.031 ns in
 sign-off, so the floor did not reach it. The apply step now extracts as ``eco_1`` did.
 
-RESULTS
+Results
+-------
+
+``eco_2`` is the ECO as ``make`` runs it at commit ``4c52082`` (slice DEF sha256 ``72862de2``, top ``2a38d12c``),
+judged by whole sign-off runs of ``signoff/vpu_slice_eco.toml`` and ``signoff/vpu_top_eco.toml`` on the build (with
+``--record``), then ``make own-checks-eco``, ``make slice-scan-shift-eco top-scan-shift-eco`` and ``make
+top-views``.
+
+The analysis rebuilt 122 of the slice's 329 trees that had more cells than their sinks need (458 cells replaced by
+291) and 38 of the top's 272 (419 by 323). Of the trees that stay, the slice's failed on hold (96), the root's slew
+(82) or capacitance (62) and setup (41), and the top's on the root's slew (220) or capacitance (200) and setup (50);
+a tree can fail on several. The apply step rerouted 1,470 nets of the slice and 346 of the top with no router
+violation. The slice's routed session read setup +0.236 and hold +0.022 ns; one resize and one buffer before each
+of 11 SRAM inputs brought them to +0.312 and +0.042 ns. The top needed no repair (+0.390 and +0.053 ns).
+
+Sign-off::
+
+    OPEN  goals        5 of 6 items passed
+            fail power_mw: 42.902 (at most 42.4)
+    SIGNOFF OPEN vpu_slice_eco (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+    OPEN  levels       0 of 1 items passed
+    OPEN  goals        4 of 7 items passed
+            fail placed_cells: 14308 (at most 14000)
+            fail cell_area_um2: 3.7866e+05 (at most 3.74e+05)
+            fail power_mw: 205.27 (at most 203)
+    SIGNOFF OPEN vpu_top_eco (not signed off): 29 passed; open: levels, goals; not applicable: rebuilt, faults, record
+
+=======================  ===========  ===========  ===========  ===========  ===========  ===========
+figure                   slice 1.0    slice eco_1  slice eco_2  top 1.0      top eco_1    top eco_2
+=======================  ===========  ===========  ===========  ===========  ===========  ===========
+placed instances         22,697       20,962       20,806       14,997       14,404       14,308
+cell area (um2)          343,863      328,982      328,782      382,347      377,598      378,656
+power, workload (mW)     43.11        42.75        42.90        206.08       204.5        205.27
+setup, slow (ns)         +0.806       +0.637       +0.532       +0.925       +0.664       +0.538
+hold, fast (ns)          +0.070       +0.039       +0.037       +0.102       +0.072       +0.069
+wire length (mm)         1,021.9      1,011.2      1,033.4
+=======================  ===========  ===========  ===========  ===========  ===========  ===========
+
+The whole block now has 97,532 placed instances (98,252 after ``eco_1``), under the 98,000 of the job. The trees
+cost what the instance count gains: the slice's wire grew by 22 mm (2.2%), its power by 0.15 mW over ``eco_1`` (the
+tree cells and the registers that drive them), and the top's area by 1,058 um2, since the new cells are larger
+than the ones they replace. The slice's power goal and the top's three goals stay open; each pending row names its
+best figure and the run that gave it. Every other check passed at both levels, the frozen ports, pins, pin order,
+outline, logic and clock tree among them, and so did the own checks of the ECO: flat timing (functional setup
++0.531 ns slow, hold +0.038 ns fast at lane A's scratchpad ``A_ADDR[6]`` in slice 2; shift hold +0.068 ns), hold
+buffers 2.73% and 0.49% of cell area, IR drop, channels (39.84 um), approved cells, and the scan shift of every
+chain at both levels.
+
+The routed pictures ``doc/images/vpu_slice_eco_routed.png`` and ``doc/images/vpu_top_eco_routed.png`` were redrawn
+from these layouts and read: the floorplans are those of release 1.0.
 
 Not done
 --------
 
-The scan enable's trees (776 cells at the top for 4,402 pins, 491 per slice for 2,267) stay as the repair built them.
+Trees at the outputs of an SRAM or a slice stay as the repair built them: a rebuilt tree at a coefficient SRAM's
+``A_DOUT[12]`` loaded it with 65.95 fF in a sign-off run, against its Liberty's 64 fF, since the trials read only the
+root's slew where the root is a macro. The scan enable's trees (776 cells at the top for 4,402 pins, 491 per slice
+for 2,267) stay as the repair built them.
 Rebuilt with repeaters every 500 um, the top's took 780 cells, and without them it missed setup by 1.7 ns at the
 slices' ``scan_en`` pins; a tree that saves cells there needs a buffering that follows the wire lengths, which this
 step does not have.
