@@ -51,3 +51,5 @@ release_2,2026-12-23,vpu_slice,sign-off and release,0.637,0.000,0.039,0,0,328982
 release_2,2026-12-23,vpu_top,sign-off and release,0.664,0.000,0.072,0,0,377598,14404,make signoff on a clean clone of 6482912: release 1.0 SIGNOFF PASS again; ECO SIGNOFF OPEN on levels and three goals; flat +0.636/+0.039 ns; SDC read-back within 0.4 ps; see release_2.rst
 eco_2,2026-12-23,vpu_slice,sign-off,0.532,0.000,0.037,0,0,328782,20806,ECO with the repair's fanout trees rebuilt (458 cells to 291) and 11 hold buffers at the last ends; SIGNOFF OPEN on power_mw 42.90 (goal 42.4) alone; see eco_2.rst
 eco_2,2026-12-23,vpu_top,sign-off,0.538,0.000,0.069,0,0,378656,14308,ECO with fanout trees rebuilt (419 cells to 323) on the slice ECO's views; SIGNOFF OPEN on levels and the goals placed_cells 14308, cell_area_um2 378656 and power_mw 205.27; whole block 97,532; see eco_2.rst
+release_3,2026-12-23,vpu_slice,sign-off and release,0.532,0.000,0.037,0,0,328782,20806,make signoff on a clean clone of 4c52082 fast-forwarded to 92335f4: release 1.0 SIGNOFF PASS again; ECO SIGNOFF OPEN on power_mw (record compared); see release_3.rst
+release_3,2026-12-23,vpu_top,sign-off and release,0.538,0.000,0.069,0,0,378656,14308,make signoff on a clean clone of 4c52082 fast-forwarded to 92335f4: release 1.0 SIGNOFF PASS again; ECO SIGNOFF OPEN on levels and three goals; flat +0.531/+0.038 ns; whole block 97,532; see release_3.rst

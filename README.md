@@ -12,36 +12,41 @@ result FIFO and an AXI4-Lite register file. The block has 18 SRAMs (four per sli
 
 ## Status
 
-**Release 1.1** is commit `6482912` (tag `v1.1`), an ECO of release 1.0's routed layouts at both levels that takes out
-hold buffers, repair buffers and tie cells that the layouts' own parasitics show are not needed, and makes cells
-smaller where setup allows (see [runs/eco_1.rst](runs/eco_1.rst)). The RTL, the 1.0 flow and its settings are
+**Release 1.1** is commit `92335f4` (tag `v1.1`), an ECO of release 1.0's routed layouts at both levels that takes
+out hold buffers, repair buffers and tie cells that the layouts' own parasitics show are not needed, makes cells
+smaller where setup allows, and rebuilds the repair's fanout trees with fewer cells (see
+[runs/eco_1.rst](runs/eco_1.rst) and [runs/eco_2.rst](runs/eco_2.rst)). The RTL, the 1.0 flow and its settings are
 unchanged, and make still rebuilds the released DEFs to their checksums (slice sha256 `247a4538`, top `56747aab`).
-On a clean clone of it (run `release_2`, record [runs/release_2.rst](runs/release_2.rst)), `make signoff` rebuilt
+On a clean clone of it (run `release_3`, record [runs/release_3.rst](runs/release_3.rst)), `make signoff` rebuilt
 both releases, gave **SIGNOFF PASS** again for release 1.0 at both levels and **SIGNOFF OPEN** for the ECO at both
 levels, with every figure within the record of [runs/signoff.csv](runs/signoff.csv); the scan shift simulation passed
 on every chain of both releases and every own check passed on both. `signoff run --release` fails on the ECO
-configurations, because four goals are open. `make handoff` builds the bundle from the ECO layout. The figures of
-release 1.1 below come from `release_2`.
+configurations, because four goals are open (run in `release_2`, on the same open goals). `make handoff` builds the bundle from the ECO layout. The figures of
+release 1.1 below come from `release_3`; the earlier candidate, commit `6482912` (run `release_2`), had the ECO
+without the rebuilt trees.
 
 | release 1.1 goal | release 1.0 | goal | release 1.1 | state |
 |---|---|---|---|---|
-| slice placed cells | 22,697 | at most 21,000 | 20,962 | met |
-| slice cell area | 343,863 um2 | at most 333,000 | 328,982 um2 | met |
-| slice power, workload, typical | 43.11 mW | at most 42.4 | 42.75 mW | **open** (pending) |
-| top placed cells | 14,997 | at most 14,000 | 14,404 | **open** (pending) |
-| top cell area | 382,347 um2 | at most 374,000 | 377,598 um2 | **open** (pending) |
-| top power with the four slices | 206.08 mW | at most 203.0 | 204.5 mW | **open** (pending) |
-| setup, slice and top | +0.806, +0.925 ns | at least +0.25 | +0.637, +0.664 ns | met |
-| hold, slice and top | +0.070, +0.102 ns | at least +0.030 | +0.039, +0.072 ns | met |
-| whole block, placed instances (size table) | 105,785 | at most 98,000 | 98,252 | **open** |
-| flat timing, top with four slices | setup +0.759, hold +0.070 ns | at least +0.25, +0.030 | setup +0.636, hold +0.039 ns | met |
+| slice placed cells | 22,697 | at most 21,000 | 20,806 | met |
+| slice cell area | 343,863 um2 | at most 333,000 | 328,782 um2 | met |
+| slice power, workload, typical | 43.11 mW | at most 42.4 | 42.90 mW (best 42.75, `eco_1`) | **open** (pending) |
+| top placed cells | 14,997 | at most 14,000 | 14,308 | **open** (pending) |
+| top cell area | 382,347 um2 | at most 374,000 | 378,656 um2 (best 377,598, `eco_1`) | **open** (pending) |
+| top power with the four slices | 206.08 mW | at most 203.0 | 205.27 mW (best 204.5, `eco_1`) | **open** (pending) |
+| setup, slice and top | +0.806, +0.925 ns | at least +0.25 | +0.532, +0.538 ns | met |
+| hold, slice and top | +0.070, +0.102 ns | at least +0.030 | +0.037, +0.069 ns | met |
+| whole block, placed instances (size table) | 105,785 | at most 98,000 | 97,532 | met |
+| flat timing, top with four slices | setup +0.759, hold +0.070 ns | at least +0.25, +0.030 | setup +0.531, hold +0.038 ns | met |
 
 The ECO sign-off runs are therefore SIGNOFF OPEN, not signed off: the slice's power and the top's cell count, area
 and power goals are pending rows in [signoff/pending](signoff/pending), with their best figures and causes, and the
 top's `levels` check stays open while the slice's run is open. Every other check passed at both levels, the
-`[frozen]` check of ports, pins, pin order, outline, logic and clock tree included. The slice goal was missed in
-three ECO runs and the top's in two: the ECO keeps the SRAMs, registers and clock tree, which take 35.9 of the
-slice's 42.75 mW, and most of the top's remaining repair buffers build fanout trees at the Liberty limit of 8.
+`[frozen]` check of ports, pins, pin order, outline, logic and clock tree included. The slice's power goal was missed
+in four ECO runs and the top's goals in three: the ECO keeps the SRAMs, registers and clock tree, which take 35.9 of
+the slice's 42.9 mW; most of the top's remaining trees keep their cells because their rebuilt root nets break the
+slew or capacitance shares. The rebuilt trees bring the whole block under 98,000 instances at a cost of 2% more
+wire in the slice, 0.15 mW a slice and 1,058 um2 at the top against the ECO without them, so release 1.1 trades the
+best power and top area of `eco_1` for the instance count.
 
 **Release 1.0** is commit `cf16bb7` (tag `v1.0`). On a clean clone of it, `make signoff` (run `release_1`) gave
 **SIGNOFF PASS** for `vpu_slice` and for `vpu_top` with every figure within the record of
@@ -77,7 +82,7 @@ specification, section RTL freeze). `make handoff` builds the bundle for chip in
 | SRAMs | 18 | 4 | 2 | |
 | power, sustained workload, typical corner | | 43.1 mW | 206.1 mW with the slices | sign-off `power` |
 
-The whole block has 80,739 synthesized instances with 18 SRAMs, and 105,785 placed in release 1.0 and 98,252 in
+The whole block has 80,739 synthesized instances with 18 SRAMs, and 105,785 placed in release 1.0 and 97,532 in
 release 1.1. Synthesis met the estimate of 85,000; the layout adds repair and hold buffers, tie cells, clock trees
 and antenna diodes, and the specification's section Size gives the counts of both releases by level and unit.
 
@@ -95,23 +100,25 @@ and antenna diodes, and the specification's section Size gives the counts of bot
   E+7); the bound rule now fails a copy that starts one cycle early.
 - DRC did not check density: the block is delivered without metal fill, and density must be checked after the
   chip's fill. The IR figures assume ideal supplies at the top's TopMetal2 straps.
-- The slice's hold margin at the fast corner is +39 ps in release 1.1 (lane B checkpoint SRAM address pins), where
-  the ECO took hold buffers out down to its margin, and +70 ps in release 1.0. The ECO repairs hold on extracted
-  parasitics only where an end falls under +35 ps.
+- The slice's hold margin at the fast corner is +37 ps in release 1.1 (lane A scratchpad SRAM inputs), where the
+  ECO took hold buffers out down to its margin, and +70 ps in release 1.0. The ECO mends hold on extracted
+  parasitics, one buffer before each pin, only where an end falls under +40 ps; in flat timing the worst hold is
+  +38 ps.
 - The ECO judges each removal on the released parasitics, with the merged net only estimated. The estimate was
-  close for hold (within 29 ps) but missed setup by up to 0.2 ns on the slice, so the power recovery stops 0.45 ns
-  short and the apply step repairs setup under +0.28 ns on the extracted layout. Its session reads setup with the
-  kit's slow library, which is slower than sign-off's copy on some paths, so the ECO gives away less than sign-off
-  would allow. See [runs/eco_1.rst](runs/eco_1.rst).
-- Release 1.1 misses four of its goals (slice power, the top's cells, area and power) and the whole block's 98,000
-  instances; the top's goals were tried in two ECO runs, not three.
+  close for hold but missed setup by up to 0.4 ns on the slice, so the power recovery stops 0.45 ns short and the
+  apply step repairs setup under +0.28 ns on the extracted layout. Its session reads setup with the kit's slow
+  library, which is slower than sign-off's copy on some paths, so the ECO gives away less than sign-off would allow.
+  The rebuilt trees are judged with the placement's estimate of their nets, read with the fastest plausible wires
+  for hold. See [runs/eco_1.rst](runs/eco_1.rst) and [runs/eco_2.rst](runs/eco_2.rst).
+- Release 1.1 misses four of its goals (slice power, the top's cells, area and power). The scan enable's trees and
+  the trees at SRAM and slice outputs were not rebuilt.
 - The release 1.0 bundle holds one standalone SDC per mode. It names one reference register for every corner, where
   sign-off picks the nearest in each corner's session, so five of its port items miss the read-back's 5 ps tolerance
   by up to 0.6 ps (see [runs/release_1.rst](runs/release_1.rst)). The bundle now holds one file per mode and corner,
   written with sign-off's parasitics and cell library. Read back on the release 1.0 layout, `make top-sdc-readback`
   passes with all 24 items within 0.4 ps of sign-off and every reference register equal to sign-off's
   ([runs/vpu_top_handoff_2.rst](runs/vpu_top_handoff_2.rst)). On the ECO layout of release 1.1, read back against its sign-off run, every file is within 0.4 ps
-  of sign-off as well (`release_2`).
+  of sign-off as well (`release_2`; for the layout of `release_3`, on a build with the same DEFs).
 - The release runs leave the kit's extra DRC rules out, as the sign-off command does above 10,000 cells; the whole
   runs of `make signoff` ran them and passed.
 - The protocol models are scaled down (see the specification, section Protocol models).
