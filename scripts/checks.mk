@@ -45,9 +45,11 @@ CHECK_ECO := CHECK_SLICE_LEF=build/vpu_slice/eco/views/vpu_slice.lef \
     CHECK_IR_FED=$(CHECK_BUILD)/slice_ir_fed_eco \
     CHECK_IR_FED_CONFIG=$(CHECK_BUILD)/vpu_slice_eco_fed.toml \
     CHECK_IR_ENDS=$(CHECK_BUILD)/top_ir_ends_eco \
-    CHECK_IR_ENDS_CONFIG=$(CHECK_BUILD)/vpu_top_eco_ends.toml
+    CHECK_IR_ENDS_CONFIG=$(CHECK_BUILD)/vpu_top_eco_ends.toml \
+    CHECK_VIEWS='build/vpu_slice/eco/views/vpu_slice build/vpu_top/handoff/vpu_top'
 
-OWN_CHECKS := check-flat-timing check-clock-tree check-channels check-utilization check-hold-share check-ir-split
+OWN_CHECKS := check-flat-timing check-clock-tree check-channels check-utilization check-hold-share check-ir-split \
+    check-views
 
 # The ECO changes only the routed layout, so check-utilization judges the placed slice of release 1.0 and runs
 # unchanged. The ECO's rules have no final checks of their own, so its cell list is checked here.
@@ -133,6 +135,13 @@ check-approved:
 	    $(CHECK_TOP_NETLIST) $(CHECK_TOP_DEF) $(CHECK_TOP_DB) || status=1; \
 	exit $$status
 
+# Each corner's timing view carries its own corner's delays. Release 1.0's top views are built only for its own
+# hand-off folder, so release 1.0 checks the slice's views, and release 1.1 the slice's and the hand-off's.
+CHECK_VIEWS ?= build/vpu_slice/views/vpu_slice
+
+check-views:
+	python3 scripts/check_views.py $(CHECK_VIEWS)
+
 # static IR drop shared between the levels
 CHECK_IR_FED ?= $(CHECK_BUILD)/slice_ir_fed
 CHECK_IR_FED_CONFIG ?= $(CHECK_BUILD)/vpu_slice_fed.toml
@@ -196,6 +205,7 @@ own-checks-cases: slice-def
 	    --def tests/cases/vpu_top_upright_straps.def --config signoff/vpu_top.toml --out $(CHECK_BUILD)/bad_ends.toml; \
 	expect_fail "layout table, pin off the edge" python3 scripts/integration_layout.py \
 	    --def tests/cases/vpu_top_pin_inside.def --run case --out $(CHECK_BUILD)/bad_layout.rst; \
+	expect_fail "views, fast view with the slow clock-to-output" python3 scripts/check_views.py tests/cases/views_mixed; \
 	expect_fail "size table, stray buffer" python3 scripts/size_table.py --level vpu_slice tests/cases/size_table_stray.v \
 	    tests/cases/size_table_stray.def --lef $(CHECK_PLATFORM)/lef/sg13g2_stdcell.lef; \
 	if [ -n "$$failed" ]; then echo "passed on a bad input:$$failed"; exit 1; fi; \

@@ -42,6 +42,7 @@ step "slice: early sign-off" make slice-early
 
 # top on the slice's views
 step "slice: placement and views" make slice-abstract
+step "slice: each corner's view carries its corner" python3 scripts/check_views.py build/vpu_slice/views/vpu_slice
 step "top: synthesis and placement" make top-def
 step "top: early sign-off" make top-early
 
@@ -57,6 +58,7 @@ step "cell-list check fails on a bad netlist" fails python3 scripts/check_approv
 step "scan chain tracer describes its small case and stops on broken ones" make top-chains-case
 step "layout table fails on a pin off the edge" fails python3 scripts/integration_layout.py \
   --def tests/cases/vpu_top_pin_inside.def --run case --out build/ci/bad_layout.rst
+step "views check fails on a fast view with the slow delays" fails python3 scripts/check_views.py tests/cases/views_mixed
 step "size table on its cases" make size-table-cases
 step "LEF comparison on its cases" make lef-compare-cases
 step "strap-end feed fails on upright straps" fails python3 scripts/top_ir_ends.py \
