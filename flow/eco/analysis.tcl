@@ -394,8 +394,8 @@ foreach net [$block getNets] {
     continue
   }
   set driver [driver_of $net]
-  # An SRAM's outputs keep their trees: their Liberty allows 64 fF, and a rebuilt tree at one of them came to 66 fF
-  # in sign-off.
+  # The outputs of a block (an SRAM or a slice) keep their trees: a trial reads only a block root's slew, and an
+  # SRAM's Liberty allows 64 fF where a rebuilt tree at one of its outputs came to 66 fF in sign-off.
   if {$driver eq "" || [tree_is_repair [$driver getInst]] || [[[$driver getInst] getMaster] isBlock]} {
     continue
   }
