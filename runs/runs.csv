@@ -53,3 +53,5 @@ eco_2,2026-12-23,vpu_slice,sign-off,0.532,0.000,0.037,0,0,328782,20806,ECO with 
 eco_2,2026-12-23,vpu_top,sign-off,0.538,0.000,0.069,0,0,378656,14308,ECO with fanout trees rebuilt (419 cells to 323) on the slice ECO's views; SIGNOFF OPEN on levels and the goals placed_cells 14308, cell_area_um2 378656 and power_mw 205.27; whole block 97,532; see eco_2.rst
 release_3,2026-12-23,vpu_slice,sign-off and release,0.532,0.000,0.037,0,0,328782,20806,make signoff on a clean clone of 4c52082 fast-forwarded to 92335f4: release 1.0 SIGNOFF PASS again; ECO SIGNOFF OPEN on power_mw (record compared); see release_3.rst
 release_3,2026-12-23,vpu_top,sign-off and release,0.538,0.000,0.069,0,0,378656,14308,make signoff on a clean clone of 4c52082 fast-forwarded to 92335f4: release 1.0 SIGNOFF PASS again; ECO SIGNOFF OPEN on levels and three goals; flat +0.531/+0.038 ns; whole block 97,532; see release_3.rst
+signoff_4,2026-12-23,vpu_slice,sign-off and release,0.532,0.000,0.037,0,0,328782,20806,make signoff on a clean clone of 2512b5f with the timing-view check: release 1.0 SIGNOFF PASS again; ECO SIGNOFF OPEN on power_mw (record compared); --release FAIL on the open goal; see signoff_4.rst
+signoff_4,2026-12-23,vpu_top,sign-off and release,0.538,0.000,0.069,0,0,378656,14308,make signoff on a clean clone of 2512b5f: release 1.0 SIGNOFF PASS again; ECO SIGNOFF OPEN on levels and three goals; --release FAIL on them; views check PASS; flat +0.531/+0.038 ns; see signoff_4.rst

@@ -21,7 +21,7 @@ On a clean clone of it (run `release_3`, record [runs/release_3.rst](runs/releas
 both releases, gave **SIGNOFF PASS** again for release 1.0 at both levels and **SIGNOFF OPEN** for the ECO at both
 levels, with every figure within the record of [runs/signoff.csv](runs/signoff.csv); the scan shift simulation passed
 on every chain of both releases and every own check passed on both. `signoff run --release` fails on the ECO
-configurations, because four goals are open (run in `release_2`, on the same open goals). `make handoff` builds the bundle from the ECO layout. The figures of
+configurations, because four goals are open (run again in `signoff_4`, below). `make handoff` builds the bundle from the ECO layout. The figures of
 release 1.1 below come from `release_3`; the earlier candidate, commit `6482912` (run `release_2`), had the ECO
 without the rebuilt trees.
 
@@ -48,6 +48,14 @@ slew or capacitance shares. The rebuilt trees bring the whole block under 98,000
 wire in the slice, 0.15 mW a slice and 1,058 um2 at the top against the ECO without them, so release 1.1 trades the
 best power and top area of `eco_1` for the instance count.
 
+After the release, commit `2512b5f` adds an own check that each corner's timing view carries its own corner's
+clock-to-output (`make check-views`, in the own checks of both releases and in CI; a view written with several
+corners loaded would give the top hold with slow delays). On a clean clone of it, `make signoff` (run `signoff_4`,
+record [runs/signoff_4.rst](runs/signoff_4.rst)) rebuilt the same four DEFs, gave the same verdicts and figures as
+`release_3`, and passed every own check, the new one on the slice's views of both releases and on the hand-off
+views; `signoff run --release` on the ECO configurations then failed on the open goals (and, at the top, `levels`),
+with every other item passed. Later commits change comments and documents only.
+
 **Release 1.0** is commit `cf16bb7` (tag `v1.0`). On a clean clone of it, `make signoff` (run `release_1`) gave
 **SIGNOFF PASS** for `vpu_slice` and for `vpu_top` with every figure within the record of
 [runs/signoff.csv](runs/signoff.csv) and the outline goals of the RTL freeze judged, the scan shift simulation passed
@@ -69,6 +77,7 @@ specification, section RTL freeze). `make handoff` builds the bundle for chip in
 | static IR drop per rail, straps fed along their length | 1.5% per level, 3% together | 0.083% | 0.267% (sum 0.342%) | sign-off `ir`, `make own-checks` |
 | static IR drop, top's straps fed at their ends only | 1.5% | | VDD 0.556%, VSS 0.585% | `make top-ir-ends` |
 | hold buffers | < 10% of cell area | 4.14% | 0.77% | `make own-checks` |
+| each corner's timing view in corner order (fast < typical < slow clock-to-output) | every table point | pass (run `signoff_4`) | | `make check-views` |
 | instances outside the approved list | 0 | 0 | 0 | `scripts/check_approved.py` on every netlist and DEF |
 | starting utilization of the slice | 52% | 52.24% | | `make own-checks` |
 | plain channels between slices | <= 40 um | | 39.84 um | `make own-checks` |
