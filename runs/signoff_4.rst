@@ -60,6 +60,10 @@ The own checks of both releases passed, the new one among them::
     build/vpu_top/handoff/vpu_top: 366 clock-to-output tables, 10276 points compared, fast over slow at most 0.442
     PASS views: every corner's view carries its own corner's clock-to-output
 
+Release 1.0's hand-off views of the top are not built by ``make signoff``; on the working build, where they were
+built with ``make handoff TOP_HANDOFF=build/vpu_top/handoff_1_0 ...``, the check passed on them as well (366
+tables, 10,241 points, fast over slow at most 0.442).
+
 The flat timing of the ECO equals ``release_3``'s: functional setup +0.531 ns slow and hold +0.038 ns fast (at
 ``u_slice2/u_lane_a.u_copy.u_scratchpad.u_macro/A_ADDR[6]``), shift hold +0.068 ns.
 
