@@ -13,6 +13,7 @@ include tools/tools.mk
 include flow/vpu_slice/rules.mk
 include flow/vpu_top/rules.mk
 include flow/eco/rules.mk
+include flow/antenna/pin_case.mk
 include scripts/scan.mk
 include scripts/checks.mk
 
