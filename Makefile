@@ -14,6 +14,7 @@ include flow/vpu_slice/rules.mk
 include flow/vpu_top/rules.mk
 include flow/eco/rules.mk
 include flow/antenna/pin_case.mk
+include scripts/antenna.mk
 include scripts/scan.mk
 include scripts/checks.mk
 
@@ -196,15 +197,17 @@ size-table-cases:
 	if [ -n "$$failed" ]; then echo "size table cases that ended otherwise: $${failed#, }"; exit 1; fi; \
 	echo "the size table failed on every bad input"
 
-# abstracts of release 1.0 and of the ECO, compared in what chip integration takes from them
-# The hand-off LEF is the ECO's, so the top's release 1.0 abstract is written again from the released database, into
-# a folder of its own. That rule takes the database as it is and never runs the layout again.
+# abstracts of release 1.0 and of the later releases, compared in what chip integration takes from them
+# The hand-off LEF is release 1.2's, so the top's release 1.0 abstract is written again from the released database,
+# into a folder of its own. That rule takes the database as it is and never runs the layout again. The shapes must
+# stay equal, and the antenna figures are listed apart.
 LEF_RELEASE := $(BUILD)/vpu_top/release_1_0
 LEF_RELEASE_DB := $(TOP_RESULTS)/6_final.odb
 LEF_SLICE_FIRST ?= $(BUILD)/vpu_slice/views/vpu_slice.lef
 LEF_SLICE_ECO ?= $(BUILD)/vpu_slice/eco/views/vpu_slice.lef
+LEF_SLICE_ANTENNA ?= $(BUILD)/vpu_slice/antenna_views/vpu_slice.lef
 LEF_TOP_FIRST ?= $(LEF_RELEASE)/vpu_top.lef
-LEF_TOP_ECO ?= $(BUILD)/vpu_top/handoff/vpu_top.lef
+LEF_TOP_HANDOFF ?= $(BUILD)/vpu_top/handoff/vpu_top.lef
 
 $(LEF_RELEASE)/vpu_top.lef: $(LEF_RELEASE_DB) $(TOP_FLOW)/abstract.tcl
 	mkdir -p $(@D)
@@ -213,23 +216,34 @@ $(LEF_RELEASE)/vpu_top.lef: $(LEF_RELEASE_DB) $(TOP_FLOW)/abstract.tcl
 
 lef-compare: $(LEF_TOP_FIRST)
 	@status=0; \
-	echo "=== vpu_slice"; \
+	echo "=== vpu_slice, release 1.0 and 1.1"; \
 	python3 scripts/lef_compare.py --labels 1.0 1.1 $(LEF_SLICE_FIRST) $(LEF_SLICE_ECO) || status=1; \
-	echo "=== vpu_top"; \
-	python3 scripts/lef_compare.py --labels 1.0 1.1 $(LEF_TOP_FIRST) $(LEF_TOP_ECO) || status=1; \
+	echo "=== vpu_slice, release 1.0 and 1.2"; \
+	python3 scripts/lef_compare.py --labels 1.0 1.2 $(LEF_SLICE_FIRST) $(LEF_SLICE_ANTENNA) || status=1; \
+	echo "=== vpu_top, release 1.0 and 1.2"; \
+	python3 scripts/lef_compare.py --labels 1.0 1.2 $(LEF_TOP_FIRST) $(LEF_TOP_HANDOFF) || status=1; \
 	exit $$status
 
 # the comparison on its cases, each against tests/cases/lef_compare_block.lef
-# The reordered copy must be equal, a moved or a missing pin must differ and an unread statement must stop it.
+# The reordered copy must be equal, a moved or a missing pin must differ and an unread statement must stop it. Changed
+# antenna figures are listed apart and count as a difference only with --antenna-equal.
 LEF_CASES := tests/cases/lef_compare
 
 lef-compare-cases:
 	@failed=""; \
-	expect() { echo "=== $$2, exit $$1 expected"; python3 scripts/lef_compare.py --labels block $$2 \
-	    $(LEF_CASES)_block.lef $(LEF_CASES)_$$2.lef; status=$$?; [ $$status -eq $$1 ] || failed="$$failed $$2"; }; \
-	expect 0 reordered; \
-	expect 1 pin_moved; \
-	expect 1 pin_missing; \
-	expect 2 unparsed; \
+	compare() { status=$$1; name=$$2; counts=$$3; shift 3; echo "=== $$name, exit $$status expected"; \
+	    output=$$(python3 scripts/lef_compare.py "$$@" 2>&1); result=$$?; echo "$$output"; \
+	    [ $$result -eq $$status ] || failed="$$failed $$name"; \
+	    [ -z "$$counts" ] || grep -qF "$$counts" <<< "$$output" || failed="$$failed $$name(antenna counts)"; }; \
+	expect() { compare $$1 "$$2$${4:+ $$4}" "$$3" $${@:4} --labels block $$2 $(LEF_CASES)_block.lef \
+	    $(LEF_CASES)_$$2.lef; }; \
+	expect 0 reordered ""; \
+	expect 1 pin_moved ""; \
+	expect 1 pin_missing ""; \
+	expect 2 unparsed ""; \
+	expect 0 antenna "(1 changed, 2 added, 0 removed)"; \
+	expect 1 antenna "(1 changed, 2 added, 0 removed)" --antenna-equal; \
+	compare 1 antenna_reversed "(1 changed, 0 added, 2 removed)" --antenna-equal --labels antenna block \
+	    $(LEF_CASES)_antenna.lef $(LEF_CASES)_block.lef; \
 	if [ -n "$$failed" ]; then echo "LEF comparison cases that ended otherwise:$$failed"; exit 1; fi; \
 	echo "every LEF comparison case ended as expected"

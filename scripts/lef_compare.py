@@ -11,10 +11,12 @@ from pathlib import Path
 
 EQUAL, DIFFERENT, UNREADABLE = 0, 1, 2
 ORDER = ("Compared are SIZE, ORIGIN, CLASS, SYMMETRY, FOREIGN and SITE, each pin's DIRECTION, USE, SHAPE and port "
-         "shapes by layer, and the obstructions by layer, all on the database grid. Comments and the antenna figures "
-         "are left out. Order is free for the macros, the pins, the statements of a macro or pin, the ports of a "
-         "pin, the layers of a port or OBS, the shapes on a layer, the SYMMETRY words and the corners of a RECT. "
-         "A shape belongs to the LAYER before it, and the points of a POLYGON or PATH keep their order. "
+         "shapes by layer, and the obstructions by layer, all on the database grid. Comments are left out. The "
+         "antenna figures of each pin are compared by value, layer and oxide model, and reported apart: they count "
+         "as a difference only with --antenna-equal. Order is free for the macros, the pins, the statements of a "
+         "macro or pin, the ports of a pin, the layers of a port or OBS, the shapes on a layer, the SYMMETRY words "
+         "and the corners of a RECT. A shape belongs to the LAYER before it, and the points of a POLYGON or PATH "
+         "keep their order, as does a pin's ANTENNAMODEL for the figures after it. "
          "Exit 0: equal, 1: different, 2: a file could not be read or held a statement that is not read.")
 
 TOKEN = re.compile(r'"[^"]*"|#.*|;|[^\s;#]+')
@@ -24,6 +26,7 @@ MACRO_FIELDS = {"CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY", "SITE"}
 PIN_FIELDS = {"DIRECTION", "USE", "SHAPE"}
 ANTENNA = {"ANTENNAPARTIALMETALAREA", "ANTENNAPARTIALMETALSIDEAREA", "ANTENNAPARTIALCUTAREA", "ANTENNADIFFAREA",
            "ANTENNAMODEL", "ANTENNAGATEAREA", "ANTENNAMAXAREACAR", "ANTENNAMAXSIDEAREACAR", "ANTENNAMAXCUTCAR"}
+MODEL_FIGURES = {"ANTENNAGATEAREA", "ANTENNAMAXAREACAR", "ANTENNAMAXSIDEAREACAR", "ANTENNAMAXCUTCAR"}
 
 
 class LefError(Exception):
@@ -159,8 +162,24 @@ def port_key(port_class, layers):
                                     for layer, shapes in layers.items()))
 
 
+# one antenna figure, keyed by its statement, the oxide model that it belongs to and its layer
+def antenna_figure(tokens, word, words, model):
+    if len(words) == 3 and words[1] == "LAYER":
+        layer = words[2]
+    elif len(words) == 1:
+        layer = ""
+    else:
+        raise tokens.fail(f"cannot read {word} {' '.join(words)}")
+    try:
+        value = Decimal(words[0])
+    except InvalidOperation:
+        raise tokens.fail(f"'{words[0]}' is not a number")
+    return (word, model if word in MODEL_FIGURES else "", layer), value
+
+
 def read_pin(tokens, name, units):
     pin = {"fields": {}, "antenna": Counter(), "ports": Counter()}
+    model = "OXIDE1"
     while True:
         word = tokens.next()
         if word == "END":
@@ -170,8 +189,13 @@ def read_pin(tokens, name, units):
             if word in pin["fields"]:
                 raise tokens.fail(f"pin {name} has a second {word}")
             pin["fields"][word] = " ".join(tokens.statement(word))
+        elif word == "ANTENNAMODEL":
+            words = tokens.statement(word)
+            if len(words) != 1:
+                raise tokens.fail(f"cannot read ANTENNAMODEL {' '.join(words)}")
+            model = words[0]
         elif word in ANTENNA:
-            pin["antenna"][(word,) + tuple(tokens.statement(word))] += 1
+            pin["antenna"][antenna_figure(tokens, word, tokens.statement(word), model)] += 1
         elif word == "PORT":
             pin["ports"][port_key(*geometry(tokens, units, "PORT"))] += 1
         else:
@@ -302,12 +326,47 @@ def compare_macro(first, second, labels):
     return found
 
 
+def values_text(values):
+    return " ".join(format(value.normalize(), "f") for value in values)
+
+
+def antenna_text(key, values):
+    word, model, layer = key
+    layer_text = f" LAYER {layer}" if layer else ""
+    model_text = f" ({model})" if model not in ("", "OXIDE1") else ""
+    return f"{word}{layer_text}{model_text} {values_text(values)}"
+
+
+# Pins that only one LEF has are a difference of the shapes already and are not counted again here.
+def compare_antenna(first, second, labels):
+    found, counts = [], Counter()
+    for name in sorted(set(first["pins"]) & set(second["pins"]), key=natural):
+        figures = [first["pins"][name]["antenna"], second["pins"][name]["antenna"]]
+        if figures[0] == figures[1]:
+            continue
+        counts["changed" if figures[0] and figures[1] else "added" if figures[1] else "removed"] += 1
+        for key in sorted({key for figure in figures for key, _ in figure}):
+            values = [sorted(value for (entry, value), count in figure.items() if entry == key for _ in range(count))
+                      for figure in figures]
+            if values[0] == values[1]:
+                continue
+            if values[0] and values[1]:
+                found.append(f"pin {name}: {antenna_text(key, values[0])} in {labels[0]}, "
+                             f"{values_text(values[1])} in {labels[1]}")
+            else:
+                found.append(f"pin {name}: {antenna_text(key, values[0] or values[1])} only in "
+                             f"{labels[0] if values[0] else labels[1]}")
+    return found, counts
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, epilog=ORDER)
     parser.add_argument("first", help="the LEF taken as the reference")
     parser.add_argument("second", help="the LEF compared with it")
     parser.add_argument("--labels", nargs=2, metavar=("FIRST", "SECOND"), help="names of the two LEFs in the report")
     parser.add_argument("--units", type=int, help="database units per micron of a LEF without UNITS")
+    parser.add_argument("--antenna-equal", action="store_true",
+                        help="count pins whose antenna figures differ as differences too")
     arguments = parser.parse_args()
     labels = arguments.labels or [arguments.first, arguments.second]
 
@@ -338,13 +397,20 @@ def main():
                   f"{plural(len(first['obs']), 'layer')}")
 
         # Antenna figures move with every change near a pin and the chip's antenna check reads them anew,
-        # so they are reported apart and don't count as a difference.
-        moved = [pin for pin in sorted(set(first["pins"]) & set(second["pins"]), key=natural)
-                 if first["pins"][pin]["antenna"] != second["pins"][pin]["antenna"]]
+        # so they are reported apart and count as a difference only when asked for.
+        found, counts = compare_antenna(first, second, labels)
+        moved = sum(counts.values())
         if moved:
-            shown = " ".join(moved[:6]) + (" ..." if len(moved) > 6 else "")
-            print(f"  note: the antenna figures differ on {plural(len(moved), 'pin')} ({shown}), "
-                  "which are not compared")
+            print(f"macro {name}: antenna figures of {plural(moved, 'pin')} differ between {labels[0]} and "
+                  f"{labels[1]} ({counts['changed']} changed, {counts['added']} added, {counts['removed']} removed)")
+            for line in found:
+                print(f"  {line}")
+            if arguments.antenna_equal:
+                differences += moved
+        else:
+            carried = sum(1 for pin in first["pins"].values() if pin["antenna"])
+            print(f"macro {name}: the antenna figures are equal on every pin that both have, "
+                  f"{plural(carried, 'pin')} with figures")
     return DIFFERENT if differences else EQUAL
 
 
