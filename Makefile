@@ -13,6 +13,7 @@ include tools/tools.mk
 include flow/vpu_slice/rules.mk
 include flow/vpu_top/rules.mk
 include flow/eco/rules.mk
+include flow/antenna/rules.mk
 include flow/antenna/pin_case.mk
 include scripts/antenna.mk
 include scripts/scan.mk
@@ -93,15 +94,17 @@ model-test:
 ci:
 	bash scripts/ci.sh
 
-# every level from a clean checkout to GDS, release 1.0 and its ECO, then the sign-off command on each layout, the
-# hand-off views, the scan shift simulation and the project's own checks
+# every level from a clean checkout to GDS, release 1.0, its ECO (release 1.1) and the top's antenna stage (release
+# 1.2), then the sign-off command on each layout, the hand-off views, the scan shift simulation and the project's own
+# checks
 # The steps run one at a time in the order listed, and make keeps going after a failed step with every step that
 # does not need it. The target fails if any step failed. RECORD=--record writes the main figures into
 # runs/signoff.csv.
 RECORD ?=
 SIGNOFF_STEPS := signoff-layout-slice signoff-layout-top signoff-layout-slice-eco signoff-layout-top-eco \
-    signoff-run-slice signoff-run-top signoff-run-slice-eco signoff-run-top-eco signoff-handoff \
-    signoff-scan signoff-scan-eco signoff-checks signoff-checks-eco
+    signoff-layout-top-eco2 signoff-run-slice signoff-run-top signoff-run-slice-eco signoff-run-top-eco \
+    signoff-run-top-eco2 signoff-handoff signoff-scan signoff-scan-eco signoff-scan-eco2 signoff-checks \
+    signoff-checks-eco signoff-checks-eco2
 .PHONY: signoff-steps $(SIGNOFF_STEPS)
 
 signoff:
@@ -124,6 +127,9 @@ signoff-layout-slice-eco: signoff-layout-slice
 signoff-layout-top-eco: signoff-layout-top signoff-layout-slice-eco
 	$(MAKE) --stop top-eco
 
+signoff-layout-top-eco2: signoff-layout-top-eco
+	$(MAKE) --stop slice-antenna-views top-eco2
+
 # The top's runs read the slice's report of the same release, so the slice runs first. A failed slice run still
 # leaves its report, and the top's run goes ahead.
 signoff-run-slice: signoff-layout-slice
@@ -138,8 +144,11 @@ signoff-run-slice-eco: signoff-layout-slice-eco
 signoff-run-top-eco: signoff-layout-top-eco
 	signoff run signoff/vpu_top_eco.toml -j $(JOBS) $(RECORD) --out $(BUILD)/vpu_top/eco/signoff
 
-# The hand-off views are those of the ECO layout, and their constraints take the parasitics of the top's ECO run.
-signoff-handoff: signoff-layout-top-eco
+signoff-run-top-eco2: signoff-layout-top-eco2
+	signoff run signoff/vpu_top_eco2.toml -j $(JOBS) $(RECORD) --out $(BUILD)/vpu_top/eco2/signoff
+
+# The hand-off views are those of release 1.2, and their constraints take the parasitics of its sign-off run.
+signoff-handoff: signoff-layout-top-eco2
 	$(MAKE) --stop top-views
 
 signoff-scan: signoff-layout-top
@@ -148,11 +157,17 @@ signoff-scan: signoff-layout-top
 signoff-scan-eco: signoff-layout-top-eco
 	$(MAKE) slice-scan-shift-eco top-scan-shift-eco
 
+signoff-scan-eco2: signoff-layout-top-eco2
+	$(MAKE) top-scan-shift-eco2
+
 signoff-checks: signoff-layout-top
 	$(MAKE) own-checks
 
 signoff-checks-eco: signoff-layout-top-eco
 	$(MAKE) own-checks-eco
+
+signoff-checks-eco2: signoff-layout-top-eco2
+	$(MAKE) own-checks-eco2
 
 # everything that chip integration takes, in one folder with its manifest and checksums
 handoff: $(TOP_HANDOFF)/MANIFEST.txt
@@ -167,10 +182,13 @@ layout-table: $(BUILD)/vpu_top/final/vpu_top.def
 	python3 scripts/integration_layout.py --def $< --run "$(DOC_RUN)" --out doc/integration_layout.rst
 
 # The ECO's routed DEFs are counted beside release 1.0 once they are there. A DEF given on the command line must
-# exist, and SIZE_SLICE_ECO_DEF= SIZE_TOP_ECO_DEF= counts release 1.0 alone.
+# exist, and SIZE_SLICE_ECO_DEF= SIZE_TOP_ECO_DEF= counts release 1.0 alone. Release 1.2 keeps release 1.1's slice
+# and is counted beside release 1.1 in a table of its own.
 SIZE_SLICE_ECO_DEF ?= $(BUILD)/vpu_slice/eco/final/vpu_slice.def
 SIZE_TOP_ECO_DEF ?= $(BUILD)/vpu_top/eco/final/vpu_top.def
+SIZE_TOP_ECO2_DEF ?= $(BUILD)/vpu_top/eco2/final/vpu_top.def
 SIZE_RST ?= doc/size.rst
+SIZE_RST_1_2 ?= doc/size_1_2.rst
 size_eco_def = $(if $(filter file,$(origin $(1))),$(wildcard $($(1))),$($(1)))
 
 size-table: $(BUILD)/vpu_slice/final/vpu_slice.def $(BUILD)/vpu_top/final/vpu_top.def
@@ -179,6 +197,11 @@ size-table: $(BUILD)/vpu_slice/final/vpu_slice.def $(BUILD)/vpu_top/final/vpu_to
 	    $(if $(call size_eco_def,SIZE_SLICE_ECO_DEF),--eco vpu_slice $(call size_eco_def,SIZE_SLICE_ECO_DEF)) \
 	    $(if $(call size_eco_def,SIZE_TOP_ECO_DEF),--eco vpu_top $(call size_eco_def,SIZE_TOP_ECO_DEF)) \
 	    $(foreach lef,$(SIZE_LEFS),--lef $(lef)) --rst $(SIZE_RST)
+	$(if $(call size_eco_def,SIZE_TOP_ECO2_DEF),python3 scripts/size_table.py --releases 1.1 1.2 \
+	    --level vpu_slice $(BUILD)/vpu_slice/synth/vpu_slice.v $(SIZE_SLICE_ECO_DEF) \
+	    --level vpu_top $(BUILD)/vpu_top/synth/vpu_top.v $(SIZE_TOP_ECO_DEF) \
+	    --eco vpu_slice $(SIZE_SLICE_ECO_DEF) --eco vpu_top $(SIZE_TOP_ECO2_DEF) \
+	    $(foreach lef,$(SIZE_LEFS),--lef $(lef)) --rst $(SIZE_RST_1_2))
 
 # the size table on its bad inputs, each of which must fail, and on the released layout of the ECO case
 SIZE_CASE_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef

@@ -48,6 +48,26 @@ CHECK_ECO := CHECK_SLICE_LEF=build/vpu_slice/eco/views/vpu_slice.lef \
     CHECK_IR_ENDS_CONFIG=$(CHECK_BUILD)/vpu_top_eco_ends.toml \
     CHECK_VIEWS='build/vpu_slice/eco/views/vpu_slice build/vpu_top/handoff/vpu_top'
 
+# layout of release 1.2: release 1.1's slice with its antenna abstract, and the top of the antenna stage
+CHECK_ECO2 := CHECK_SLICE_LEF=build/vpu_slice/antenna_views/vpu_slice.lef \
+    CHECK_SLICE_DEF=build/vpu_slice/eco/final/vpu_slice.def \
+    CHECK_SLICE_NETLIST=build/vpu_slice/eco/final/vpu_slice.v \
+    CHECK_SLICE_DB=build/vpu_slice/eco/vpu_slice.odb \
+    CHECK_SLICE_SIGNOFF=build/vpu_slice/eco/signoff \
+    CHECK_SLICE_CONFIG=signoff/vpu_slice_eco.toml \
+    CHECK_TOP_DEF=build/vpu_top/eco2/final/vpu_top.def \
+    CHECK_TOP_NETLIST=build/vpu_top/eco2/final/vpu_top.v \
+    CHECK_TOP_DB=build/vpu_top/eco2/vpu_top.odb \
+    CHECK_TOP_SIGNOFF=build/vpu_top/eco2/signoff \
+    CHECK_TOP_CONFIG=signoff/vpu_top_eco2.toml \
+    CHECK_FLAT=$(CHECK_BUILD)/flat_eco2 \
+    CHECK_IR_FED=$(CHECK_BUILD)/slice_ir_fed_eco2 \
+    CHECK_IR_FED_CONFIG=$(CHECK_BUILD)/vpu_slice_eco2_fed.toml \
+    CHECK_IR_ENDS=$(CHECK_BUILD)/top_ir_ends_eco2 \
+    CHECK_IR_ENDS_CONFIG=$(CHECK_BUILD)/vpu_top_eco2_ends.toml \
+    CHECK_VIEWS='build/vpu_slice/antenna_views/vpu_slice build/vpu_top/handoff/vpu_top' \
+    CHECK_ANTENNA_GDS=build/vpu_top/eco2/final/vpu_top.gds
+
 OWN_CHECKS := check-flat-timing check-clock-tree check-channels check-utilization check-hold-share check-ir-split \
     check-views
 
@@ -55,7 +75,11 @@ OWN_CHECKS := check-flat-timing check-clock-tree check-channels check-utilizatio
 # unchanged. The ECO's rules have no final checks of their own, so its cell list is checked here.
 OWN_CHECKS_ECO := $(OWN_CHECKS) check-approved
 
-.PHONY: own-checks own-checks-eco own-checks-cases slice-ir-fed top-ir-ends $(OWN_CHECKS_ECO)
+# Release 1.2 adds the stricter antenna deck on the merged GDS.
+OWN_CHECKS_ECO2 := $(OWN_CHECKS_ECO) check-antenna-deck
+
+.PHONY: own-checks own-checks-eco own-checks-eco2 own-checks-cases slice-ir-fed top-ir-ends check-antenna-deck-cases \
+    $(OWN_CHECKS_ECO2)
 
 # $(call own_checks,CHECKS,VARIABLES) runs every check, each one even when an earlier one fails
 own_checks = failed=""; \
@@ -71,6 +95,9 @@ own-checks:
 
 own-checks-eco:
 	@$(call own_checks,$(OWN_CHECKS_ECO),$(CHECK_ECO))
+
+own-checks-eco2:
+	@$(call own_checks,$(OWN_CHECKS_ECO2),$(CHECK_ECO2))
 
 # flat timing of the top with the four slices, one session for each mode and corner
 # Sign-off times with the platform's copy of the cell library, which is an older revision than the kit's, so we
@@ -141,6 +168,30 @@ CHECK_VIEWS ?= build/vpu_slice/views/vpu_slice
 
 check-views:
 	python3 scripts/check_views.py $(CHECK_VIEWS)
+
+# the stricter antenna deck on the merged GDS of the top, the slices and the SRAMs (flow/antenna/rules.mk)
+# A ratio of up to 220 on a metal rule may stand; the table names the cell and the top's net of each gate it marks.
+CHECK_ANTENNA_GDS ?= build/vpu_top/eco2/final/vpu_top.gds
+CHECK_ANTENNA ?= $(CHECK_BUILD)/antenna_deck
+
+check-antenna-deck: $(ANTENNA_DECK)
+	$(call antenna_deck_run,$(CHECK_ANTENNA_GDS),$(CHECK_ANTENNA))
+	python3 scripts/check_antenna_deck.py $(call antenna_deck_judge,$(CHECK_ANTENNA),$(CHECK_TOP_DEF),$(CHECK_SLICE_DEF))
+
+# the judge on hand-written reports: a ratio that may stand passes, one over it fails, and a log that ends early
+# stops it (exit 2)
+ANTENNA_DECK_CASES := tests/cases/antenna_deck
+
+check-antenna-deck-cases:
+	@failed=""; \
+	expect() { echo "=== $$2 $$3, exit $$1 expected"; python3 scripts/check_antenna_deck.py \
+	    --report $(ANTENNA_DECK_CASES)_$$2.lyrdb --log $(ANTENNA_DECK_CASES)_$$3.log; status=$$?; \
+	    [ $$status -eq $$1 ] || failed="$$failed $$2/$$3"; }; \
+	expect 0 standing finished; \
+	expect 1 over finished; \
+	expect 2 standing unfinished; \
+	if [ -n "$$failed" ]; then echo "antenna deck cases that ended otherwise:$$failed"; exit 1; fi; \
+	echo "every antenna deck case ended as expected"
 
 # static IR drop shared between the levels
 CHECK_IR_FED ?= $(CHECK_BUILD)/slice_ir_fed

@@ -20,6 +20,7 @@ SCAN_SLICE_NETLIST ?= $(SLICE_FINAL)/vpu_slice.v
 SCAN_TOP_NETLIST ?= $(TOP_BUILD)/final/vpu_top.v
 SCAN_SLICE_ECO_NETLIST ?= $(SLICE_ECO)/final/vpu_slice.v
 SCAN_TOP_ECO_NETLIST ?= $(TOP_ECO)/final/vpu_top.v
+SCAN_TOP_ECO2_NETLIST ?= $(TOP_ECO2)/final/vpu_top.v
 
 # $(call scan_slice,NETLIST,OUT) and $(call scan_top,NETLIST,SLICE_NETLIST,OUT)
 # The ECO leaves every chain in its order, so the stitch logs of release 1.0 describe its netlists too.
@@ -29,7 +30,7 @@ scan_top = $(SCAN_SHIFT) --top vpu_top --netlist $(1) --netlist $(2) \
     --stitch-log vpu_top=$(SCAN_TOP_LOGS)/3_3_place_gp.log --stitch-log vpu_slice=$(SLICE_LOGS)/3_3_place_gp.log \
     --out $(3)
 
-.PHONY: slice-scan-shift top-scan-shift slice-scan-shift-eco top-scan-shift-eco scan-shift-case
+.PHONY: slice-scan-shift top-scan-shift slice-scan-shift-eco top-scan-shift-eco top-scan-shift-eco2 scan-shift-case
 
 # These read the routed netlists as they stand, and fail where one is missing, rather than start the layout flow.
 slice-scan-shift:
@@ -44,6 +45,10 @@ top-scan-shift:
 
 top-scan-shift-eco:
 	$(call scan_top,$(SCAN_TOP_ECO_NETLIST),$(SCAN_SLICE_ECO_NETLIST),$(SCAN_BUILD)/vpu_top_eco)
+
+# Release 1.2 keeps release 1.1's slice, whose own chains its run above covers.
+top-scan-shift-eco2:
+	$(call scan_top,$(SCAN_TOP_ECO2_NETLIST),$(SCAN_SLICE_ECO_NETLIST),$(SCAN_BUILD)/vpu_top_eco2)
 
 # Chains 2 and 3 of the case are faulty, so the check must fail on exactly those two.
 scan-shift-case:

@@ -66,7 +66,7 @@ CATEGORIES = [
     ("timing repair logic", r"remap\d+", COMBINATIONAL),
     ("electrical repair buffers", r"fanout\d+|max_cap\d+|load_slew\d+|max_length\d+|wire\d+", BUFFER),
     ("tie cells", None, r"sg13g2_tie(hi|lo)"),
-    ("antenna diodes", r"ANTENNA_\d+|slice_antenna_\d+", r"sg13g2_antennanp"),
+    ("antenna diodes", r"ANTENNA_\d+|slice_antenna_\d+|flat_antenna_\d+", r"sg13g2_antennanp"),
     ("tap cells", r"TAP_\d+|PHY_\d+", r"sg13g2_\w*tap\w*"),
     ("decap cells", r"DECAP_\d+(_\d+)?|FILLER_\d+_\d+", r"sg13g2_decap_\d+"),
     ("fill cells", r"FILLER_\d+_\d+", r"sg13g2_fill_\d+"),
@@ -559,7 +559,7 @@ def sources(arguments, labels):
         return f"The layout figures count the routed DEFs {layouts}, set against the synthesized netlists {netlists}."
     eco = dict(arguments.eco)
     return (f"The columns of release {labels[0]} count the routed DEFs {layouts}, and those of release {labels[1]} "
-            f"the ECO's DEFs {quoted(eco[name] for name, _, _ in arguments.level)}. The tables by unit count release "
+            f"the DEFs {quoted(eco[name] for name, _, _ in arguments.level)}. The tables by unit count release "
             f"{labels[1]}. Both layouts are set against the synthesized netlists {netlists}.")
 
 

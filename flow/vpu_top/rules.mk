@@ -179,9 +179,9 @@ doc/images/vpu_top_routed.png: $(TOP_BUILD)/final/vpu_top.def
 	klayout -zz -rd def_file=$< -rd lefs="$(TOP_LEFS)" -rd png=$(abspath $@) -rd width=900 -r $(TOP_FLOW)/picture.py
 
 # hand-off views of the routed top for chip integration
-# The bundle is built from the ECO layouts of the top and the slice and from the top's ECO sign-off run, whose
-# parasitics and cell library the SDC and its read-back take. Another layout is named on the command line together
-# with a bundle folder of its own, for example release 1.0:
+# The bundle is built from release 1.2: the top of the antenna stage, release 1.1's slice with its antenna abstract,
+# and the stage's sign-off run, whose parasitics and cell library the SDC and its read-back take. Another layout is
+# named on the command line together with a bundle folder of its own, for example release 1.0:
 #   make handoff TOP_HANDOFF=build/vpu_top/handoff_1_0 TOP_HANDOFF_LAYOUT=build/vpu_top/final \
 #     TOP_HANDOFF_DB=build/vpu_top/orfs/results/ihp-sg13g2/vpu_top/base/6_final.odb \
 #     TOP_HANDOFF_SLICE_VIEWS=build/vpu_slice/views TOP_HANDOFF_SLICE_LAYOUT=build/vpu_slice/final \
@@ -190,12 +190,12 @@ doc/images/vpu_top_routed.png: $(TOP_BUILD)/final/vpu_top.def
 # Give such paths relative to the checkout, as here. The layout rules are written for absolute paths, so make then
 # takes the released files as they are and never starts the layout again.
 TOP_HANDOFF := $(TOP_BUILD)/handoff
-TOP_HANDOFF_LAYOUT := $(TOP_BUILD)/eco/final
-TOP_HANDOFF_DB := $(TOP_BUILD)/eco/vpu_top.odb
-TOP_HANDOFF_SLICE_VIEWS := $(abspath build/vpu_slice/eco/views)
+TOP_HANDOFF_LAYOUT := $(TOP_BUILD)/eco2/final
+TOP_HANDOFF_DB := $(TOP_BUILD)/eco2/vpu_top.odb
+TOP_HANDOFF_SLICE_VIEWS := $(abspath build/vpu_slice/antenna_views)
 TOP_HANDOFF_SLICE_LAYOUT := $(abspath build/vpu_slice/eco/final)
 TOP_HANDOFF_SLICE_DB := $(abspath build/vpu_slice/eco/vpu_slice.odb)
-TOP_HANDOFF_SIGNOFF := $(TOP_BUILD)/eco/signoff
+TOP_HANDOFF_SIGNOFF := $(TOP_BUILD)/eco2/signoff
 TOP_VIEWS := $(TOP_HANDOFF)_views
 
 # libraries of each corner, with the slice's views of the bundle's layout
@@ -226,10 +226,18 @@ $(TOP_HANDOFF)/vpu_top.v: $(TOP_HANDOFF_LAYOUT)/vpu_top.def
 	mkdir -p $(@D)
 	cp $(TOP_HANDOFF_LAYOUT)/vpu_top.v $@
 
-$(TOP_HANDOFF)/vpu_top.lef: $(TOP_HANDOFF_LAYOUT)/vpu_top.def $(TOP_FLOW)/abstract.tcl
-	mkdir -p $(@D) $(TOP_VIEWS)
+# The abstract's pins get the antenna figures of the routed top (scripts/lef_antenna.py) in place of the abstract
+# writer's own, with the slices' pins read from their own antenna abstract.
+$(TOP_VIEWS)/vpu_top_abstract.lef: $(TOP_HANDOFF_LAYOUT)/vpu_top.def $(TOP_FLOW)/abstract.tcl
+	mkdir -p $(@D)
 	TOP_DB=$(TOP_HANDOFF_DB) TOP_LEF=$@ $(LAYOUT_CMD) $(TOP_FLOW)/abstract.tcl > $(TOP_VIEWS)/abstract.log 2>&1 \
 	    || (tail -20 $(TOP_VIEWS)/abstract.log; exit 1)
+
+$(TOP_HANDOFF)/vpu_top.lef: $(TOP_VIEWS)/vpu_top_abstract.lef scripts/lef_antenna.py
+	mkdir -p $(@D)
+	python3 scripts/lef_antenna.py --lef $< --def $(TOP_HANDOFF_LAYOUT)/vpu_top.def --tech-lef $(ANTENNA_TECH_LEF) \
+	    $(foreach lef,$(ANTENNA_CELL_LEFS) $(TOP_HANDOFF_SLICE_VIEWS)/vpu_slice.lef,--cell-lef $(lef)) \
+	    --replace --report $(TOP_VIEWS)/vpu_top_antenna.tsv --out $@
 
 # The views are timed from the flow's constraints without the driving cells, which would count the port's
 # driver into every arc of the view.
@@ -314,7 +322,8 @@ $(TOP_HANDOFF)/%.rst: doc/%.rst
 $(TOP_HANDOFF)/MANIFEST.txt: $(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_BUNDLE)) $(TOP_FLOW)/manifest.py
 	python3 $(TOP_FLOW)/manifest.py --folder $(TOP_HANDOFF) \
 	    --view vpu_top.gds "$(TOP_HANDOFF_LAYOUT)/vpu_top.gds" "copy of the merged GDS of the layout" \
-	    --view vpu_top.lef "$(TOP_HANDOFF_DB) $(TOP_FLOW)/abstract.tcl" "abstract of the routed database" \
+	    --view vpu_top.lef "$(TOP_HANDOFF_DB) $(TOP_FLOW)/abstract.tcl $(TOP_HANDOFF_LAYOUT)/vpu_top.def scripts/lef_antenna.py" \
+	        "abstract of the routed database, each signal pin with the antenna figures of its net" \
 	    --view vpu_top.v "$(TOP_HANDOFF_LAYOUT)/vpu_top.v $(TOP_HANDOFF_DB)" \
 	        "copy of the final netlist that was written from the routed database" \
 	    $(foreach corner,slow typ fast,--view vpu_top_$(corner).lib \
