@@ -61,6 +61,9 @@ step "layout table fails on a pin off the edge" fails python3 scripts/integratio
 step "views check fails on a fast view with the slow delays" fails python3 scripts/check_views.py tests/cases/views_mixed
 step "size table on its cases" make size-table-cases
 step "LEF comparison on its cases" make lef-compare-cases
+step "antenna figures of an abstract on their cases" make lef-antenna-cases
+step "antenna deck judge on its cases" make check-antenna-deck-cases
+step "antenna figures at a block's pin, in the layout tool and in OpenROAD" make antenna-pin-case
 step "strap-end feed fails on upright straps" fails python3 scripts/top_ir_ends.py \
   --def tests/cases/vpu_top_upright_straps.def --config signoff/vpu_top.toml --out build/ci/bad_ends.toml
 
