@@ -18,6 +18,14 @@ foreach script $::env(ECO_ROUTE_TCL) {
   source $script
 }
 
+# A database read from DEF carries no global connection rules, so the supply rules are given again for the new
+# diodes, buffers and fillers.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+
 set block [ord::get_db_block]
 set out $::env(ECO_OUT)
 set diode_master $::env(ANTENNA_DIODE)
@@ -47,52 +55,59 @@ proc antenna_check {name} {
 set start_diodes [diodes]
 set open_count [antenna_check open]
 
-# diodes where the flat deck found a gate over the limit on the open layout
+# diodes where the flat deck found a gate over the limit on the open layout, or sign-off's check a pin
 # The deck reads the merged GDS, where a slice's gates and drivers lie in its own wires. A gate of the top gets its
 # diode beside it. A gate inside a slice gets it on the top's net beside the slice's pin, a spine step away from the
-# slice's edge, as release 1.0 placed them.
+# slice's edge, as release 1.0 placed them. A pin that both tables name gets one diode.
 set spine_step 12.0
 set diode_cell [[ord::get_db] findMaster $diode_master]
 set flat_diodes 0
 global_route -start_incremental
-set table [open $::env(ANTENNA_FLAT_DIODES)]
-while {[gets $table line] >= 0} {
-  if {[string match "#*" $line] || [string match "kind\t*" $line]} {
-    continue
-  }
-  lassign [split $line \t] kind net_name owner pin x y
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
-    error "the flat deck's table names the net $net_name, which the layout does not hold"
-  }
-  if {$kind eq "slice"} {
-    set slice [$block findInst $owner]
-    set iterm [$slice findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
-      error "the flat deck's table puts $owner/$pin on $net_name, which the layout does not"
+set placed [dict create]
+foreach table_file $::env(ANTENNA_DIODE_TABLES) {
+  set table [open $table_file]
+  while {[gets $table line] >= 0} {
+    if {[string match "#*" $line] || [string match "kind\t*" $line]} {
+      continue
     }
-    set pin_box [$iterm getBBox]
-    set slice_box [$slice getBBox]
-    set x [ord::dbu_to_microns [$pin_box xMin]]
-    set y [ord::dbu_to_microns [$pin_box yMin]]
-    if {[$pin_box yMin] < ([$slice_box yMin] + [$slice_box yMax]) / 2} {
-      set y [expr {$y - $spine_step}]
-    } else {
-      set y [expr {$y + $spine_step}]
+    lassign [split $line \t] kind net_name owner pin x y
+    if {[dict exists $placed [list $net_name $owner $pin]]} {
+      continue
     }
-  } elseif {$kind ne "cell"} {
-    error "the flat deck's table has the kind $kind, which is not read"
+    dict set placed [list $net_name $owner $pin] 1
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "$table_file names the net $net_name, which the layout does not hold"
+    }
+    if {$kind eq "slice"} {
+      set slice [$block findInst $owner]
+      set iterm [$slice findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
+        error "$table_file puts $owner/$pin on $net_name, which the layout does not"
+      }
+      set pin_box [$iterm getBBox]
+      set slice_box [$slice getBBox]
+      set x [ord::dbu_to_microns [$pin_box xMin]]
+      set y [ord::dbu_to_microns [$pin_box yMin]]
+      if {[$pin_box yMin] < ([$slice_box yMin] + [$slice_box yMax]) / 2} {
+        set y [expr {$y - $spine_step}]
+      } else {
+        set y [expr {$y + $spine_step}]
+      }
+    } elseif {$kind ne "cell"} {
+      error "$table_file has the kind $kind, which is not read"
+    }
+    set inst [odb::dbInst_create $block $diode_cell "flat_antenna_$flat_diodes"]
+    $inst setLocation [$block micronsToDbu $x] [$block micronsToDbu $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr flat_diodes
   }
-  set inst [odb::dbInst_create $block $diode_cell "flat_antenna_$flat_diodes"]
-  $inst setLocation [$block micronsToDbu $x] [$block micronsToDbu $y]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr flat_diodes
+  close $table
 }
-close $table
 if {$flat_diodes} {
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![string match flat_antenna_* [$inst getName]]} {
@@ -111,7 +126,7 @@ global_route -end_incremental
 if {$flat_diodes} {
   detailed_route -droute_end_iter 64 -verbose 0 -skip_antennas -output_drc $out/route_drc.rpt
 }
-puts "placed $flat_diodes diodes where the flat deck found a gate over the limit"
+puts "placed $flat_diodes diodes where the flat deck or sign-off's check found a fault"
 set open_count [antenna_check flat_diodes]
 
 # repair where the check fails, bridges first and then diodes
@@ -208,11 +223,6 @@ if {$setup_miss || $hold_miss} {
 
 # fillers and supplies
 filler_placement $::env(ECO_FILL_CELLS)
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 check_placement
 antenna_check final

@@ -4,8 +4,9 @@
 #   slice-antenna-views  release 1.1's slice views, with an abstract whose pins carry the antenna figures of the
 #                        routed slice (scripts/lef_antenna.py)
 #   top-eco2             on release 1.1's routed top, flow/antenna/open.tcl takes the blanket diodes out and routes the
-#                        changed nets again with no repair; the stricter deck reads that layout's merged GDS; then
-#                        flow/antenna/repair.tcl puts diodes where the deck found a gate over the limit, mends what
+#                        changed nets again with no repair; the stricter deck reads that layout's merged GDS, and
+#                        OpenROAD's check, as sign-off runs it, its DEF; then flow/antenna/repair.tcl puts diodes
+#                        where the deck found a gate over the limit or the OpenROAD check a pin, mends what
 #                        the check with the slices' figures still finds, extracts, times and fills; last come the
 #                        flow's final report and GDS merge as its variant "eco2"
 
@@ -121,14 +122,31 @@ $(TOP_ECO2)/open/deck/flat_diodes.tsv: $(TOP_ECO2)/open/vpu_top.gds $(ANTENNA_DE
 	    if [ $$status -ne 1 ]; then echo "the flat deck passed the open layout, or could not judge it (exit $$status)"; exit 1; fi
 	mv $@.new $@
 
-# repair where the check with the slices' figures or the flat deck finds a fault, then timing and fill
+# the antenna check as sign-off runs it, in OpenROAD, with the slices' figures, on the open layout (where its marks
+# become diodes too) and on the final one (where it must find nothing)
+ANTENNA_OPENROAD := openroad -no_init -threads 4 -exit
+antenna_openroad = CHECK_LEFS="$(call ECO_LEFS,$(TOP_TABLE)) $(TOP_ECO2_SLICE_VIEWS)/vpu_slice.lef" CHECK_DEF=$(1) \
+    CHECK_REPORT=$(2).rpt CHECK_DIODES=$(2).tsv $(ANTENNA_OPENROAD) $(ANTENNA_FLOW)/openroad_check.tcl > $(2).log 2>&1 \
+    || (tail -20 $(2).log; exit 1)
+
+$(TOP_ECO2)/open/openroad/diodes.tsv: $(TOP_ECO2)/open/open.odb $(ANTENNA_FLOW)/openroad_check.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call antenna_openroad,$(TOP_ECO2)/open/open.def,$(@D)/open)
+	grep '^antenna check\|^wrote' $(@D)/open.log
+	mv $(@D)/open.tsv $@
+
+# repair where the check with the slices' figures, the flat deck or sign-off's check finds a fault, then timing and
+# fill
 $(TOP_STAMPS)/eco2_repair: FORCE
 	@$(call top_stamp,$(ANTENNA_FLOW)/repair.tcl $(ANTENNA_FLOW)/settings.mk $(ECO_FLOW)/session.tcl $(ECO_FLOW)/settings.mk)
 
-$(TOP_ECO2)/apply/eco2.odb: $(TOP_ECO2)/open/open.odb $(TOP_ECO2)/open/deck/flat_diodes.tsv $(TOP_STAMPS)/eco2_repair
+$(TOP_ECO2)/apply/eco2.odb: $(TOP_ECO2)/open/open.odb $(TOP_ECO2)/open/deck/flat_diodes.tsv \
+    $(TOP_ECO2)/open/openroad/diodes.tsv $(TOP_STAMPS)/eco2_repair
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	$(TOP_ECO2_ENV) ANTENNA_OPEN_DB=$(TOP_ECO2)/open/open.odb ANTENNA_FLAT_DIODES=$(TOP_ECO2)/open/deck/flat_diodes.tsv \
+	$(TOP_ECO2_ENV) ANTENNA_OPEN_DB=$(TOP_ECO2)/open/open.odb \
+	    ANTENNA_DIODE_TABLES="$(TOP_ECO2)/open/deck/flat_diodes.tsv $(TOP_ECO2)/open/openroad/diodes.tsv" \
 	    ECO_OUT=$(@D) ECO_DB_OUT=$@ $(LAYOUT_CMD) $(ANTENNA_FLOW)/repair.tcl \
 	    > $(@D)/repair.log 2>&1 || (tail -30 $(@D)/repair.log; rm -f $@; exit 1)
 	grep -E '^(open|placed|flat_diodes|bridged|repaired|routed|hold round|repair of|after repair|after_timing|final)' $(@D)/repair.log
@@ -144,6 +162,9 @@ $(TOP_ECO2)/final/vpu_top.def: $(TOP_ECO2)/apply/eco2.odb
 	cp $(TOP_ECO2_RESULTS)/6_final.def $@
 	TOP_DB=$(TOP_ECO2)/vpu_top.odb TOP_VERILOG=$(@D)/vpu_top.v $(LAYOUT_CMD) $(TOP_FLOW)/export.tcl \
 	    > $(@D)/export.log 2>&1 || (tail -20 $(@D)/export.log; exit 1)
+	$(call antenna_openroad,$@,$(@D)/openroad_antennas)
+	grep '^antenna check' $(@D)/openroad_antennas.log
+	grep -q '^antenna check: 0 nets' $(@D)/openroad_antennas.log || (rm -f $@; exit 1)
 
 $(TOP_ECO2)/final/vpu_top.gds: $(TOP_ECO2)/final/vpu_top.def $(SLICE_ECO)/final/vpu_slice.gds
 	$(TOP_ECO2_ORFS) FLOW_VARIANT=eco2 do-gds
