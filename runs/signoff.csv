@@ -57,3 +57,18 @@ vpu_top_eco,setup_slack_ns,0.537822
 vpu_top_eco,synth_cells,9819
 vpu_top_eco,timed_endpoints,18972
 vpu_top_eco,wire_length_um,1.31909e+06
+vpu_top_eco2,bench_block_cycles,263
+vpu_top_eco2,bench_cycles,6105
+vpu_top_eco2,cell_area_um2,372446
+vpu_top_eco2,core_area_um2,5.14583e+06
+vpu_top_eco2,die_area_um2,5.66242e+06
+vpu_top_eco2,excepted_endpoints,8
+vpu_top_eco2,exceptions,8
+vpu_top_eco2,hold_slack_ns,0.069189
+vpu_top_eco2,max_delays_ns,7.142
+vpu_top_eco2,period_ns,7.142
+vpu_top_eco2,power_mw,205.255
+vpu_top_eco2,setup_slack_ns,0.538489
+vpu_top_eco2,synth_cells,9819
+vpu_top_eco2,timed_endpoints,18972
+vpu_top_eco2,wire_length_um,1.31255e+06
