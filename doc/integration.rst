@@ -11,10 +11,55 @@ and computed again from the same samples. The ports and registers are specified
 in *regen-vpu ports and registers*, and the design in *regen-vpu
 specification*.
 
+Release 1.2
+===========
+
+Release 1.2 replaces release 1.1's views. It keeps release 1.1's slice and
+changes only the top's antenna protection (run record *Antenna stage of release
+1.2*). Release 1.0 put a diode beside every slice input and beside every top
+gate that a slice output drives, 1,164 in all. Release 1.2 takes them out,
+routes the changed nets again, and puts 23 diodes only where the stricter
+antenna deck on the merged GDS or sign-off's check found a net over the limit.
+The function, ports, outline, pins, power grid, clock tree, registers, scan
+chains and port buffers are unchanged, and sign-off's frozen check finds ports,
+pin shapes, pin order, outline, logic and clock tree equal to release 1.1.
+
+For the chip this changes:
+
+- Every signal pin of ``vpu_top.lef`` carries antenna figures in the form of
+  the kit's SRAM abstracts: ``ANTENNAPARTIALMETALAREA`` and
+  ``ANTENNAPARTIALCUTAREA`` by layer (the metal that the pin reaches through
+  that layer and the ones below), ``ANTENNAGATEAREA`` under ``ANTENNAMODEL
+  OXIDE1`` for the 207 pins with gates behind them, and ``ANTENNADIFFAREA``
+  for the 183 driven pins, each at the layer at which the gate or driver
+  joins. The side areas and cumulative ratios of the layout tool's abstract
+  writer stay beside them. Every top input enters a buffer and every output
+  leaves one, and the largest partial area is 895 µm² on TopMetal1 at
+  ``scan_out[4]``. ``make lef-compare`` finds the shapes equal to release
+  1.0's and lists the antenna figures apart.
+- A router or antenna check that reads ``ANTENNAGATEAREA`` and
+  ``ANTENNADIFFAREA`` sees the block's gates and drivers. The partial areas add
+  the block's own metal to the ratio of the pin's layer. OpenROAD's check reads
+  only the gate and diffusion areas and takes each gate as joined at the pin, so
+  it can mark a long chip wire into a pin whose gate joins higher up. That is
+  safe, but a diode the chip adds there may not be needed. The block itself
+  needs no diode from the chip: the stricter deck found no marker on the merged
+  GDS of release 1.2.
+- The top has 24 diodes: the 23 of release 1.2 and one that the router placed in
+  release 1.0. Each slice keeps its 10 diodes. The top has 13,167 placed
+  instances and 372,446 µm² of standard cells (release 1.1: 14,308 and
+  378,656 µm²).
+- The GDS, the netlist, the Liberty views of the top and the SPEF and SDC of
+  every corner are new, since the diodes and their wires changed. The slice's
+  Liberty views are release 1.1's.
+- Sign-off's slack of the top is setup +0.538 ns and hold +0.069 ns, as in
+  release 1.1, and the power on the sustained workload at the typical corner is
+  205.26 mW with the four slices (release 1.1: 205.27 mW).
+
 Release 1.1
 ===========
 
-Release 1.1 replaces release 1.0's views. It is an ECO of the released layouts
+Release 1.1 replaced release 1.0's views. It is an ECO of the released layouts
 of both levels that removes hold buffers, repair buffers and tie cells which
 the layout's own parasitics show are not needed, makes some cells smaller, and
 rebuilds the repair's fanout trees with fewer cells (run records *ECO of
@@ -295,8 +340,8 @@ its checksum) and ``SHA256SUMS``.
    * - ``vpu_top.gds``
      - the merged layout, the slices and SRAMs included, without metal fill
    * - ``vpu_top.lef``
-     - the abstract, with pins, the TopMetal2 supply straps and an obstruction
-       of every layer over the outline
+     - the abstract, with pins and their antenna figures, the TopMetal2 supply
+       straps and an obstruction of every layer over the outline
    * - ``vpu_top_slow.lib``, ``vpu_top_typ.lib``, ``vpu_top_fast.lib``
      - timing models at 1.08 V and 125 °C, 1.2 V and 25 °C, and 1.32 V and
        −40 °C (the SRAMs' fast view is the kit's −55 °C one), each written in a

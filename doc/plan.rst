@@ -660,6 +660,57 @@ The static IR-drop limit of 3% per rail is split into 1.5% inside the slice and
 1.5% at the top, because a slice's drop adds to the drop of the top grid that
 feeds it.
 
+Antenna protection
+==================
+
+The top can judge antennas at a slice's edge only through the slice's abstract,
+so every signal pin of that abstract carries the antenna figures of its net
+inside the slice, in the form of the kit's SRAM abstracts:
+
+* ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` by layer. On layer
+  L they count the part of the net that the pin reaches through L and the
+  layers below it, less the pin's own shape, because that is the metal that
+  hangs on the pin while L is etched.
+* ``ANTENNAMODEL OXIDE1`` with ``ANTENNAGATEAREA``, the gate area of the cell
+  inputs on the net, given at the layer at which they join the pin.
+* ``ANTENNADIFFAREA``, the diffusion of the net's driver and of any diode on
+  it, also at the layer at which it joins.
+
+The layout tool's abstract writer already writes these figures, together with
+side areas and cumulative ratios. ``scripts/lef_antenna.py`` works them out
+again from the routed DEF and the kit's cell LEFs and writes them in place of
+the writer's, keeping the side areas and cumulative ratios. On release 1.1's
+slice (294 signal pins) and release 1.2's top (389) its figures equal the
+writer's on every pin.
+
+The two antenna checks read different parts of these figures. We built a small
+block in nine forms of its antenna statements and checked and repaired it in
+both tools (``make antenna-pin-case``). Both count a slice input as a gate
+only through ``ANTENNAGATEAREA`` under ``OXIDE1`` (or with no model statement),
+and both take ``ANTENNADIFFAREA`` as diffusion that raises the net's limits, at
+an input or an output. Only the layout tool adds ``ANTENNAPARTIALMETALAREA``
+and ``ANTENNAPARTIALCUTAREA`` to the ratio of the pin's layer, adds
+``ANTENNAMAXAREACAR`` to the cumulative ratio and places the gate at the layer
+that its statement names. Sign-off's check in OpenROAD reads none of these, so
+it never sees the metal inside a slice and takes each gate as joined at the
+pin itself. It is therefore stricter than the layout tool at a slice input whose
+gate joins on a higher layer, and it cannot see a long wire inside the slice.
+
+The merged GDS of the top, the slices and the SRAMs is judged by a stricter
+copy of the kit's antenna deck (``make check-antenna-deck``), which counts a
+diffusion only on the layers that already join it. The kit's own deck counts a
+driver that only a higher metal reaches as protection on every layer. A metal
+ratio of up to 220 against the limit of 200 may stand.
+
+Release 1.0 put a diode beside every slice input and beside every top gate that
+a slice output drives, 1,164 in all, before it knew which nets needed one.
+Release 1.2 takes those out of release 1.1's routed top, routes the changed
+nets again without repair, and puts a diode only where the stricter deck marks
+a gate or sign-off's check marks a pin on that layout. Where the routing of the
+new diodes leaves a net over the limit in the layout tool's check, the router
+bridges it on a higher layer. The stage is described in the run record
+*Antenna stage of release 1.2*.
+
 Budgets
 =======
 
@@ -803,13 +854,24 @@ would break its slew or capacitance share.
      - 105,785
      - 97,532
 
+Release 1.2 changes only the top's antenna diodes. Of the top's 1,165 diodes in
+releases 1.0 and 1.1, it keeps the one that the router's own repair placed and
+takes out the 1,164 of the blanket rule. It adds 23 where the checks of the
+open layout found a fault, so the top has 24 diodes and 13,167 placed
+instances, and the whole block 96,391. Each slice keeps release 1.1's 10 diodes.
+
 The tables below are written by ``make size-table`` from the synthesized
-netlists and the routed DEFs of both releases, and the tables by unit count
-release 1.1. A synthesized cell without a
+netlists and the routed DEFs of releases 1.0 and 1.1, and the tables by unit
+count release 1.1. A second set counts release 1.2 beside release 1.1. A
+synthesized cell without a
 name of its own (the netlists are flat) is counted in the unit whose registers,
 macros or ports it feeds.
 
 .. include:: size.rst
+
+The same tables for release 1.2 beside release 1.1 follow.
+
+.. include:: size_1_2.rst
 
 Protocol models
 ===============

@@ -169,3 +169,12 @@ $(TOP_ECO2)/final/vpu_top.def: $(TOP_ECO2)/apply/eco2.odb
 $(TOP_ECO2)/final/vpu_top.gds: $(TOP_ECO2)/final/vpu_top.def $(SLICE_ECO)/final/vpu_slice.gds
 	$(TOP_ECO2_ORFS) FLOW_VARIANT=eco2 do-gds
 	cp $(TOP_ECO2_RESULTS)/6_final.gds $@
+
+# picture of the routed top of release 1.2
+.PHONY: eco2-picture
+eco2-picture: doc/images/vpu_top_eco2_routed.png
+
+doc/images/vpu_top_eco2_routed.png: $(TOP_ECO2)/final/vpu_top.def
+	mkdir -p $(@D)
+	klayout -zz -rd def_file=$< -rd lefs="$(subst $(TOP_SLICE_VIEWS)/,$(TOP_ECO2_SLICE_VIEWS)/,$(TOP_LEFS))" \
+	    -rd png=$(abspath $@) -rd width=900 -r $(TOP_FLOW)/picture.py
