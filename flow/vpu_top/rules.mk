@@ -184,7 +184,8 @@ doc/images/vpu_top_routed.png: $(TOP_BUILD)/final/vpu_top.def
 # named on the command line together with a bundle folder of its own, for example release 1.0:
 #   make handoff TOP_HANDOFF=build/vpu_top/handoff_1_0 TOP_HANDOFF_LAYOUT=build/vpu_top/final \
 #     TOP_HANDOFF_DB=build/vpu_top/orfs/results/ihp-sg13g2/vpu_top/base/6_final.odb \
-#     TOP_HANDOFF_SLICE_VIEWS=build/vpu_slice/views TOP_HANDOFF_SLICE_LAYOUT=build/vpu_slice/final \
+#     TOP_HANDOFF_SLICE_VIEWS=build/vpu_slice/views TOP_HANDOFF_SLICE_LEF=build/vpu_slice/views/vpu_slice.lef \
+#     TOP_HANDOFF_SLICE_LAYOUT=build/vpu_slice/final \
 #     TOP_HANDOFF_SLICE_DB=build/vpu_slice/orfs/results/ihp-sg13g2/vpu_slice/base/6_final.odb \
 #     TOP_HANDOFF_SIGNOFF=build/vpu_top/signoff
 # Give such paths relative to the checkout, as here. The layout rules are written for absolute paths, so make then
@@ -192,7 +193,10 @@ doc/images/vpu_top_routed.png: $(TOP_BUILD)/final/vpu_top.def
 TOP_HANDOFF := $(TOP_BUILD)/handoff
 TOP_HANDOFF_LAYOUT := $(TOP_BUILD)/eco2/final
 TOP_HANDOFF_DB := $(TOP_BUILD)/eco2/vpu_top.odb
-TOP_HANDOFF_SLICE_VIEWS := $(abspath build/vpu_slice/antenna_views)
+# The slice's timing views are release 1.1's, named as the sign-off run names them, and its abstract is the one with
+# the antenna figures.
+TOP_HANDOFF_SLICE_VIEWS := $(abspath build/vpu_slice/eco/views)
+TOP_HANDOFF_SLICE_LEF := $(abspath build/vpu_slice/antenna_views/vpu_slice.lef)
 TOP_HANDOFF_SLICE_LAYOUT := $(abspath build/vpu_slice/eco/final)
 TOP_HANDOFF_SLICE_DB := $(abspath build/vpu_slice/eco/vpu_slice.odb)
 TOP_HANDOFF_SIGNOFF := $(TOP_BUILD)/eco2/signoff
@@ -202,7 +206,7 @@ TOP_VIEWS := $(TOP_HANDOFF)_views
 TOP_HANDOFF_LIBS_slow := $(subst $(TOP_SLICE_VIEWS)/,$(TOP_HANDOFF_SLICE_VIEWS)/,$(TOP_SLOW_LIBS))
 TOP_HANDOFF_LIBS_typ := $(subst $(TOP_SLICE_VIEWS)/,$(TOP_HANDOFF_SLICE_VIEWS)/,$(TOP_TYP_LIBS))
 TOP_HANDOFF_LIBS_fast := $(subst $(TOP_SLICE_VIEWS)/,$(TOP_HANDOFF_SLICE_VIEWS)/,$(TOP_FAST_LIBS))
-TOP_HANDOFF_LEFS := $(subst $(TOP_SLICE_VIEWS)/,$(TOP_HANDOFF_SLICE_VIEWS)/,$(TOP_LEFS))
+TOP_HANDOFF_LEFS := $(subst $(TOP_SLICE_VIEWS)/vpu_slice.lef,$(TOP_HANDOFF_SLICE_LEF),$(TOP_LEFS))
 
 TOP_CAP_SCALE_slow := 1.12
 TOP_CAP_SCALE_typ := 1
@@ -236,7 +240,7 @@ $(TOP_VIEWS)/vpu_top_abstract.lef: $(TOP_HANDOFF_LAYOUT)/vpu_top.def $(TOP_FLOW)
 $(TOP_HANDOFF)/vpu_top.lef: $(TOP_VIEWS)/vpu_top_abstract.lef scripts/lef_antenna.py
 	mkdir -p $(@D)
 	python3 scripts/lef_antenna.py --lef $< --def $(TOP_HANDOFF_LAYOUT)/vpu_top.def --tech-lef $(ANTENNA_TECH_LEF) \
-	    $(foreach lef,$(ANTENNA_CELL_LEFS) $(TOP_HANDOFF_SLICE_VIEWS)/vpu_slice.lef,--cell-lef $(lef)) \
+	    $(foreach lef,$(ANTENNA_CELL_LEFS) $(TOP_HANDOFF_SLICE_LEF),--cell-lef $(lef)) \
 	    --replace --report $(TOP_VIEWS)/vpu_top_antenna.tsv --out $@
 
 # The views are timed from the flow's constraints without the driving cells, which would count the port's
