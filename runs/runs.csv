@@ -55,3 +55,5 @@ release_3,2026-12-23,vpu_slice,sign-off and release,0.532,0.000,0.037,0,0,328782
 release_3,2026-12-23,vpu_top,sign-off and release,0.538,0.000,0.069,0,0,378656,14308,make signoff on a clean clone of 4c52082 fast-forwarded to 92335f4: release 1.0 SIGNOFF PASS again; ECO SIGNOFF OPEN on levels and three goals; flat +0.531/+0.038 ns; whole block 97,532; see release_3.rst
 signoff_4,2026-12-23,vpu_slice,sign-off and release,0.532,0.000,0.037,0,0,328782,20806,make signoff on a clean clone of 2512b5f with the timing-view check: release 1.0 SIGNOFF PASS again; ECO SIGNOFF OPEN on power_mw (record compared); --release FAIL on the open goal; see signoff_4.rst
 signoff_4,2026-12-23,vpu_top,sign-off and release,0.538,0.000,0.069,0,0,378656,14308,make signoff on a clean clone of 2512b5f: release 1.0 SIGNOFF PASS again; ECO SIGNOFF OPEN on levels and three goals; --release FAIL on them; views check PASS; flat +0.531/+0.038 ns; see signoff_4.rst
+antenna_1,2026-12-24,vpu_top,sign-off,0.538,0.000,0.069,0,0,372446,13167,antenna stage on release 1.1's top: 1164 blanket diodes out and 23 placed where the stricter deck or sign-off's check marked the open layout; antenna check and stricter deck clean; SIGNOFF OPEN on levels and power_mw 205.26; whole block 96391; see antenna_1.rst
+release_4,2026-12-24,vpu_top,sign-off and release,0.538,0.000,0.069,0,0,372446,13167,make signoff on a clean clone of c3c0eeb: releases 1.0 PASS and 1.1 OPEN again; release 1.2 SIGNOFF OPEN on levels and power_mw 205.26; stricter deck clean; --release FAIL on those two; fast-forwarded to d840107 for the hand-off; SDC read-back PASS; see release_4.rst

@@ -8,9 +8,41 @@ mismatch every slice restores its checkpoint and the block is sent again. The to
 of the hardened partition `vpu_slice`, the sample distributor, two coefficient tables, the signature comparator, the
 result FIFO and an AXI4-Lite register file. The block has 18 SRAMs (four per slice, two at the top).
 
-<img src="doc/images/vpu_top_routed.png" width="320" alt="vpu_top routed: four slices about the spine">
+<img src="doc/images/vpu_top_eco2_routed.png" width="320" alt="vpu_top of release 1.2, routed: four slices about the spine">
 
 ## Status
+
+**Release 1.2** is commit `d840107` (tag `v1.2`). It keeps release 1.1's slice and changes only the top's antenna
+protection, on release 1.1's routed top (run record [runs/antenna_1.rst](runs/antenna_1.rst)). Every signal pin of
+the slice's abstract and of the hand-off LEF carries antenna figures worked out from the routed layout by
+`scripts/lef_antenna.py`, equal on every pin to those that the layout tool's abstract writer already gave. The 1,164
+diodes that release 1.0 put beside the slices' pins are gone, and 23 diodes stand where the stricter antenna deck on
+the merged GDS or sign-off's own check found a net over the limit once they were out. Sign-off's antenna check,
+with the slices' figures, and the stricter deck (`make check-antenna-deck`) find nothing on the result. On a clean
+clone (run `release_4`, record [runs/release_4.rst](runs/release_4.rst)) of `c3c0eeb`, fast-forwarded to the release
+commit, which changes only the hand-off rules, `make signoff` rebuilt all five released DEFs to their checksums
+(release 1.2's top `898757f9`), gave **SIGNOFF PASS** again for release 1.0 at both levels, and **SIGNOFF OPEN** for
+releases 1.1 and 1.2, each on its pending goals alone, with every figure within the record of
+[runs/signoff.csv](runs/signoff.csv). The scan shift simulation passed on every chain and the own checks of all three
+releases passed, the stricter deck with them. `make handoff` builds the bundle from release 1.2, and its standalone
+SDC files read back within 0.4 ps of sign-off. `signoff run --release` on release 1.2 fails on `levels` and the power
+goal and passes every other item, DRC, LVS and antenna included. The figures below come from `release_4`.
+
+| release 1.2 goal (the top) | release 1.1 | goal | release 1.2 | state |
+|---|---|---|---|---|
+| placed cells | 14,308 | at most 14,000 | 13,167 | met |
+| cell area | 378,656 um2 | at most 374,000 | 372,446 um2 | met |
+| power with the four slices, workload, typical | 205.27 mW | at most 203.0 | 205.26 mW | **open** (pending) |
+| setup, hold | +0.538, +0.069 ns | at least +0.25, +0.030 | +0.538, +0.069 ns | met |
+| whole block, placed instances (size table) | 97,532 | at most 98,000 | 96,391 | met |
+| flat timing, top with four slices | setup +0.531, hold +0.038 ns | at least +0.25, +0.030 | setup +0.531, hold +0.038 ns | met |
+| antenna diodes at the top | 1,165 | from the checks | 24 (23 new, 1 of the router's) | |
+| sign-off antenna check with the slices' figures; stricter deck on the merged GDS | pass; no marker | nothing; ratio up to 220 | pass; no marker | met |
+
+The top's power goal is missed by 2.3 mW: the diodes saved 0.01 mW, and the ECO of release 1.1 found no more
+within its permitted changes. Its `levels` item stays open while release 1.1's slice run is open on its own power
+goal. Both are pending rows in [signoff/pending](signoff/pending), so the top of release 1.2 is SIGNOFF OPEN, not
+signed off.
 
 **Release 1.1** is commit `92335f4` (tag `v1.1`), an ECO of release 1.0's routed layouts at both levels that takes
 out hold buffers, repair buffers and tie cells that the layouts' own parasitics show are not needed, makes cells
@@ -21,7 +53,7 @@ On a clean clone of it (run `release_3`, record [runs/release_3.rst](runs/releas
 both releases, gave **SIGNOFF PASS** again for release 1.0 at both levels and **SIGNOFF OPEN** for the ECO at both
 levels, with every figure within the record of [runs/signoff.csv](runs/signoff.csv); the scan shift simulation passed
 on every chain of both releases and every own check passed on both. `signoff run --release` fails on the ECO
-configurations, because four goals are open (run again in `signoff_4`, below). `make handoff` builds the bundle from the ECO layout. The figures of
+configurations, because four goals are open (run again in `signoff_4`, below). The figures of
 release 1.1 below come from `release_3`; the earlier candidate, commit `6482912` (run `release_2`), had the ECO
 without the rebuilt trees.
 
@@ -62,7 +94,7 @@ with every other item passed. Later commits change comments and documents only.
 on all nine chains and every own check passed; `signoff run --release` then passed at both levels. The table below
 gives release 1.0's figures, from `release_1`, whose record is [runs/release_1.rst](runs/release_1.rst); they equal
 those of the closure run `signoff_3` ([runs/closure_1.rst](runs/closure_1.rst)). The RTL is frozen (see the
-specification, section RTL freeze). `make handoff` builds the bundle for chip integration from the ECO layout (see
+specification, section RTL freeze). `make handoff` builds the bundle for chip integration from release 1.2's layout (see
 [doc/integration.rst](doc/integration.rst)).
 
 | target | limit | slice | top | from |
@@ -119,8 +151,12 @@ and antenna diodes, and the specification's section Size gives the counts of bot
   library, which is slower than sign-off's copy on some paths, so the ECO gives away less than sign-off would allow.
   The rebuilt trees are judged with the placement's estimate of their nets, read with the fastest plausible wires
   for hold. See [runs/eco_1.rst](runs/eco_1.rst) and [runs/eco_2.rst](runs/eco_2.rst).
-- Release 1.1 misses four of its goals (slice power, the top's cells, area and power). The scan enable's trees and
-  the trees at SRAM and slice outputs were not rebuilt.
+- Release 1.1 misses four of its goals (slice power, the top's cells, area and power), and release 1.2 still misses
+  the slice's and the top's power. The scan enable's trees and the trees at SRAM and slice outputs were not rebuilt.
+- Sign-off's antenna check takes a slice pin's gate and driver as joined at the pin, so it marked three slice inputs
+  that the stricter deck passed, and they got a diode each. The deck's markers are tied to a net through the marked
+  cell's changed inputs, so one flop got a diode on both its data and its scan input. The stricter deck runs in
+  `make signoff` but not in CI (9 minutes on the top).
 - The release 1.0 bundle holds one standalone SDC per mode. It names one reference register for every corner, where
   sign-off picks the nearest in each corner's session, so five of its port items miss the read-back's 5 ps tolerance
   by up to 0.6 ps (see [runs/release_1.rst](runs/release_1.rst)). The bundle now holds one file per mode and corner,
@@ -156,11 +192,13 @@ sign-off command `signoff`, which judges every level. Built files go to `build/`
 | `make reset-x` | the four-state test that no control output is unknown after reset |
 | `make bench-rules` | the bench's twelve runs on the RTL with the internal rules bound |
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
-| `make signoff` | every level from a clean checkout to GDS, release 1.0 and its ECO, the sign-off command on the four configurations (`signoff/vpu_slice.toml`, `vpu_top.toml`, `vpu_slice_eco.toml`, `vpu_top_eco.toml`), the hand-off views, the scan shift simulation and the own checks of both releases; `RECORD=--record` writes `runs/signoff.csv` |
+| `make signoff` | every level from a clean checkout to GDS, release 1.0, its ECO (1.1) and the top's antenna stage (1.2), the sign-off command on the five configurations (`signoff/vpu_slice.toml`, `vpu_top.toml`, `vpu_slice_eco.toml`, `vpu_top_eco.toml`, `vpu_top_eco2.toml`), the hand-off views, the scan shift simulation and the own checks of each release, the stricter antenna deck with them; `RECORD=--record` writes `runs/signoff.csv` |
 | `make slice-eco`, `make top-eco` | the ECO of a level on its released routed layout (`flow/eco/`), with its database, DEF, netlist and GDS in `build/LEVEL/eco/` |
+| `make slice-antenna-views`, `make top-eco2` | release 1.1's slice views with the antenna abstract, and the top's antenna stage (`flow/antenna/`) in `build/vpu_top/eco2/` |
+| `make check-antenna-deck`, `make antenna-pin-case` | the stricter antenna deck on a merged GDS, and the small case of what each antenna check reads at a block's pin |
 | `make slice-place`, `make top-place` | a level through placement |
-| `make handoff` | the hand-off bundle of the top, from the ECO layout and its sign-off run, in `build/vpu_top/handoff/`, with its manifest and checksums; the `TOP_HANDOFF_*` variables point it at another layout and folder (see `flow/vpu_top/rules.mk`) |
-| `make lef-compare`, `make size-table` | the abstracts of releases 1.0 and 1.1 compared, and the instance counts of both |
+| `make handoff` | the hand-off bundle of the top, from release 1.2's layout and its sign-off run, in `build/vpu_top/handoff/`, with its manifest and checksums; the `TOP_HANDOFF_*` variables point it at another layout and folder (see `flow/vpu_top/rules.mk`) |
+| `make lef-compare`, `make size-table` | the abstracts of releases 1.1 and 1.2 compared with 1.0's, shapes and antenna figures apart, and the instance counts of all three |
 | `make top-ir-ends`, `make top-crossing-slack`, `make top-sdc-readback` | the top's drop fed at the strap ends, the slack between its two clocks, and each corner's standalone SDC read back against sign-off |
 
 The hand-off bundle holds the GDS, LEF, slow, typical and fast Liberty, netlist, SPEF per corner, the standalone SDC by mode and corner, the scan chain description, the slice's timing views, the cell-list script with its output and the integration notes.
