@@ -11,6 +11,7 @@ export HOME := $(or $(HOME),/tmp)
 
 include tools/tools.mk
 include flow/vpu_slice/rules.mk
+include flow/vpu_slice_160/rules.mk
 include flow/vpu_top/rules.mk
 include flow/eco/rules.mk
 include flow/antenna/rules.mk
@@ -18,6 +19,7 @@ include flow/antenna/pin_case.mk
 include scripts/antenna.mk
 include scripts/scan.mk
 include scripts/checks.mk
+include scripts/sram_lead.mk
 
 .PHONY: help bench bench-rules mutants model model-test ci signoff handoff reset-x layout-table size-table \
         size-table-cases lef-compare lef-compare-cases
