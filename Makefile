@@ -13,6 +13,7 @@ include tools/tools.mk
 include flow/vpu_slice/rules.mk
 include flow/vpu_slice_160/rules.mk
 include flow/vpu_top/rules.mk
+include flow/vpu_top_160/rules.mk
 include flow/eco/rules.mk
 include flow/antenna/rules.mk
 include flow/antenna/pin_case.mk

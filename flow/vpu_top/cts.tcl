@@ -162,12 +162,18 @@ estimate_parasitics -placement
 # slice clock pins
 # Each slice's pin must lead the top's registers by the slice's own insertion delay, so that the slice's registers
 # clock with the top's. Each corner has its own view and its own delay.
+# A slice whose SRAMs are clocked ahead of its registers on purpose has an SRAM at the low end of its clock-tree
+# arcs, so its level gives the registers' own mean arrival for each corner in TOP_SLICE_INSERTION instead.
 foreach corner {slow fast} liberty $::env(TOP_SLICE_LIBERTY) {
   set core_mean [mean_clock_arrival clk $corner]
   foreach inst [get_cells -filter "ref_name == vpu_slice"] {
     set name [get_full_name $inst]
     set arrival [pin_arrival $name/clk clk $corner]
-    set insertion [slice_insertion $liberty [pin_slew $name/clk $corner]]
+    if {[info exists ::env(TOP_SLICE_INSERTION)]} {
+      set insertion [dict get $::env(TOP_SLICE_INSERTION) $corner]
+    } else {
+      set insertion [slice_insertion $liberty [pin_slew $name/clk $corner]]
+    }
     set error [expr {$arrival + $insertion - $core_mean}]
     utl::info FLW 148 [format "%s %s/clk at %.3f ns, insertion %.3f ns, registers %.3f ns against %.3f ns for the top" \
       $corner $name $arrival $insertion [expr {$arrival + $insertion}] $core_mean]
