@@ -21,6 +21,7 @@ include scripts/antenna.mk
 include scripts/scan.mk
 include scripts/checks.mk
 include scripts/sram_lead.mk
+include scripts/port_flops.mk
 
 .PHONY: help bench bench-rules mutants model model-test ci signoff handoff reset-x layout-table size-table \
         size-table-cases lef-compare lef-compare-cases
