@@ -22,6 +22,8 @@ include scripts/scan.mk
 include scripts/checks.mk
 include scripts/sram_lead.mk
 include scripts/port_flops.mk
+include scripts/flat_timing_160.mk
+include scripts/checks_160.mk
 
 .PHONY: help bench bench-rules mutants model model-test ci signoff handoff reset-x layout-table size-table \
         size-table-cases lef-compare lef-compare-cases
