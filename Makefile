@@ -100,41 +100,52 @@ model-test:
 ci:
 	bash scripts/ci.sh
 
-# every level from a clean checkout to GDS, release 1.0, its ECO (release 1.1) and the top's antenna stage (release
-# 1.2), then the sign-off command on each layout, the hand-off views, the scan shift simulation and the project's own
-# checks
-# The steps run one at a time in the order listed, and make keeps going after a failed step with every step that
-# does not need it. The target fails if any step failed. RECORD=--record writes the main figures into
-# runs/signoff.csv.
+# every level from a clean checkout to GDS, release 1.0, its ECO (release 1.1), the top's antenna stage (release 1.2)
+# and the 160 MHz grade (release 1.3), then the sign-off command on each layout, the hand-off views, the scan shift
+# simulation and the project's own checks
+# Release 1.0's slice and top are laid out first, because the grade starts from their netlists. Then the 140 MHz
+# releases and the grade go side by side, each as one step at a time in the order listed, and make keeps going after
+# a failed step with every step that does not need it. The target fails if any step failed. RECORD=--record writes
+# the main figures into runs/signoff.csv.
 RECORD ?=
+STEP_MAKE = $(MAKE) -j1
 SIGNOFF_STEPS := signoff-layout-slice signoff-layout-top signoff-layout-slice-eco signoff-layout-top-eco \
     signoff-layout-top-eco2 signoff-run-slice signoff-run-top signoff-run-slice-eco signoff-run-top-eco \
     signoff-run-top-eco2 signoff-handoff signoff-scan signoff-scan-eco signoff-scan-eco2 signoff-checks \
     signoff-checks-eco signoff-checks-eco2
-.PHONY: signoff-steps $(SIGNOFF_STEPS)
+SIGNOFF_STEPS_160 := signoff-layout-slice-160 signoff-layout-top-160 signoff-run-slice-160 signoff-run-top-160 \
+    signoff-handoff-160 signoff-scan-160 signoff-checks-160
+.PHONY: signoff-prepare signoff-steps signoff-steps-160 $(SIGNOFF_STEPS) $(SIGNOFF_STEPS_160)
 
 signoff:
-	$(MAKE) --keep-going signoff-steps
+	$(STEP_MAKE) --keep-going signoff-prepare
+	$(MAKE) -j2 --keep-going signoff-steps signoff-steps-160
 
-.NOTPARALLEL: signoff-steps
+# What both sides read is built before they part: release 1.0's layouts, its placed slice and the stricter antenna
+# deck.
+signoff-prepare: signoff-layout-slice signoff-layout-top
+	$(STEP_MAKE) --stop slice-def $(ANTENNA_DECK)
+
+.NOTPARALLEL: signoff-prepare signoff-steps signoff-steps-160
 signoff-steps: $(SIGNOFF_STEPS)
+signoff-steps-160: $(SIGNOFF_STEPS_160)
 
 # Some rules look for the other level's files when make reads them, so each layout step is a make of its own. These
 # makes stop at their first error, so that no later stage of the flow runs on what an earlier run left behind.
 signoff-layout-slice:
-	$(MAKE) --stop slice-gds slice-abstract
+	$(STEP_MAKE) --stop slice-gds slice-abstract
 
 signoff-layout-top: signoff-layout-slice
-	$(MAKE) --stop top-gds
+	$(STEP_MAKE) --stop top-gds
 
 signoff-layout-slice-eco: signoff-layout-slice
-	$(MAKE) --stop slice-eco slice-eco-views
+	$(STEP_MAKE) --stop slice-eco slice-eco-views
 
 signoff-layout-top-eco: signoff-layout-top signoff-layout-slice-eco
-	$(MAKE) --stop top-eco
+	$(STEP_MAKE) --stop top-eco
 
 signoff-layout-top-eco2: signoff-layout-top-eco
-	$(MAKE) --stop slice-antenna-views top-eco2
+	$(STEP_MAKE) --stop slice-antenna-views top-eco2
 
 # The top's runs read the slice's report of the same release, so the slice runs first. A failed slice run still
 # leaves its report, and the top's run goes ahead.
@@ -155,25 +166,48 @@ signoff-run-top-eco2: signoff-layout-top-eco2
 
 # The hand-off views are those of release 1.2, and their constraints take the parasitics of its sign-off run.
 signoff-handoff: signoff-layout-top-eco2
-	$(MAKE) --stop top-views
+	$(STEP_MAKE) --stop top-views
 
 signoff-scan: signoff-layout-top
-	$(MAKE) slice-scan-shift top-scan-shift
+	$(STEP_MAKE) slice-scan-shift top-scan-shift
 
 signoff-scan-eco: signoff-layout-top-eco
-	$(MAKE) slice-scan-shift-eco top-scan-shift-eco
+	$(STEP_MAKE) slice-scan-shift-eco top-scan-shift-eco
 
 signoff-scan-eco2: signoff-layout-top-eco2
-	$(MAKE) top-scan-shift-eco2
+	$(STEP_MAKE) top-scan-shift-eco2
 
 signoff-checks: signoff-layout-top
-	$(MAKE) own-checks
+	$(STEP_MAKE) own-checks
 
 signoff-checks-eco: signoff-layout-top-eco
-	$(MAKE) own-checks-eco
+	$(STEP_MAKE) own-checks-eco
 
 signoff-checks-eco2: signoff-layout-top-eco2
-	$(MAKE) own-checks-eco2
+	$(STEP_MAKE) own-checks-eco2
+
+# the 160 MHz grade, which names none of the steps above, so that its side never starts a make of theirs
+signoff-layout-slice-160:
+	$(STEP_MAKE) --stop slice160-gds slice160-abstract slice160-def
+
+signoff-layout-top-160: signoff-layout-slice-160
+	$(STEP_MAKE) --stop top160-gds
+
+signoff-run-slice-160: signoff-layout-slice-160
+	signoff run signoff/vpu_slice_160.toml -j $(JOBS) $(RECORD) --out $(BUILD)/vpu_slice_160/signoff
+
+signoff-run-top-160: signoff-layout-top-160
+	signoff run signoff/vpu_top_160.toml -j $(JOBS) $(RECORD) --out $(BUILD)/vpu_top_160/signoff
+
+signoff-handoff-160: signoff-layout-top-160
+	$(STEP_MAKE) --stop handoff-160
+	$(STEP_MAKE) --stop top160-sdc-readback
+
+signoff-scan-160: signoff-layout-top-160
+	$(STEP_MAKE) slice160-scan-shift top160-scan-shift
+
+signoff-checks-160: signoff-layout-top-160
+	$(STEP_MAKE) own-checks-160
 
 # everything that chip integration takes, in one folder with its manifest and checksums
 handoff: $(TOP_HANDOFF)/MANIFEST.txt

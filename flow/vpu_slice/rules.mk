@@ -29,8 +29,10 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
              WORK_HOME=$(SLICE_BUILD)/orfs SLICE_BUILD=$(SLICE_BUILD)
 
 # Each stage depends on a stamp of its inputs' content. $(call slice_stamp,FILES) rewrites the stamp only when that
-# content has changed, so a file that is touched but not changed redoes nothing.
-slice_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# content has changed, so a file that is touched but not changed redoes nothing. Each shell writes the new stamp
+# under a name of its own, because the grade's make reads these stamps while release 1.0's make runs beside it.
+slice_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.$$$$.new && if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; \
+    else mv $@.$$$$.new $@; fi
 
 .PHONY: slice-cells slice-synth slice-floorplan slice-global-place slice-place slice-timing slice-abstract slice-def \
         slice-checks slice-equiv slice-early slice-ci slice-picture slice-cts slice-grt slice-route slice-final slice-gds \

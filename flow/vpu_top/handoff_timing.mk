@@ -25,13 +25,13 @@ TOP_SDC_PROCEDURES := /opt/signoff/sdc.tcl
 top-handoff-sdc: $(TOP_HANDOFF_SDCS)
 
 # $(call top_handoff_sdc_sources,MODE,CORNER)
-top_handoff_sdc_sources = constraints/vpu_top_$(1).sdc $(TOP_SDC) $(TOP_HANDOFF_LAYOUT)/vpu_top.def \
+top_handoff_sdc_sources = $(TOP_HANDOFF_MODE_SDC)$(1).sdc $(TOP_HANDOFF_FLOW_SDC) $(TOP_HANDOFF_LAYOUT)/vpu_top.def \
     $(TOP_HANDOFF_SIGNOFF)/report.json $(call top_signoff_spef,$(2)) $(call top_signoff_libs,$(2)) \
     $(TOP_SDC_PROCEDURES) $(TOP_FLOW)/handoff_sdc.tcl
 
 # $(call top_handoff_sdc,CORNER), for the mode of the target's stem
 top_handoff_sdc = mkdir -p $(@D) $(TOP_SDC_WORK) && \
-    TOP_MODE=$* TOP_MODE_SDC=constraints/vpu_top_$*.sdc TOP_CORNER=$(1) TOP_CORNER_NAME=$(TOP_CORNER_NAME_$(1)) \
+    TOP_MODE=$* TOP_MODE_SDC=$(TOP_HANDOFF_MODE_SDC)$*.sdc TOP_CORNER=$(1) TOP_CORNER_NAME=$(TOP_CORNER_NAME_$(1)) \
     PROJECT_ROOT=$(CURDIR) TOP_SIGNOFF_REPORT=$(TOP_HANDOFF_SIGNOFF)/report.json \
     TOP_LIBS="$(call top_signoff_libs,$(1))" TOP_LEFS="$(TOP_SDC_LEFS)" \
     TOP_DEF=$(abspath $(TOP_HANDOFF_LAYOUT))/vpu_top.def TOP_SPEF=$(call top_signoff_spef,$(1)) \
@@ -61,7 +61,7 @@ TOP_SDC_TOLERANCE_PS ?= 5
 top_sdc_pairs = $(join $(TOP_SDC_CORNERS),$(addprefix =,$(or $(1),$(TOP_SDC_CORNERS))))
 top_sdc_readback = python3 $(TOP_FLOW)/sdc_readback.py --work $(1) --netlist $(TOP_HANDOFF)/vpu_top.v \
     --def $(TOP_HANDOFF_LAYOUT)/vpu_top.def \
-    $(foreach mode,$(TOP_MODES),--source-sdc $(mode)=constraints/vpu_top_$(mode).sdc \
+    $(foreach mode,$(TOP_MODES),--source-sdc $(mode)=$(TOP_HANDOFF_MODE_SDC)$(mode).sdc \
         $(foreach pair,$(call top_sdc_pairs,$(3)),$(foreach corner,$(firstword $(subst =, ,$(pair))), \
             --sdc $(mode)_$(corner)=$(TOP_HANDOFF)/vpu_top_$(mode)_$(lastword $(subst =, ,$(pair))).sdc \
             --timer $(mode)_$(corner)=$(TOP_SDC_WORK)/vpu_top_$(mode)_$(corner)_timer.sdc))) \

@@ -28,8 +28,10 @@ TOP_LEFS := $(TOP_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(TOP_KIT)/sg13g2_stdc
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
            WORK_HOME=$(TOP_BUILD)/orfs TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(TOP_SLICE_VIEWS) SLICE_GDS=$(TOP_SLICE_GDS)
 
-# $(call top_stamp,FILES) rewrites the target only when the content of the files has changed
-top_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# $(call top_stamp,FILES) rewrites the target only when the content of the files has changed, under a temporary
+# name of each shell's own (see slice_stamp)
+top_stamp = mkdir -p $(@D) && sha256sum $(1) > $@.$$$$.new && if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; \
+    else mv $@.$$$$.new $@; fi
 
 .PHONY: top-cells top-synth top-floorplan top-place top-def top-timing top-picture top-early top-cts top-route top-final \
         top-final-timing top-routed-picture top-gds top-views top-equiv top-final-checks FORCE
@@ -201,6 +203,9 @@ TOP_HANDOFF_SLICE_LAYOUT := $(abspath build/vpu_slice/eco/final)
 TOP_HANDOFF_SLICE_DB := $(abspath build/vpu_slice/eco/vpu_slice.odb)
 TOP_HANDOFF_SIGNOFF := $(TOP_BUILD)/eco2/signoff
 TOP_VIEWS := $(TOP_HANDOFF)_views
+# constraints of the bundle's layout: the flow's, and each mode's as MODE_SDC followed by the mode's name
+TOP_HANDOFF_FLOW_SDC := $(TOP_SDC)
+TOP_HANDOFF_MODE_SDC := constraints/vpu_top_
 
 # libraries of each corner, with the slice's views of the bundle's layout
 TOP_HANDOFF_LIBS_slow := $(subst $(TOP_SLICE_VIEWS)/,$(TOP_HANDOFF_SLICE_VIEWS)/,$(TOP_SLOW_LIBS))
@@ -245,7 +250,7 @@ $(TOP_HANDOFF)/vpu_top.lef: $(TOP_VIEWS)/vpu_top_abstract.lef scripts/lef_antenn
 
 # The views are timed from the flow's constraints without the driving cells, which would count the port's
 # driver into every arc of the view.
-$(TOP_VIEWS)/vpu_top_views.sdc: $(TOP_SDC)
+$(TOP_VIEWS)/vpu_top_views.sdc: $(TOP_HANDOFF_FLOW_SDC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 

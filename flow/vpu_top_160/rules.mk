@@ -25,7 +25,7 @@ TOP160_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
               TOP_SLICE_INSERTION="$(foreach corner,slow fast,$(corner) $(shell cat $(TOP160_SLICE_VIEWS)/insertion_$(corner).txt 2>/dev/null))"
 
 .PHONY: top160-floorplan top160-place top160-def top160-timing top160-early top160-cts top160-grt top160-route \
-        top160-final top160-gds top160-final-checks top160-final-timing top160-routed-picture top160-ci
+        top160-final top160-gds top160-final-checks top160-final-timing top160-routed-picture
 
 # approved cell list of release 1.0
 $(TOP160_BUILD)/cells/approved.mk: $(TOP_BUILD)/cells/approved.mk
@@ -141,6 +141,21 @@ doc/images/vpu_top_160_routed.png: $(TOP160_FINAL)/vpu_top.def
 	mkdir -p $(@D)
 	klayout -zz -rd def_file=$< -rd lefs="$(TOP160_LEFS)" -rd png=$(abspath $@) -rd width=900 -r $(TOP_FLOW)/picture.py
 
-# the subset that CI runs on every landing: the grade's top constraints on release 1.0's placed top
-top160-ci: $(TOP_BUILD)/placed/vpu_top.def
-	signoff run signoff/vpu_top_160.toml --early $< --out $(TOP160_BUILD)/early_ci
+# hand-off bundle of the grade, in a folder of its own, and its constraints read back against the grade's sign-off
+# The bundle's rules are release 1.2's with the grade's layout, views, sign-off run and constraints named on the
+# command line, relative to the checkout, so that make takes the layout as it stands.
+TOP160_HANDOFF_VARIABLES := TOP_HANDOFF=build/vpu_top_160/handoff TOP_HANDOFF_LAYOUT=build/vpu_top_160/final \
+    TOP_HANDOFF_DB=build/vpu_top_160/orfs/results/ihp-sg13g2/vpu_top/base/6_final.odb \
+    TOP_HANDOFF_SLICE_VIEWS=build/vpu_slice_160/views TOP_HANDOFF_SLICE_LEF=build/vpu_slice_160/views/vpu_slice.lef \
+    TOP_HANDOFF_SLICE_LAYOUT=build/vpu_slice_160/final \
+    TOP_HANDOFF_SLICE_DB=build/vpu_slice_160/orfs/results/ihp-sg13g2/vpu_slice/base/6_final.odb \
+    TOP_HANDOFF_SIGNOFF=build/vpu_top_160/signoff TOP_HANDOFF_FLOW_SDC=constraints/vpu_top_160.sdc \
+    TOP_HANDOFF_MODE_SDC=constraints/vpu_top_160_
+
+.PHONY: handoff-160 top160-sdc-readback
+
+handoff-160:
+	$(MAKE) --no-print-directory handoff $(TOP160_HANDOFF_VARIABLES)
+
+top160-sdc-readback:
+	$(MAKE) --no-print-directory top-sdc-readback $(TOP160_HANDOFF_VARIABLES)
