@@ -46,6 +46,15 @@ step "slice: each corner's view carries its corner" python3 scripts/check_views.
 step "top: synthesis and placement" make top-def
 step "top: early sign-off" make top-early
 
+# the 160 MHz grade: its slice through global placement with the early sign-off run, then routed for its views,
+# and its top placed on them with the early run of the grade's top constraints
+step "grade slice: global placement" make slice160-global-place
+step "grade slice: floorplan, cell-list and constraint checks" make slice160-checks
+step "grade slice: early sign-off" make slice160-early
+step "grade slice: layout and views" make slice160-abstract
+step "grade top: placement" make top160-def
+step "grade top: early sign-off" make top160-early
+
 # testbench, coverage and mutants on the RTL
 step "slice: design, bench, coverage, mutants" \
   signoff run signoff/vpu_slice.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/slice_function
@@ -64,6 +73,8 @@ step "LEF comparison on its cases" make lef-compare-cases
 step "antenna figures of an abstract on their cases" make lef-antenna-cases
 step "antenna deck judge on its cases" make check-antenna-deck-cases
 step "antenna figures at a block's pin, in the layout tool and in OpenROAD" make antenna-pin-case
+step "SRAM lead judge on its cases" make check-sram-lead-cases
+step "port flop check on its cases" make check-port-flops-cases
 step "strap-end feed fails on upright straps" fails python3 scripts/top_ir_ends.py \
   --def tests/cases/vpu_top_upright_straps.def --config signoff/vpu_top.toml --out build/ci/bad_ends.toml
 
