@@ -23,6 +23,7 @@ include scripts/checks.mk
 include scripts/sram_lead.mk
 include scripts/port_flops.mk
 include scripts/flat_timing_160.mk
+include scripts/floorplan_compare.mk
 include scripts/checks_160.mk
 
 .PHONY: help bench bench-rules mutants model model-test ci signoff handoff reset-x layout-table size-table \

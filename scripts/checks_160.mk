@@ -39,8 +39,9 @@ CHECK_160 := CHECK_SLICE_LEF=build/vpu_slice_160/views/vpu_slice.lef \
     CHECK_ANTENNA_GDS=build/vpu_top_160/final/vpu_top.gds \
     CHECK_ANTENNA=$(CHECK_BUILD)/antenna_deck_160
 
-# The grade adds the SRAMs' clock lead, the sample buffer's port flops and scan_en in the capture cycle.
-OWN_CHECKS_160 := $(OWN_CHECKS_ECO2) check-sram-lead check-port-flops check-flat-capture
+# The grade adds release 1.0's floorplan at both levels, the SRAMs' clock lead, the sample buffer's port flops and
+# scan_en in the capture cycle.
+OWN_CHECKS_160 := $(OWN_CHECKS_ECO2) check-floorplan-160 check-sram-lead check-port-flops check-flat-capture
 
 own-checks-160: slice160-def
 	@$(call own_checks,$(OWN_CHECKS_160),$(CHECK_160))

@@ -75,6 +75,7 @@ step "antenna deck judge on its cases" make check-antenna-deck-cases
 step "antenna figures at a block's pin, in the layout tool and in OpenROAD" make antenna-pin-case
 step "SRAM lead judge on its cases" make check-sram-lead-cases
 step "port flop check on its cases" make check-port-flops-cases
+step "floorplan comparison on its cases" make check-floorplan-cases
 step "strap-end feed fails on upright straps" fails python3 scripts/top_ir_ends.py \
   --def tests/cases/vpu_top_upright_straps.def --config signoff/vpu_top.toml --out build/ci/bad_ends.toml
 
