@@ -230,6 +230,10 @@ SIZE_TOP_ECO_DEF ?= $(BUILD)/vpu_top/eco/final/vpu_top.def
 SIZE_TOP_ECO2_DEF ?= $(BUILD)/vpu_top/eco2/final/vpu_top.def
 SIZE_RST ?= doc/size.rst
 SIZE_RST_1_2 ?= doc/size_1_2.rst
+# The 160 MHz grade is laid out from release 1.0's netlists, so it is counted beside release 1.0.
+SIZE_SLICE_160_DEF ?= $(BUILD)/vpu_slice_160/final/vpu_slice.def
+SIZE_TOP_160_DEF ?= $(BUILD)/vpu_top_160/final/vpu_top.def
+SIZE_RST_1_3 ?= doc/size_1_3.rst
 size_eco_def = $(if $(filter file,$(origin $(1))),$(wildcard $($(1))),$($(1)))
 
 size-table: $(BUILD)/vpu_slice/final/vpu_slice.def $(BUILD)/vpu_top/final/vpu_top.def
@@ -243,6 +247,11 @@ size-table: $(BUILD)/vpu_slice/final/vpu_slice.def $(BUILD)/vpu_top/final/vpu_to
 	    --level vpu_top $(BUILD)/vpu_top/synth/vpu_top.v $(SIZE_TOP_ECO_DEF) \
 	    --eco vpu_slice $(SIZE_SLICE_ECO_DEF) --eco vpu_top $(SIZE_TOP_ECO2_DEF) \
 	    $(foreach lef,$(SIZE_LEFS),--lef $(lef)) --rst $(SIZE_RST_1_2))
+	$(if $(call size_eco_def,SIZE_TOP_160_DEF),python3 scripts/size_table.py --releases 1.0 1.3 \
+	    --level vpu_slice $(BUILD)/vpu_slice/synth/vpu_slice.v $(BUILD)/vpu_slice/final/vpu_slice.def \
+	    --level vpu_top $(BUILD)/vpu_top/synth/vpu_top.v $(BUILD)/vpu_top/final/vpu_top.def \
+	    --eco vpu_slice $(SIZE_SLICE_160_DEF) --eco vpu_top $(SIZE_TOP_160_DEF) \
+	    $(foreach lef,$(SIZE_LEFS),--lef $(lef)) --rst $(SIZE_RST_1_3))
 
 # the size table on its bad inputs, each of which must fail, and on the released layout of the ECO case
 SIZE_CASE_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef

@@ -54,6 +54,7 @@ step "grade slice: early sign-off" make slice160-early
 step "grade slice: layout and views" make slice160-abstract
 step "grade top: placement" make top160-def
 step "grade top: early sign-off" make top160-early
+step "grade top: sample-buffer flops beside their pins after placement" make check-port-flops PORT_FLOPS_DEF=build/vpu_top_160/placed/vpu_top.def
 
 # testbench, coverage and mutants on the RTL
 step "slice: design, bench, coverage, mutants" \

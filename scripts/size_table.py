@@ -59,7 +59,7 @@ COMBINATIONAL = r"sg13g2_(?!sdf|df|dl|slgcp|lgcp|tie|fill|decap|antenna)\w+"
 CATEGORIES = [
     ("scan port buffers", r"scan_(in|out)_\d+_buffer|scan_input\d*", PLAIN_BUFFER),
     ("port buffers", r"input\d+|output\d+|port_buffer\d*", PLAIN_BUFFER),
-    ("clock tree buffers", r"clkbuf_\w+|clkload\d+|axi_clk_delay\d*", BUFFER),
+    ("clock tree buffers", r"clkbuf_\w+|clkload\d+|axi_clk_delay\d*|[\w.]+_macro_lead\d+", BUFFER),
     ("hold buffers", r"hold\d+|eco_hold\d+", PLAIN_BUFFER),
     ("timing repair buffers", r"rebuffer\d+|split\d+", BUFFER),
     ("fanout trees rebuilt by the ECO", r"eco_tree\d+", BUFFER),
