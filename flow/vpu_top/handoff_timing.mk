@@ -77,12 +77,13 @@ top-sdc-readback: $(TOP_HANDOFF_SDCS) $(TOP_HANDOFF)/vpu_top.v
 # port timing of the hand-off Liberty views, for the integration notes
 # The table is committed, and this target writes it afresh from the present views.
 TOP_PORT_TABLE ?= doc/integration_ports.rst
+TOP_PORT_LIMITS ?= signoff/vpu_top.limits.toml
 
 port-table: $(TOP_HANDOFF)/vpu_top_slow.lib $(TOP_HANDOFF)/vpu_top_fast.lib $(TOP_HANDOFF)/vpu_top.v
 	python3 $(TOP_FLOW)/port_timing.py \
 	    --liberty slow=$(TOP_HANDOFF)/vpu_top_slow.lib --liberty fast=$(TOP_HANDOFF)/vpu_top_fast.lib \
 	    --cells slow=$(firstword $(TOP_SLOW_LIBS)) --cells fast=$(firstword $(TOP_FAST_LIBS)) \
-	    --netlist $(TOP_HANDOFF)/vpu_top.v --limits signoff/vpu_top.limits.toml --out $(TOP_PORT_TABLE)
+	    --netlist $(TOP_HANDOFF)/vpu_top.v --limits $(TOP_PORT_LIMITS) --out $(TOP_PORT_TABLE)
 
 # each check on its bad input from tests/cases, where every one must fail, and for the reason given
 # The corner case reads the slow corner's files at the fast corner and the fast corner's at the slow one.

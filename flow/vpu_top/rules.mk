@@ -312,7 +312,8 @@ top-chains-case:
 # hand-off bundle for chip integration
 # The netlist instantiates vpu_slice, so the slice's timing models go with it. The port notes are written apart
 # from the layout, and make stops while one of the notes is missing.
-TOP_HANDOFF_DOCS := doc/integration.rst doc/integration_ports.rst doc/integration_layout.rst
+# The notes include the port tables of both grades.
+TOP_HANDOFF_DOCS := doc/integration.rst doc/integration_ports.rst doc/integration_ports_160.rst doc/integration_layout.rst
 TOP_HANDOFF_BUNDLE := $(TOP_HANDOFF_FILES) vpu_top_scan_chains.txt \
     $(foreach corner,slow typ fast,vpu_slice_$(corner).lib) $(notdir $(TOP_HANDOFF_DOCS))
 

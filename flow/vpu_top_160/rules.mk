@@ -152,10 +152,18 @@ TOP160_HANDOFF_VARIABLES := TOP_HANDOFF=build/vpu_top_160/handoff TOP_HANDOFF_LA
     TOP_HANDOFF_SIGNOFF=build/vpu_top_160/signoff TOP_HANDOFF_FLOW_SDC=constraints/vpu_top_160.sdc \
     TOP_HANDOFF_MODE_SDC=constraints/vpu_top_160_
 
-.PHONY: handoff-160 top160-sdc-readback
+.PHONY: handoff-160 top160-sdc-readback top160-port-table top160-crossing-slack
 
 handoff-160:
 	$(MAKE) --no-print-directory handoff $(TOP160_HANDOFF_VARIABLES)
 
 top160-sdc-readback:
 	$(MAKE) --no-print-directory top-sdc-readback $(TOP160_HANDOFF_VARIABLES)
+
+# port timing of the grade's hand-off views, committed as doc/integration_ports_160.rst
+top160-port-table:
+	$(MAKE) --no-print-directory port-table $(TOP160_HANDOFF_VARIABLES) TOP_PORT_TABLE=doc/integration_ports_160.rst \
+	    TOP_PORT_LIMITS=signoff/vpu_top_160.limits.toml
+
+top160-crossing-slack:
+	$(MAKE) --no-print-directory top-crossing-slack $(TOP160_HANDOFF_VARIABLES)
