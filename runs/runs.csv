@@ -57,3 +57,8 @@ signoff_4,2026-12-23,vpu_slice,sign-off and release,0.532,0.000,0.037,0,0,328782
 signoff_4,2026-12-23,vpu_top,sign-off and release,0.538,0.000,0.069,0,0,378656,14308,make signoff on a clean clone of 2512b5f: release 1.0 SIGNOFF PASS again; ECO SIGNOFF OPEN on levels and three goals; --release FAIL on them; views check PASS; flat +0.531/+0.038 ns; see signoff_4.rst
 antenna_1,2026-12-24,vpu_top,sign-off,0.538,0.000,0.069,0,0,372446,13167,antenna stage on release 1.1's top: 1164 blanket diodes out and 23 placed where the stricter deck or sign-off's check marked the open layout; antenna check and stricter deck clean; SIGNOFF OPEN on levels and power_mw 205.26; whole block 96391; see antenna_1.rst
 release_4,2026-12-24,vpu_top,sign-off and release,0.538,0.000,0.069,0,0,372446,13167,make signoff on a clean clone of c3c0eeb: releases 1.0 PASS and 1.1 OPEN again; release 1.2 SIGNOFF OPEN on levels and power_mw 205.26; stricter deck clean; --release FAIL on those two; fast-forwarded to d840107 for the hand-off; SDC read-back PASS; see release_4.rst
+grade_1,2026-12-24,vpu_slice,placement,0.077,0.000,,,,,,160 MHz grade from release 1.0's netlist and floorplan scripts; ideal clock at placement
+grade_1,2026-12-24,vpu_slice,clock tree,0.202,0.000,0.150,,,,,SRAM lead by chains of one to six buffers with each size for the last; leads 0.29 to 0.34 ns (two earlier versions 0.22 to 0.28 and 0.22 to 0.32); see grade_1.rst
+grade_1,2026-12-24,vpu_slice,sign-off,0.362,0.000,0.084,0,0,348472,23170,SIGNOFF PASS vpu_slice_160; routed leads 0.286 to 0.342 ns slow and 0.118 to 0.147 ns fast; power 49.36 mW; see grade_1.rst
+grade_1,2026-12-24,vpu_top,clock tree,,,,,,,,stopped on the slice-pin check: the slice view's min clock-tree arc is an SRAM (0.704 ns); register insertion of each corner given instead; see grade_1.rst
+grade_1,2026-12-24,vpu_top,global route,0.196,0.000,0.104,0,,,,sample-buffer flops within 43.3 um of their pins; inverter pair on sb_ready taken out

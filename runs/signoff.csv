@@ -13,6 +13,20 @@ vpu_slice,setup_slack_ns,0.806229
 vpu_slice,synth_cells,17730
 vpu_slice,timed_endpoints,9530
 vpu_slice,wire_length_um,1.0219e+06
+vpu_slice_160,bench_block_cycles,263
+vpu_slice_160,bench_cycles,6105
+vpu_slice_160,cell_area_um2,348472
+vpu_slice_160,core_area_um2,1.12427e+06
+vpu_slice_160,die_area_um2,1.15709e+06
+vpu_slice_160,excepted_endpoints,0
+vpu_slice_160,exceptions,2
+vpu_slice_160,hold_slack_ns,0.083736
+vpu_slice_160,period_ns,6.25
+vpu_slice_160,power_mw,49.3624
+vpu_slice_160,setup_slack_ns,0.362028
+vpu_slice_160,synth_cells,17730
+vpu_slice_160,timed_endpoints,9530
+vpu_slice_160,wire_length_um,1.02816e+06
 vpu_slice_eco,bench_block_cycles,263
 vpu_slice_eco,bench_cycles,6105
 vpu_slice_eco,cell_area_um2,328782
@@ -42,6 +56,21 @@ vpu_top,setup_slack_ns,0.925387
 vpu_top,synth_cells,9819
 vpu_top,timed_endpoints,18972
 vpu_top,wire_length_um,1.28663e+06
+vpu_top_160,bench_block_cycles,263
+vpu_top_160,bench_cycles,6105
+vpu_top_160,cell_area_um2,378674
+vpu_top_160,core_area_um2,5.14583e+06
+vpu_top_160,die_area_um2,5.66242e+06
+vpu_top_160,excepted_endpoints,8
+vpu_top_160,exceptions,8
+vpu_top_160,hold_slack_ns,0.102384
+vpu_top_160,max_delays_ns,6.25
+vpu_top_160,period_ns,6.25
+vpu_top_160,power_mw,235.863
+vpu_top_160,setup_slack_ns,0.25274
+vpu_top_160,synth_cells,9819
+vpu_top_160,timed_endpoints,18972
+vpu_top_160,wire_length_um,1.3302e+06
 vpu_top_eco,bench_block_cycles,263
 vpu_top_eco,bench_cycles,6105
 vpu_top_eco,cell_area_um2,378656
