@@ -135,3 +135,58 @@ covers it.
      - One request and acknowledge toggle per write, with the B response after
        the acknowledge.
      - axi (writes at the maximum rate)
+
+The section on the 160 MHz grade of *regen-vpu specification* was reviewed
+later in one pass, given only the requirements, that section and the kit's
+Liberty views, and looking for faults in the budgets. The pass recomputed the
+SRAM read, write and hold arithmetic with the planned lead, the reuse of the
+outline and layers, the scaling of the IR drop and the shift mode, and found
+them right. Its three findings follow, and each fix is part of that section and
+of the grade's locked limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * -
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R12
+     - The requirements give the sample buffer 4.64 ns because its ECC decode
+       and ready logic finish late in its cycle, and that delay does not shrink
+       with our clock. Scaled to 65% of 6.25 ns (4.0625 ns), a west-edge input
+       path using 1.9 ns would sign off, but in the chip the bit arrives at
+       4.64 ns and misses the capture edge by about 0.5 ns. The same holds for
+       ``sb_ready``, ``sb_release`` and ``sb_replay``.
+     - serious
+     - ``sb_*`` keeps 4.643 ns in the grade, which leaves 1.392 ns inside
+       after uncertainty. Every ``sb_*`` input lands in a flop beside its pin,
+       and every ``sb_*`` output leaves from a flop beside its pin, with only
+       the port buffer between.
+     - sign-off's port budget (``sdc``) and ``slack`` items on
+       ``vpu_top_160``, ``make check-port-flops`` on the grade's routed top,
+       and the grade's flat timing
+   * - R13
+     - The requirements fix the AXI4-Lite and fault budget at 40% of the
+       70 MHz period, 5.714 ns. At 40% of 12.5 ns (5.0 ns) an AXI input path
+       using 7.0 ns inside would sign off and miss the stated budget by
+       0.43 ns.
+     - minor
+     - ``axi_*`` and ``fault_*`` keep 5.714 ns in the grade (6.571 ns
+       inside).
+     - sign-off's port budget (``sdc``) and ``slack`` items on
+       ``vpu_top_160``, with ``axi_*`` and ``fault_*`` at 5.714 ns
+   * - R14
+     - With its 2.5 ns input delay ``scan_en`` has 3.535 ns to the scan
+       flops, not the 2.285 ns that the section first gave. The branch that
+       forces the SRAM enables off also loses the 0.3 ns lead and up to
+       1.13 ns of enable setup, which leaves about 2.1 ns from the south pin to lane A's
+       scratchpads at the north edge of the upper slices, about 2.7 mm away
+       (2.94 ns at 140 MHz).
+     - minor
+     - The specification gives both budgets, and flat timing reports the
+       SRAM-enable branch of ``scan_en`` on its own.
+     - the grade's flat timing in the functional mode, with the two branches
+       of ``scan_en`` reported apart (``make check-flat-capture``)

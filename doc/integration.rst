@@ -11,6 +11,91 @@ and computed again from the same samples. The ports and registers are specified
 in *regen-vpu ports and registers*, and the design in *regen-vpu
 specification*.
 
+160 MHz grade (release 1.3)
+===========================
+
+Release 1.3 is a second speed grade of the block for chips that run the
+vector unit at 160 MHz. It is laid out from release 1.0's netlists and
+floorplans and takes the same place in the chip's floorplan as the 140 MHz
+views. ``make handoff-160`` builds its bundle into
+``build/vpu_top_160/handoff``, with the same files as the 140 MHz bundle
+(section Hand-off views).
+
+What stays the same for the chip:
+
+- The outline, every pin with its name, edge, layer, position and order, the
+  TopMetal2 straps and the rule that nothing is routed over the block. The
+  grade's abstract equals release 1.0's in shapes (``make lef-compare``), and
+  its own check compares die area, rows, pins, macros and grid wiring with
+  release 1.0's routed layouts at both levels (``make check-floorplan-160``).
+- The function, the RTL, the ports and registers, the resets and their
+  lengths, and the scan ports, modes and shift clock. The chains are stitched
+  again by location, so the order of their flops differs from release 1.0's,
+  and ``vpu_top_scan_chains.txt`` in the bundle gives the new order.
+- The antenna figures of ``vpu_top.lef`` in the form that release 1.2
+  introduced. The top has 5 diodes, all placed by the router's own repair.
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - 140 MHz releases
+     - 160 MHz grade
+   * - ``clk``, functional
+     - 7.142 ns
+     - 6.250 ns
+   * - ``axi_clk``, functional, twice the core period
+     - 14.284 ns
+     - 12.500 ns
+   * - sample buffer ``sb_*``, input and output delay
+     - 4.643 ns
+     - 4.643 ns, 1.392 ns left inside the block
+   * - result stream ``rs_*``
+     - 3.2 ns
+     - 3.2 ns, 2.835 ns left inside the block
+   * - AXI4-Lite and fault ports, on ``axi_clk``
+     - 5.714 ns
+     - 5.714 ns
+   * - test ports, functional
+     - 2.857 ns
+     - 2.500 ns
+   * - reset pins to their synchronizers
+     - 7.142 ns
+     - 6.250 ns
+   * - shift mode, both clocks
+     - 40 ns, 16 ns at every port
+     - the same
+   * - power with the four slices, workload, typical
+     - 206.08 mW (release 1.0)
+     - 235.86 mW
+   * - static IR drop, top and inside a slice (worse rail)
+     - 0.267% and 0.083% (release 1.0)
+     - 0.275% and 0.120%
+
+The sample buffer's timing is the tightest at 160 MHz. Its 4.643 ns are the
+buffer's own ECC decode and ready logic, so they stay in ns, and every
+``sb_*`` flop of the grade stands within 50 µm of its pin at the west edge.
+The chip must keep the wire from its buffer to these pins inside its own
+share.
+
+Each slice clocks its SRAMs about 0.3 ns ahead of the registers that capture
+their outputs, at the slow corner. That lead is inside the slice and
+invisible at the block's pins, and the timing views already account for it.
+The chip needs to do nothing for it.
+
+The grade's SDC, Liberty, SPEF, netlist and GDS are its own. The paths
+between ``clk`` and ``axi_clk`` keep at least 2.76 ns of setup (slow corner) and 0.13 ns of hold (fast
+corner) with the grade's sign-off parasitics (``make top-crossing-slack`` on the grade's bundle), so the skew
+between the two clocks at the block's ports must stay well inside that hold
+figure.
+
+The grade's ports, as its own hand-off Liberty views give them:
+
+.. include:: integration_ports_160.rst
+
 Release 1.2
 ===========
 
@@ -368,7 +453,7 @@ its checksum) and ``SHA256SUMS``.
        standard cells from the installed Liberty, the list that it wrote for
        this block and the cells left out with their reasons
    * - ``integration.rst``, ``integration_ports.rst``,
-       ``integration_layout.rst``
+       ``integration_ports_160.rst``, ``integration_layout.rst``
      - these notes and their generated tables
 
 The port budgets count from the mean clock arrival at the block's registers.

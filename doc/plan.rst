@@ -1027,3 +1027,284 @@ sign-off at both levels (commit ``286bdec``, "Return once from the lanes'
 saturation functions and drop the slice's reset-blind assertion"). From here
 on an RTL change needs a reason from a report, a review or a failing test,
 and the commit that makes it and its record in ``runs/`` give that reason.
+
+160 MHz grade
+=============
+
+Release 1.3 is a second speed grade of the block, for chips that run the vector
+unit at 160 MHz. The RTL stays frozen (see `RTL freeze`_) and synthesis does
+not read the clock period, so the grade starts from release 1.0's synthesized netlists of both
+levels. It keeps release 1.0's outlines of both levels, the pins of the top and
+of the slice (their names, edges, layers and order), the macro positions and
+the power grids. The chip can therefore take the grade in place of the 140 MHz
+views without changing its floorplan.
+
+The floorplan scripts run again on release 1.0's netlists and give the same
+outline, macros, pins and grid. Sign-off's frozen check compares the ports,
+pins, pin order and outline of each level with release 1.0's routed DEF, and
+the slice's floorplan check holds the placed slice to release 1.0's floorplan
+settings. Placement, clock trees, repair, scan stitching, routing, fill and GDS
+are redone at the grade's clocks, in build folders of the grade's own
+(``build/vpu_slice_160`` and ``build/vpu_top_160``), and releases 1.0 to 1.2
+keep theirs. The grade's sign-off configurations are ``vpu_slice_160`` and
+``vpu_top_160``. Their locked limits keep the cell ceilings, IR split, routing
+layers, outline goals and throughput goal of the 140 MHz limits.
+
+Clocks and budgets
+------------------
+
+The grade changes the two functional clocks and the budgets that this
+specification derives from the core period. Everything else in `Clocks`_ and
+`Budgets`_ stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - clock or interface
+     - 140 MHz (releases 1.0 to 1.2)
+     - 160 MHz grade
+   * - ``clk`` in the functional mode
+     - 7.142 ns
+     - 6.250 ns
+   * - ``axi_clk`` in the functional mode, exactly twice the core period
+     - 14.284 ns
+     - 12.500 ns
+   * - both clocks in shift mode
+     - 40 ns
+     - 40 ns
+   * - sample buffer ``sb_*``, input and output delay, stated in ns
+     - 4.643 ns
+     - 4.643 ns
+   * - result stream ``rs_*``, input and output delay, stated in ns
+     - 3.2 ns
+     - 3.2 ns
+   * - AXI4-Lite ``axi_*`` and ``fault_*``, 40% of the 70 MHz period, on
+       ``axi_clk``
+     - 5.714 ns
+     - 5.714 ns
+   * - test and reset ports in the functional mode, 40% of the core period
+     - 2.857 ns
+     - 2.500 ns
+   * - reset pins to their synchronizers, one core period
+     - 7.142 ns
+     - 6.250 ns
+   * - every port in shift mode
+     - 16 ns
+     - 16 ns
+   * - slice ports, 60% of the period outside the slice
+     - 4.285 ns
+     - 3.750 ns
+   * - uncertainty
+     - setup 215 ps, hold 50 ps
+     - the same
+   * - corners
+     - slow (1.08 V, 125 °C), hold also at the fast corner, 5% OCV
+     - the same
+
+The requirements give the sample-buffer, result-stream and AXI budgets as
+times outside the block. The sample buffer's ECC decode and ready logic take
+4.64 ns whatever our clock, and the AXI budget is 40% of the 70 MHz period.
+These three budgets therefore stay in ns, and the block's share of the core
+period shrinks by the whole 0.892 ns (design review, R12 and R13). Only the
+test and reset ports follow the period, because their 40% of the core period is
+our own rule. The slice's ports keep their 60% share outside the slice, which
+leaves each slice port 2.5 ns to its register at 6.250 ns.
+
+After uncertainty the time inside the block is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - interface
+     - 140 MHz
+     - 160 MHz grade
+   * - sample buffer
+     - 2.284 ns
+     - 6.250 − 4.643 − 0.215 = 1.392 ns
+   * - result stream
+     - 3.727 ns
+     - 6.250 − 3.2 − 0.215 = 2.835 ns
+   * - AXI4-Lite and fault ports
+     - 8.355 ns
+     - 12.500 − 5.714 − 0.215 = 6.571 ns
+   * - test and reset ports
+     - 4.070 ns
+     - 6.250 − 2.500 − 0.215 = 3.535 ns
+
+The sample buffer is the grade's tightest interface. Every ``sb_*`` input lands
+in a flop beside its pin, and every ``sb_*`` output (``sb_ready``,
+``sb_release`` and ``sb_replay``, all registered in the RTL) leaves from a flop
+beside its pin, with only the port buffer between. The top's placement puts
+them there. After global placement ``flow/vpu_top_160/port_flops.tcl`` finds
+each port's flops by query through the netlist, takes any buffer other than the
+port buffer out of the path, and places the flops and port buffers in the rows
+along the west edge nearest their pins, before the scan chains are stitched by
+location. An own check (``make check-port-flops``) reads the placed and the
+routed top and fails any ``sb_*`` port whose flop lies more than 50 µm from its
+pin (Manhattan distance from the pin centre to the flop's origin), and any
+output with more than the port buffer between. The 132 flops share 81 rows
+along the edge in two columns, so the farthest can come no nearer than about
+43 µm. Hold repair adds buffers ahead of the input flops, as in release 1.0,
+because an input's minimum delay of 0 ns counts from the mean clock arrival,
+at which these flops also clock. Sign-off times those buffers with the rest of
+the path, and the check counts them for the inputs.
+
+Release 1.0 closed with setup slack of +0.806 ns in the slice, +0.925 ns at the
+top and +0.759 ns in flat timing (run ``release_1``), which is 6.336, 6.217 and
+6.383 ns of the period in use. At 6.250 ns the slice must gain 0.086 ns and
+flat timing 0.133 ns, while the top's own paths already fit. The slice's worst
+path ran from lane B's scratchpad
+word to its output word (run record *Closure at RTL freeze*), and we expect
+repair at the tighter clock and timing-driven placement to give the time
+without an RTL change. The hold requirements do not change with the period.
+
+SRAM read at 6.250 ns
+---------------------
+
+The SRAM read sets the grade. Taken as in `SRAM read budget`_, with the same
+5.32 ns from clock to data at the slow corner at our slew and load:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ns
+   * - period
+     - 6.250
+   * - setup uncertainty
+     - −0.215
+   * - clock to data, 5.32 ns with 5% derate
+     - −5.586
+   * - left before the capture flop
+     - 0.449
+   * - setup of the scan flop at the slow corner, up to
+     - −0.32
+   * - left for the wire, macro and flop clocked together
+     - about 0.13
+   * - SRAM clock lead at the slow corner, planned
+     - +0.30
+   * - left for the wire with the lead
+     - about 0.43
+
+Clocked together, the macro and its capture register would leave only about
+0.13 ns for the wire and for any skew between them. The grade therefore clocks
+each SRAM earlier than the registers that capture its outputs.
+
+SRAM clock lead
+---------------
+
+The lead is a designed clock skew. It is measured at each SRAM clock pin as the
+mean clock arrival of the registers that capture the macro's read data, less
+the arrival at the pin. The planned lead is 0.30 ns at the slow corner, which
+the slice's clock-tree script (``flow/vpu_slice_160/cts.tcl``) aims for. The
+routed slice must meet these windows at every SRAM clock pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - corner
+     - planned lead
+     - window
+   * - slow
+     - 0.30 ns
+     - 0.20 to 0.40 ns
+   * - fast
+     - about 0.12 to 0.15 ns
+     - 0.05 to 0.20 ns
+
+The windows are kept in ``flow/vpu_slice_160/sram_lead.mk``, and ``make
+check-sram-lead`` measures every SRAM clock pin of the routed slice at both
+corners against them.
+
+The lead comes out of the macro's input side, which can spare it. A register
+with its hold buffers reaches the macro within about 1.8 ns, and the macro,
+clocked 0.3 ns early with up to 1.13 ns of input setup, needs its data only by
+6.250 − 0.215 − 0.3 − 1.13 = 4.6 ns. The read path then has 0.449 + 0.3 =
+0.749 ns for the capture flop's setup and the wire. The capture register's hold
+against the early macro is safe, because the macro's clock to data at the fast
+corner is far longer than the lead. The lead also shortens the hold that the
+SRAM inputs need (see `SRAM hold budget`_). At the fast corner a pin needs
+about 0.28 − 0.12 = 0.16 ns of delay instead of 0.28 ns, and at the slow corner
+about 0.51 − 0.30 = 0.21 ns instead of 0.51 ns. The grade should therefore need
+fewer hold buffers at the SRAM inputs than release 1.0, not more.
+
+The slow window is the target plus or minus 0.1 ns, because the script reaches
+the target within one buffer step and routing moves arrivals by a few tens of
+ps. At the ends of that window the read path keeps 0.449 + 0.20 − 0.32 =
+0.33 ns for the wire, and the inputs need their data by 6.250 − 0.215 − 0.40 −
+1.13 = 4.5 ns. At the fast corner the lead is made of the same buffers, whose
+delay there is about 0.4 to 0.5 of the slow value. The fast lead therefore
+comes to about 0.12 to 0.15 ns, inside 0.05 to 0.20 ns.
+
+The script makes the lead once the registers' tree is built. It takes each
+SRAM's clock pins off the tree (both ports of the two-port macros), finds the
+capture registers by walking forward from the SRAM's read data pins to the
+first registers, and sets the goal at their mean clock arrival at the slow
+corner less 0.30 ns. It then walks up the tree from the SRAM's old leaf to the
+latest tree net that leaves room for one buffer before the goal and still has
+fewer than 8 loads (the Liberty fanout limit), and hangs the SRAM on a buffer
+chain of its own tapped there. Chains of one to six ``sg13g2_buf_4`` are tried,
+each with every size from ``sg13g2_buf_1`` to ``sg13g2_buf_8`` for the last
+buffer, and the chain that comes nearest the goal is kept. Setup and hold are
+then repaired as in release 1.0. The clock tree's log gives each SRAM's tap,
+chain, goal and lead on a line of its own.
+
+On the grade's routed slice the leads are 0.286 to 0.342 ns at the slow corner
+and 0.118 to 0.147 ns at the fast corner (run record *Layout of the 160 MHz
+grade*).
+
+Scan enable in the capture cycle
+--------------------------------
+
+``scan_en`` is timed in the functional mode, because the capture cycle after
+shift runs at the functional clock. With its 2.5 ns input delay its trees have
+6.250 − 2.5 − 0.215 = 3.535 ns to the scan flops, less their scan-enable setup.
+The branch that forces the SRAM enables off has less, because the lead and the
+macro's enable setup (up to 1.13 ns) come off as well. It has 6.250 − 2.5 −
+0.215 − 0.3 − 1.13 = 2.105 ns from the south pin, up the channel, to lane A's
+scratchpads at the north edge of the upper slices, about 2.7 mm away. At
+140 MHz, with no lead, that branch had 2.94 ns (design review, R14).
+
+Sign-off's functional mode holds ``scan_en`` low. Flat timing therefore runs
+on the flow's constraints, which leave it free, and reports the two branches
+apart (``make check-flat-capture``). On the grade's layout the branch to the
+scan flops has +0.848 ns and the branch to the SRAM enables +0.685 ns. The worst
+SRAM enable is lane B's scratchpad of ``u_slice0``, nearer the south pin than the
+plan's estimate assumed, and the lead leaves the SRAM inputs fewer hold buffers.
+
+Top of the grade
+----------------
+
+The grade's top places the grade's slices by their own timing views and
+abstract, which equal release 1.0's in outline and pins. As in `Clocks`_, the
+top's tree reaches each slice clock pin earlier than the top's own registers by
+the slice's insertion delay, 1.053 ns at the slow corner and 0.439 ns at the
+fast corner (the mean clock arrival at the slice's registers). The SRAMs now
+set the low end of the clock-tree arcs in the slice's timing views, so the
+middle of those arcs (0.983 ns at the slow corner) is no longer the registers'
+delay. The views' sessions write each corner's mean beside the views, and the
+top's tree script takes it from there.
+
+Antenna protection follows release 1.2 (see `Antenna protection`_). The
+router's own repair sees the gates and drivers behind each slice pin through
+the antenna figures in the slices' abstracts. Sign-off's antenna check and the
+stricter deck on the merged GDS judge the result, and no diode is placed beside
+a slice pin by rule.
+
+Power and IR drop
+-----------------
+
+Dynamic power rises with the clock by 7.142 / 6.250 = 1.143, about 14%, and the
+static IR drop with it. From release 1.0's 0.083% in the slice and 0.267% at the
+top (run ``release_1``) the drop can reach about 0.095% and 0.305% at most,
+well within 1.5% per level. The grade has no power goal. The measured power is
+49.36 mW in the slice (release 1.0: 43.11 mW) and 235.86 mW at the top
+with the four slices (release 1.0: 206.08 mW), both on the sustained workload at the typical corner. The
+drop is 0.095% on VDD and 0.120% on VSS in the slice, more than the scaling
+of release 1.0's figure gives (its worst point is a clock-tree buffer, and we
+did not trace the difference further), and 0.272% on VDD and 0.275% on VSS at the top, whose worst points are the sample
+buffer's flops crowded at the west edge (run record *Layout of the 160 MHz grade*).
