@@ -281,6 +281,8 @@ LEF_SLICE_ECO ?= $(BUILD)/vpu_slice/eco/views/vpu_slice.lef
 LEF_SLICE_ANTENNA ?= $(BUILD)/vpu_slice/antenna_views/vpu_slice.lef
 LEF_TOP_FIRST ?= $(LEF_RELEASE)/vpu_top.lef
 LEF_TOP_HANDOFF ?= $(BUILD)/vpu_top/handoff/vpu_top.lef
+LEF_SLICE_160 ?= $(BUILD)/vpu_slice_160/views/vpu_slice.lef
+LEF_TOP_160 ?= $(BUILD)/vpu_top_160/handoff/vpu_top.lef
 
 $(LEF_RELEASE)/vpu_top.lef: $(LEF_RELEASE_DB) $(TOP_FLOW)/abstract.tcl
 	mkdir -p $(@D)
@@ -295,6 +297,10 @@ lef-compare: $(LEF_TOP_FIRST)
 	python3 scripts/lef_compare.py --labels 1.0 1.2 $(LEF_SLICE_FIRST) $(LEF_SLICE_ANTENNA) || status=1; \
 	echo "=== vpu_top, release 1.0 and 1.2"; \
 	python3 scripts/lef_compare.py --labels 1.0 1.2 $(LEF_TOP_FIRST) $(LEF_TOP_HANDOFF) || status=1; \
+	echo "=== vpu_slice, release 1.0 and the 160 MHz grade"; \
+	python3 scripts/lef_compare.py --labels 1.0 1.3 $(LEF_SLICE_FIRST) $(LEF_SLICE_160) || status=1; \
+	echo "=== vpu_top, release 1.0 and the 160 MHz grade"; \
+	python3 scripts/lef_compare.py --labels 1.0 1.3 $(LEF_TOP_FIRST) $(LEF_TOP_160) || status=1; \
 	exit $$status
 
 # the comparison on its cases, each against tests/cases/lef_compare_block.lef
