@@ -77,6 +77,8 @@ step "antenna figures at a block's pin, in the layout tool and in OpenROAD" make
 step "SRAM lead judge on its cases" make check-sram-lead-cases
 step "port flop check on its cases" make check-port-flops-cases
 step "floorplan comparison on its cases" make check-floorplan-cases
+step "flat timing judge fails on hold missed at the slow corner" fails python3 scripts/flat_timing.py judge \
+  --work tests/cases/flat_hold_slow
 step "strap-end feed fails on upright straps" fails python3 scripts/top_ir_ends.py \
   --def tests/cases/vpu_top_upright_straps.def --config signoff/vpu_top.toml --out build/ci/bad_ends.toml
 

@@ -178,12 +178,14 @@ def judge(arguments):
                            if block not in figures["hold_op"] or block not in figures["hold_vd"]]
                 if missing:
                     raise Fault(f"{mode} {corner}: no top-to-slice hold figures for {', '.join(missing)}")
-            rows.append((mode, slow["setup_wns"], slow["setup_tns"], fast["hold_wns"], fast["hold_tns"]))
+            rows.append((mode, slow["setup_wns"], slow["setup_tns"], fast["hold_wns"], fast["hold_tns"], slow["hold_wns"]))
             worst_ends.append(f"{mode}: worst setup at {slow['setup_end']}, worst hold at {fast['hold_end']}")
             if slow["setup_wns"] < 0:
                 faults.append(f"{mode}: setup WNS {slow['setup_wns']:+.3f} ns at the slow corner")
             if fast["hold_wns"] < 0:
                 faults.append(f"{mode}: hold WNS {fast['hold_wns']:+.3f} ns at the fast corner")
+            if slow["hold_wns"] < 0:
+                faults.append(f"{mode}: hold WNS {slow['hold_wns']:+.3f} ns at the slow corner")
             for block in fast["blocks"]:
                 for group in ("op", "vd"):
                     worst, total, ends = fast[f"hold_{group}"][block]
@@ -194,9 +196,10 @@ def judge(arguments):
         print(f"FAIL flat timing: {error}")
         return 1
 
-    print(f"{'mode':6} {'setup WNS slow':>15} {'setup TNS slow':>15} {'hold WNS fast':>14} {'hold TNS fast':>14}")
-    for mode, setup_wns, setup_tns, hold_wns, hold_tns in rows:
-        print(f"{mode:6} {setup_wns:15.3f} {setup_tns:15.3f} {hold_wns:14.3f} {hold_tns:14.3f}")
+    print(f"{'mode':6} {'setup WNS slow':>15} {'setup TNS slow':>15} {'hold WNS fast':>14} {'hold TNS fast':>14} "
+          f"{'hold WNS slow':>14}")
+    for mode, setup_wns, setup_tns, hold_wns, hold_tns, slow_hold in rows:
+        print(f"{mode:6} {setup_wns:15.3f} {setup_tns:15.3f} {hold_wns:14.3f} {hold_tns:14.3f} {slow_hold:14.3f}")
     print("\n".join(worst_ends))
     print(f"{'mode':6} {'slice':9} {'pins':5} {'hold WNS fast':>14} {'hold TNS fast':>14} {'endpoints':>10}")
     for mode, block, group, worst, total, ends in ports:
@@ -208,8 +211,8 @@ def judge(arguments):
         for fault in faults:
             print(f"FAIL flat timing: {fault}")
         return 1
-    print("PASS flat timing: setup at the slow corner and hold at the fast corner in both modes, "
-          "with hold on every slice's op_* and vd_* inputs")
+    print("PASS flat timing: setup at the slow corner and hold at both corners in both modes, "
+          "with hold on every slice's op_* and vd_* inputs at the fast corner")
     return 0
 
 
