@@ -103,7 +103,7 @@ ci:
 
 # every level from a clean checkout to GDS, release 1.0, its ECO (release 1.1), the top's antenna stage (release 1.2)
 # and the 160 MHz grade (release 1.3), then the sign-off command on each layout, the hand-off views, the scan shift
-# simulation and the project's own checks
+# simulation and the project's own checks, and for the grade the sign-off command's release bars as well
 # Release 1.0's slice and top are laid out first, because the grade starts from their netlists. Then the 140 MHz
 # releases and the grade go side by side, each as one step at a time in the order listed, and make keeps going after
 # a failed step with every step that does not need it. The target fails if any step failed. RECORD=--record writes
@@ -115,7 +115,7 @@ SIGNOFF_STEPS := signoff-layout-slice signoff-layout-top signoff-layout-slice-ec
     signoff-run-top-eco2 signoff-handoff signoff-scan signoff-scan-eco signoff-scan-eco2 signoff-checks \
     signoff-checks-eco signoff-checks-eco2
 SIGNOFF_STEPS_160 := signoff-layout-slice-160 signoff-layout-top-160 signoff-run-slice-160 signoff-run-top-160 \
-    signoff-handoff-160 signoff-scan-160 signoff-checks-160
+    signoff-handoff-160 signoff-scan-160 signoff-checks-160 signoff-release-160
 .PHONY: signoff-prepare signoff-steps signoff-steps-160 $(SIGNOFF_STEPS) $(SIGNOFF_STEPS_160)
 
 signoff:
@@ -209,6 +209,13 @@ signoff-scan-160: signoff-layout-top-160
 
 signoff-checks-160: signoff-layout-top-160
 	$(STEP_MAKE) own-checks-160
+
+# the release bars on both levels of the grade, each in a folder of its own
+signoff-release-160: signoff-run-slice-160
+	status=0; \
+	signoff run signoff/vpu_slice_160.toml --release -j $(JOBS) --out $(BUILD)/vpu_slice_160/signoff_release || status=1; \
+	signoff run signoff/vpu_top_160.toml --release -j $(JOBS) --out $(BUILD)/vpu_top_160/signoff_release || status=1; \
+	exit $$status
 
 # everything that chip integration takes, in one folder with its manifest and checksums
 handoff: $(TOP_HANDOFF)/MANIFEST.txt
