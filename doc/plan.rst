@@ -1272,7 +1272,7 @@ scratchpads at the north edge of the upper slices, about 2.7 mm away. At
 Sign-off's functional mode holds ``scan_en`` low. Flat timing therefore runs
 on the flow's constraints, which leave it free, and reports the two branches
 apart (``make check-flat-capture``). On the grade's layout the branch to the
-scan flops has +0.848 ns and the branch to the SRAM enables +0.685 ns. The worst
+scan flops has +0.802 ns and the branch to the SRAM enables +0.639 ns. The worst
 SRAM enable is lane B's scratchpad of ``u_slice0``, nearer the south pin than the
 plan's estimate assumed, and the lead leaves the SRAM inputs fewer hold buffers.
 

@@ -350,12 +350,12 @@ every own check of the grade passed. The figures below come from ``grade_1``.
    * - flat timing, top with four slices
      - slack >= 0
      - setup +0.759 ns, hold +0.070 ns
-     - setup +0.290 ns, hold +0.096 ns
+     - setup +0.296 ns, hold +0.082 ns (+0.305 ns at the slow corner)
      - ``make own-checks-160``
    * - ``scan_en`` in the capture cycle, to the scan flops and to the SRAM enables
      - slack >= 0
      -
-     - +0.848 ns, +0.685 ns
+     - +0.802 ns, +0.639 ns
      - ``make check-flat-capture``
    * - SRAM clock lead at every SRAM clock pin
      - slow 0.20 to 0.40 ns, fast 0.05 to 0.20 ns

@@ -103,7 +103,7 @@ fast one, within the script's 0.15 ns, as in release 1.0 (0.096 ns). Hold repair
 Hold repair also puts three buffers between the port buffer and each ``sb_*`` input flop, as it did in release 1.0:
 the input's minimum delay of 0 ns counts from the mean clock arrival, and the flop at the west edge clocks near that
 mean. The rule of the grade is that the flop stands beside its pin, and those buffers add about 0.3 ns to a path
-that sign-off times (flat setup +0.290 ns at ``u_distributor.in_data_q[33]``), so ``make check-port-flops`` counts
+that sign-off times (flat setup +0.296 ns at ``u_distributor.in_data_q[2]``), so ``make check-port-flops`` counts
 them for the inputs and allows only the port buffer on an output. We did not clock the input flops early to spare
 the buffers.
 
@@ -126,18 +126,18 @@ Results
    * - sign-off hold
      - +0.084 ns
      - +0.102 ns
-   * - flat timing (``check-flat-timing``), func setup slow, hold fast
+   * - flat timing (``check-flat-timing``), func setup slow, hold fast and slow
      -
-     - +0.290 ns, +0.096 ns
+     - +0.296 ns, +0.082 ns and +0.305 ns (shift: hold +0.082 and +0.312 ns)
    * - flat hold into the slices' ``op_*`` and ``vd_*``
      -
      - at least +0.268 ns
    * - ``scan_en`` in the capture cycle to the scan flops (``check-flat-capture``)
      -
-     - +0.848 ns (13,350 pins)
+     - +0.802 ns (13,350 pins)
    * - ``scan_en`` to the SRAM enables
      -
-     - +0.685 ns (26 pins), worst ``u_slice0`` lane B scratchpad ``B_MEN``
+     - +0.639 ns (26 pins), worst ``u_slice0`` lane B scratchpad ``B_MEN``
    * - hold buffers
      - 2.85% of cell area
      -
@@ -151,6 +151,8 @@ Results
      - every chain
      - every chain
 
+The flat figures take the sign-off run's parasitics of the top. Run before that run existed, with the top extracted
+by the check itself, they read +0.290 and +0.096 ns, and +0.848 and +0.685 ns for the two branches of ``scan_en``.
 The SRAM-enable branch of ``scan_en`` came out far better than the plan's estimate (2.105 ns from the south pin to
 lane A's scratchpads in an upper slice): its worst endpoint is lane B's scratchpad of ``u_slice0``, and with the
 lead the SRAM inputs need fewer hold buffers.

@@ -35,7 +35,7 @@ recorded, so release 1.3 is not yet released.
 | core clock `clk` | | 7.142 ns | 7.142 ns | 6.250 ns |
 | setup, slice and top (slow corner, 5% OCV, 215 ps uncertainty) | slack >= 0 | +0.806, +0.925 ns | +0.532, +0.538 ns | +0.362, +0.253 ns |
 | hold, slice and top (fast corner, 50 ps uncertainty) | slack >= 0 | +0.070, +0.102 ns | +0.037, +0.069 ns | +0.084, +0.102 ns |
-| flat timing, top with four slices | slack >= 0 | setup +0.759, hold +0.070 ns | setup +0.531, hold +0.038 ns | setup +0.290, hold +0.096 ns; `scan_en` in capture +0.848 ns to the scan flops, +0.685 ns to the SRAM enables |
+| flat timing, top with four slices | slack >= 0 | setup +0.759, hold +0.070 ns | setup +0.531, hold +0.038 ns | setup +0.296, hold +0.082 ns; `scan_en` in capture +0.802 ns to the scan flops, +0.639 ns to the SRAM enables |
 | port budgets (sample buffer 4.643 ns, result stream 3.2 ns, AXI and faults 5.714 ns) | as locked | met | met | met |
 | SRAM clock lead at every SRAM clock pin | slow 0.20 to 0.40 ns, fast 0.05 to 0.20 ns | | | 0.286 to 0.342 ns, 0.118 to 0.147 ns |
 | sample-buffer flops beside their pins | within 50 um | | | 43.3 um at most |
@@ -78,7 +78,7 @@ deck (9 minutes on the top) to `make signoff`. For the grade, CI runs the slice 
 | `make reset-x` | the four-state test that no control output is unknown after reset |
 | `make bench-rules` | the bench's twelve runs on the RTL with the internal rules bound |
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
-| `make signoff` | every level from a clean checkout to GDS: release 1.0, its ECO (1.1), the top's antenna stage (1.2) and the 160 MHz grade (1.3), the last beside the others once release 1.0's layouts are built; the sign-off command on the seven configurations (`signoff/vpu_slice.toml`, `vpu_top.toml`, `vpu_slice_eco.toml`, `vpu_top_eco.toml`, `vpu_top_eco2.toml`, `vpu_slice_160.toml`, `vpu_top_160.toml`), the hand-off bundles of releases 1.2 and 1.3, the scan shift simulation and the own checks of each release, the stricter antenna deck with them; `RECORD=--record` writes `runs/signoff.csv` |
+| `make signoff` | every level from a clean checkout to GDS: release 1.0, its ECO (1.1), the top's antenna stage (1.2) and the 160 MHz grade (1.3), the last beside the others once release 1.0's layouts are built; the sign-off command on the seven configurations (`signoff/vpu_slice.toml`, `vpu_top.toml`, `vpu_slice_eco.toml`, `vpu_top_eco.toml`, `vpu_top_eco2.toml`, `vpu_slice_160.toml`, `vpu_top_160.toml`), the hand-off bundles of releases 1.2 and 1.3, the scan shift simulation and the own checks of each release, the stricter antenna deck with them, and the release bars on the grade; `RECORD=--record` writes `runs/signoff.csv` |
 | `make slice160-<stage>`, `make top160-<stage>` | the 160 MHz grade's layout stage by stage (`floorplan`, `place`, `cts`, `route`, `final`, `gds`, and the slice's `abstract`) from release 1.0's netlists, in `build/vpu_slice_160/` and `build/vpu_top_160/`; its sign-off configurations are `signoff/vpu_slice_160.toml` and `vpu_top_160.toml` |
 | `make own-checks-160`, `make slice160-scan-shift top160-scan-shift` | the grade's own checks (those of release 1.2 with release 1.0's floorplan, `make check-floorplan-160`, the SRAM clock lead, `make check-sram-lead`, the sample buffer's port flops, `make check-port-flops`, and `scan_en` in the capture cycle, `make check-flat-capture`), and the scan shift simulation of its routed netlists |
 | `make handoff-160`, `make top160-sdc-readback` | the grade's hand-off bundle in `build/vpu_top_160/handoff/`, and its standalone SDC read back against the grade's sign-off |
