@@ -325,9 +325,13 @@ in or leaves from a flop beside its pin. Its sign-off configurations are ``signo
 ``signoff/vpu_top_160.toml``, and its layouts are built in ``build/vpu_slice_160/`` and ``build/vpu_top_160/``, beside
 those of releases 1.0 to 1.2.
 
-The grade was laid out and judged on the working build (run ``grade_1``, record `Layout of the 160 MHz grade
-<../runs/grade_1.rst>`__), where sign-off gave **SIGNOFF PASS** for ``vpu_slice_160`` and for ``vpu_top_160`` and
-every own check of the grade passed. The figures below come from ``grade_1``.
+Release 1.3 is commit ``8a4fb21`` (tag ``v1.3``). The grade was laid out and judged first on the working build (run
+``grade_1``, record `Layout of the 160 MHz grade <../runs/grade_1.rst>`__). On a clean clone of the release commit
+(run ``release_5``, record `Release 1.3 from a clean clone <../runs/release_5.rst>`__), ``make signoff`` rebuilt the
+five released DEFs of releases 1.0 to 1.2 to their checksums with their verdicts, laid out the grade to the same DEFs
+as the working build (slice ``c2715528``, top ``3e95d7b3``), and gave **SIGNOFF PASS** for ``vpu_slice_160`` and
+``vpu_top_160`` with every figure within the record, and ``signoff run --release`` passed at both levels. The
+figures below come from ``release_5`` and equal those of ``grade_1``.
 
 .. list-table::
    :header-rows: 1
@@ -433,7 +437,7 @@ every own check of the grade passed. The figures below come from ``grade_1``.
      - 49.36 mW; 235.86 mW with the slices
      - sign-off ``power``
 
-Nothing of the grade is pending. Its release run on a clean clone of the release commit is not yet recorded.
+Nothing of the grade is pending, so release 1.3 is signed off at both levels.
 
 The sample buffer's input flops get three hold buffers each between the port buffer and the flop, as in release
 1.0, because an input's minimum delay counts from the mean clock arrival at which those flops also clock. Sign-off

@@ -62,3 +62,5 @@ grade_1,2026-12-24,vpu_slice,clock tree,0.202,0.000,0.150,,,,,SRAM lead by chain
 grade_1,2026-12-24,vpu_slice,sign-off,0.362,0.000,0.084,0,0,348472,23170,SIGNOFF PASS vpu_slice_160; routed leads 0.286 to 0.342 ns slow and 0.118 to 0.147 ns fast; power 49.36 mW; see grade_1.rst
 grade_1,2026-12-24,vpu_top,clock tree,,,,,,,,stopped on the slice-pin check: the slice view's min clock-tree arc is an SRAM (0.704 ns); register insertion of each corner given instead; see grade_1.rst
 grade_1,2026-12-24,vpu_top,global route,0.196,0.000,0.104,0,,,,sample-buffer flops within 43.3 um of their pins; inverter pair on sb_ready taken out
+release_5,2026-12-24,vpu_slice,sign-off and release,0.362,0.000,0.084,0,0,348472,23170,make signoff on a clean clone of 8a4fb21: releases 1.0 to 1.2 rebuilt to their DEFs with the verdicts of release_4; vpu_slice_160 SIGNOFF PASS (record compared) and --release PASS; see release_5.rst
+release_5,2026-12-24,vpu_top,sign-off and release,0.253,0.000,0.102,0,0,378674,14008,make signoff on a clean clone of 8a4fb21: vpu_top_160 SIGNOFF PASS (record compared) and --release PASS; own checks of all four releases passed; flat +0.296/+0.082 ns; see release_5.rst

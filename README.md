@@ -25,12 +25,15 @@ are in [signoff/pending](signoff/pending). On a clean clone of `c3c0eeb` (run `r
 verdicts again, with every figure within the record of [runs/signoff.csv](runs/signoff.csv), and the scan shift
 simulation and the own checks of all three releases passed. `make handoff` builds the bundle from release 1.2.
 
-Release 1.3, the 160 MHz grade, was laid out and judged on the working build (run record
-[runs/grade_1.rst](runs/grade_1.rst)): **SIGNOFF PASS** for `vpu_slice_160` and for `vpu_top_160`, with the
-approved cell list in force, and every own check of the grade passed. Its release run on a clean clone is not yet
-recorded, so release 1.3 is not yet released.
+**Release 1.3**, the 160 MHz grade, is commit `8a4fb21` (tag `v1.3`). On a clean clone of it (run `release_5`,
+record [runs/release_5.rst](runs/release_5.rst)), `make signoff` rebuilt the five released DEFs of releases 1.0 to
+1.2 to their checksums with the verdicts above, laid out the grade from release 1.0's netlists (slice `c2715528`,
+top `3e95d7b3`, as on the working build, run record [runs/grade_1.rst](runs/grade_1.rst)), and gave **SIGNOFF PASS**
+for `vpu_slice_160` and `vpu_top_160` with every figure within the record, the approved cell list in force and
+every own check of the grade passed. `signoff run --release` passed at both levels of the grade. Nothing of the
+grade is open. `make handoff-160` builds its bundle. Later commits change documents and the comparison rules only.
 
-| target | limit | release 1.0, 140 MHz (`release_1`) | release 1.2, 140 MHz (`release_4`) | release 1.3, 160 MHz (`grade_1`) |
+| target | limit | release 1.0, 140 MHz (`release_1`) | release 1.2, 140 MHz (`release_4`) | release 1.3, 160 MHz (`release_5`) |
 |---|---|---|---|---|
 | core clock `clk` | | 7.142 ns | 7.142 ns | 6.250 ns |
 | setup, slice and top (slow corner, 5% OCV, 215 ps uncertainty) | slack >= 0 | +0.806, +0.925 ns | +0.532, +0.538 ns | +0.362, +0.253 ns |
