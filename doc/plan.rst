@@ -1218,7 +1218,9 @@ routed slice must meet these windows at every SRAM clock pin:
 
 The windows are kept in ``flow/vpu_slice_160/sram_lead.mk``, and ``make
 check-sram-lead`` measures every SRAM clock pin of the routed slice at both
-corners against them.
+corners against them. Each corner is timed with the parasitics of that corner
+from the slice's sign-off run, whose report must hold the routed DEF's
+checksum. The check fails if that run or one of its SPEF files is missing.
 
 The lead comes out of the macro's input side, which can spare it. A register
 with its hold buffers reaches the macro within about 1.8 ns, and the macro,
@@ -1253,9 +1255,10 @@ buffer, and the chain that comes nearest the goal is kept. Setup and hold are
 then repaired as in release 1.0. The clock tree's log gives each SRAM's tap,
 chain, goal and lead on a line of its own.
 
-On the grade's routed slice the leads are 0.286 to 0.342 ns at the slow corner
-and 0.118 to 0.147 ns at the fast corner (run record *Layout of the 160 MHz
-grade*).
+On the grade's routed slice, with sign-off's parasitics, the leads are 0.293
+to 0.351 ns at the slow corner and 0.117 to 0.152 ns at the fast corner
+(``make check-sram-lead``, run record *Layout of the 160 MHz grade*, section
+*Slice: placement and the SRAM lead*).
 
 Scan enable in the capture cycle
 --------------------------------

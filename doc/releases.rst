@@ -331,7 +331,8 @@ Release 1.3 is commit ``8a4fb21`` (tag ``v1.3``). The grade was laid out and jud
 five released DEFs of releases 1.0 to 1.2 to their checksums with their verdicts, laid out the grade to the same DEFs
 as the working build (slice ``c2715528``, top ``3e95d7b3``), and gave **SIGNOFF PASS** for ``vpu_slice_160`` and
 ``vpu_top_160`` with every figure within the record, and ``signoff run --release`` passed at both levels. The
-figures below come from ``release_5`` and equal those of ``grade_1``.
+figures below come from ``release_5`` and equal those of ``grade_1``, except the SRAM lead, which ``make
+check-sram-lead`` measured later on the same slice with the parasitics of its sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -364,8 +365,8 @@ figures below come from ``release_5`` and equal those of ``grade_1``.
    * - SRAM clock lead at every SRAM clock pin
      - slow 0.20 to 0.40 ns, fast 0.05 to 0.20 ns
      -
-     - 0.286 to 0.342 ns slow, 0.118 to 0.147 ns fast
-     - ``make check-sram-lead``
+     - 0.293 to 0.351 ns slow, 0.117 to 0.152 ns fast
+     - ``make check-sram-lead``, sign-off's parasitics
    * - sample-buffer flops beside their pins, port buffer only between
      - within 50 µm
      -
@@ -442,8 +443,9 @@ Nothing of the grade is pending, so release 1.3 is signed off at both levels.
 The sample buffer's input flops get three hold buffers each between the port buffer and the flop, as in release
 1.0, because an input's minimum delay counts from the mean clock arrival at which those flops also clock. Sign-off
 times them, and the check counts them for the inputs. Clocking those flops early would spare the buffers, and was
-not tried. The SRAM lead is measured with the platform's nominal extraction, while sign-off takes 1.12 and 0.88 of
-its capacitance at the slow and fast corners.
+not tried. The SRAM lead was first measured with the platform's nominal extraction (0.286 to 0.342 ns slow, 0.118 to
+0.147 ns fast). It is now timed with the sign-off run's parasitics of each corner, which carry 1.12 and 0.88 of the
+nominal capacitance.
 
 Open and known weaknesses of releases 1.0 to 1.2
 ================================================

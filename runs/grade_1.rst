@@ -69,6 +69,13 @@ The third version stands. Global routing had no overflow, setup +0.188 ns and ho
 Every pin lies inside the windows of the specification (0.20 to 0.40 ns slow, 0.05 to 0.20 ns fast). The same check
 on release 1.0's routed slice fails on all twelve pins (0.073 to 0.110 ns slow, 0.026 to 0.040 ns fast).
 
+The check has since been changed to read the parasitics of the slice's sign-off run at each corner (1.12 and 0.88
+of the nominal capacitance) instead of extracting the slice itself. Run again on this slice (DEF ``c2715528``) with
+``make check-sram-lead``, it gives, in the order of the table above, 0.351, 0.351, 0.324 and 0.293 ns at the slow
+corner and 0.150, 0.149, 0.152 and 0.117 ns at the fast corner, so 0.293 to 0.351 ns and 0.117 to 0.152 ns. Every
+pin still passes. Every clock arrives later on sign-off's parasitics, and at the slow corner the capture registers
+by 6 to 16 ps more than the SRAM pins. Release 1.0's slice was not measured again.
+
 Sign-off of the slice (``vpu_slice_160``, with ``--record``) gave SIGNOFF PASS, 30 items passed: setup +0.362 ns,
 hold +0.084 ns, power 49.36 mW on the workload at the typical corner (release 1.0: 43.11 mW, so 14.5% more, as the
 plan expected). The worst setup path is still lane B's scratchpad word to its output word, now register to

@@ -122,6 +122,11 @@ The own checks of the grade (``make own-checks-160``) all passed::
     PASS flat capture: setup from scan_en at the slow corner to every scan flop's SCE and every SRAM enable, in each
     slice copy and at the top
 
+The SRAM lead check of this run extracted the slice itself at nominal capacitance, on which ``grade_1`` measured
+0.286 to 0.342 ns slow and 0.118 to 0.147 ns fast. The check now reads the parasitics of the slice's sign-off run at
+each corner. On the working build, whose grade slice has the clone's DEF (``c2715528``), ``make check-sram-lead``
+then gives 0.293 to 0.351 ns at the slow corner and 0.117 to 0.152 ns at the fast one, and passes.
+
 The floorplan comparison found die area, rows, pins, macros and the power grid's wiring equal to release 1.0's at
 both levels. The scan shift simulation passed on every chain of both levels of the grade. The grade's hand-off bundle
 was built (``make handoff-160``), and its standalone SDC files read back within 0.4 ps of sign-off (tolerance 5 ps).

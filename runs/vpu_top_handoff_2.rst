@@ -138,7 +138,7 @@ the ECO layout with its default sources, and ``make top-sdc-readback`` read each
     shift  slow   vpu_top_shift_slow.sdc                 0.4
     shift  typ    vpu_top_shift_typ.sdc                  0.3
     shift  fast   vpu_top_shift_fast.sdc                 0.4
-    tolerance 5 ps against /work/rel11/build/vpu_top/eco/signoff/report.json
+    tolerance 5 ps against build/vpu_top/eco/signoff/report.json
     PASS each corner's standalone SDC times as sign-off does
 
 Every reference register equals sign-off's, for example ``u_result_fifo.g_beat[12].beat_q[111]$_DFF_P_/CLK`` for

@@ -13,19 +13,25 @@ set ::clock_tree_built 1
 read_sdc $::env(SRAM_LEAD_SDC)
 set_propagated_clock [all_clocks]
 
-# parasitics
-# Extraction reaches the timer only through a SPEF, so a session without one writes its own and reads it back. It
-# keeps a temporary name until the end, so that a session cut short leaves no SPEF for the next one to read.
-source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(SRAM_LEAD_SPEF)] && $::env(SRAM_LEAD_SPEF) ne ""} {
-  set spef ""
-  read_spef $::env(SRAM_LEAD_SPEF)
-} else {
-  set spef $::env(SRAM_LEAD_SPEF_OUT)
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef.part
-  read_spef $spef.part
+# sign-off's parasitics of this corner
+# A driven net with loads that the SPEF leaves out shows that it was extracted from another layout, and stops the
+# session. The two-port SRAMs' write-port outputs drive nets without loads, which need no parasitics.
+read_spef $::env(SRAM_LEAD_SPEF)
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] > 1} {
+    lappend unannotated $name
+  }
 }
+if {[llength $unannotated]} {
+  error "$::env(SRAM_LEAD_SPEF) leaves [llength $unannotated] loaded nets without parasitics:\
+    [lrange $unannotated 0 4]"
+}
+puts "$::env(SRAM_LEAD_CORNER): parasitics from $::env(SRAM_LEAD_SPEF)"
 
 # Mean of the early and late rising-edge arrival of clk at a pin, or an error if the pin has none.
 proc clock_arrival {pin} {
@@ -137,7 +143,4 @@ foreach sram [[ord::get_db_block] getInsts] {
 close $table
 puts "$corner: $srams SRAMs measured"
 
-if {$spef ne ""} {
-  file rename -force $spef.part $spef
-}
 file rename -force $::env(SRAM_LEAD_OUT).part $::env(SRAM_LEAD_OUT)

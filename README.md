@@ -40,7 +40,7 @@ grade is open. `make handoff-160` builds its bundle. Later commits change docume
 | hold, slice and top (fast corner, 50 ps uncertainty) | slack >= 0 | +0.070, +0.102 ns | +0.037, +0.069 ns | +0.084, +0.102 ns |
 | flat timing, top with four slices | slack >= 0 | setup +0.759, hold +0.070 ns | setup +0.531, hold +0.038 ns | setup +0.296, hold +0.082 ns; `scan_en` in capture +0.802 ns to the scan flops, +0.639 ns to the SRAM enables |
 | port budgets (sample buffer 4.643 ns, result stream 3.2 ns, AXI and faults 5.714 ns) | as locked | met | met | met |
-| SRAM clock lead at every SRAM clock pin | slow 0.20 to 0.40 ns, fast 0.05 to 0.20 ns | | | 0.286 to 0.342 ns, 0.118 to 0.147 ns |
+| SRAM clock lead at every SRAM clock pin | slow 0.20 to 0.40 ns, fast 0.05 to 0.20 ns | | | 0.293 to 0.351 ns, 0.117 to 0.152 ns (`make check-sram-lead` on the sign-off run's parasitics, after `release_5`) |
 | sample-buffer flops beside their pins | within 50 um | | | 43.3 um at most |
 | outline, slice and top | 1,075.68 um square; 2,232.48 x 2,536.38 um | met | equal (frozen check) | equal to release 1.0 (frozen check, floorplan comparison) |
 | block interval, sustained workload | <= 263 cycles | 263 | 263 | 263 |
