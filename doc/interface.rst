@@ -315,7 +315,8 @@ ignore writes. "Core" registers are reset by ``rst_n`` and "AXI" registers by
      - 0
      - core
      - [0] ``LANE`` (0 A, 1 B), [15:8] ``SLOT``, [23:16] ``COUNT`` (reads the
-       attempts still to be injected)
+       attempts still to be injected), [27:24] ``SKIP`` (from release 1.4, a 1
+       in bit 24 + k leaves slice k out of every injected attempt)
    * - 0x018
      - ``MISMATCH_COUNT``
      - RO
@@ -393,7 +394,8 @@ after the strobed bytes are merged. A write is answered as follows.
        retry count
    * - to ``INJECT``
      - OKAY
-     - replaces ``LANE``, ``SLOT`` and ``COUNT`` and arms the injection
+     - replaces ``LANE``, ``SLOT``, ``COUNT`` and ``SKIP`` (each through its own
+       byte strobe) and arms the injection
    * - other RW registers
      - OKAY
      - the register takes the value
@@ -423,11 +425,28 @@ Injection and retries
 A write to ``INJECT`` arms the injection. A block attempt (resends count) that
 starts after the write has acted, while ``COUNT`` exceeds the injected attempts
 still waiting for their verdict, is injected. It flips bit 0 of the MISR input
-of lane ``LANE`` at slot ``SLOT`` in all four slices. All four then mismatch,
-and ``LAST_FAIL`` reads 0xF. ``COUNT`` drops by one at the verdict of each
-injected attempt. An injected attempt that a rollback of the block before it
-discards uses up nothing. So with ``COUNT`` = 3 and the reset value of
-``RETRY_LIMIT``, one block fails three times and sets ``FATAL``.
+of lane ``LANE`` at slot ``SLOT`` in every slice whose ``SKIP`` bit is 0. Those
+slices then mismatch, ``LAST_FAIL`` reads exactly them, and as for any failed
+verdict every slice restores its checkpoint, ``sb_replay`` pulses, the retry
+count and ``MISMATCH_COUNT`` count the failure and the block is resent. With
+``SKIP`` = 0 (the reset value) all four slices flip and ``LAST_FAIL`` reads 0xF,
+as in releases 1.0 to 1.3. ``COUNT`` drops by one at the verdict of each
+injected attempt and never below 0. An injected attempt that a rollback of the
+block before it discards uses up nothing. So with ``COUNT`` = 3 and the reset
+value of ``RETRY_LIMIT``, one block fails three times and sets ``FATAL``.
+
+``LANE``, ``SLOT`` and ``SKIP`` are taken when an attempt starts, so a write
+changes only the attempts that start after it has acted. With ``SKIP`` = 0xF
+an injected attempt flips nothing and commits, but it still counts as injected
+and uses up one ``COUNT`` at its verdict. The next block can then start before
+that verdict, and it is injected only while ``COUNT`` exceeds the injected
+attempts still waiting. So ``COUNT`` = n gives exactly n injected attempts with
+blocks back to back, and ``COUNT`` ends at 0 with ``FATAL`` clear.
+
+Releases 1.0 to 1.3 have no ``SKIP``. Their bits [27:24] read 0 and ignore
+writes, so software finds the field by writing 0xF to it and reading it back.
+Software that always writes ``SKIP`` as 0 sees the same behaviour on every
+release.
 
 The retry count is the number of failed verdicts in a row. It is cleared by a
 commit, by writing 1 to ``FAULT.FATAL`` and by a core reset. At each failed
@@ -513,6 +532,14 @@ Where requests meet
      - takes effect from the next block attempt that starts, and the attempt
        in progress is unchanged. Fields whose byte is not strobed keep their
        values
+   * - ``INJECT.SKIP`` written during a block (release 1.4)
+     - the attempt in progress keeps the ``SKIP`` that it started with, and
+       the new value applies from the next attempt that starts, a resend of
+       the same block included
+   * - ``INJECT`` written with byte strobe 3 alone (release 1.4)
+     - replaces ``SKIP`` only. ``LANE``, ``SLOT`` and ``COUNT`` keep their
+       values, and the write arms nothing that ``COUNT`` does not already
+       allow
    * - ``FAULT`` clear in the same cycle as a failed verdict
      - the verdict wins and the clear has no effect in that cycle. ``MISMATCH``
        stays set and the failure is counted, and a ``FATAL`` clear does not
