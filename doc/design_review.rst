@@ -190,3 +190,51 @@ of the grade's locked limits.
        SRAM-enable branch of ``scan_en`` on its own.
      - the grade's flat timing in the functional mode, with the two branches
        of ``scan_en`` reported apart (``make check-flat-capture``)
+
+The section on per-slice injection of *regen-vpu specification* was reviewed in
+one pass, given only the requirements and that section, looking for faults in
+ordinary operation, at limits and mode changes, and against the budgets. Its
+three findings follow, and the section was corrected for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * -
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R15
+     - With ``SKIP`` = 0xF an injected attempt commits, which no earlier
+       release reaches. With ``COUNT`` = 1 and blocks back to back, block N+1
+       starts before N's verdict. Taken as injected while ``COUNT`` still reads
+       1, it would give two injected attempts for one count, and ``COUNT``
+       could wrap, after which every attempt is injected.
+     - serious
+     - The released rule decides: an attempt is injected only while ``COUNT``
+       exceeds the injected attempts still waiting for their verdict, and
+       ``COUNT`` never drops below 0. So ``COUNT`` = n gives exactly n
+       injected attempts.
+     - the patched testbench's runs with ``SKIP`` = 0xF and ``COUNT`` = 1 and
+       2 on back-to-back blocks
+   * - R16
+     - A new flop clocked from the nearest leaf by distance alone ignores its
+       clock gate: a flop that synthesis puts behind a gate would load every
+       cycle, and a nearest leaf can be an SRAM's clock net or, in the grade,
+       a lead chain 0.3 ns early.
+     - serious
+     - Each new flop takes a leaf of the tree that synthesis gives it, never
+       an SRAM's clock net, a lead chain or a slice's clock pin net.
+     - the ECO configurations' ``equiv`` and ``frozen`` (``clock_tree``)
+       items, and the patched testbench's run writing ``SKIP`` during a block
+   * - R17
+     - The section first claimed that per-slice injection also covers the
+       rollback of each slice. Every slice acts on the one global verdict, so
+       injection into slice 0 alone sends slices 1 to 3 the same rollback as
+       all-slice injection.
+     - minor
+     - The claim is removed. The restore stays covered by the replayed
+       results of integrating blocks.
+     - the released testbench runs of rollback under injection with
+       ``INTEGRATE`` set
