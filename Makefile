@@ -15,7 +15,9 @@ include flow/vpu_slice_160/rules.mk
 include flow/vpu_top/rules.mk
 include flow/vpu_top_160/rules.mk
 include flow/eco/rules.mk
+include eco/rules.mk
 include flow/antenna/rules.mk
+include flow/inject/rules.mk
 include flow/antenna/pin_case.mk
 include scripts/antenna.mk
 include scripts/scan.mk
