@@ -1311,3 +1311,107 @@ drop is 0.095% on VDD and 0.120% on VSS in the slice, more than the scaling
 of release 1.0's figure gives (its worst point is a clock-tree buffer, and we
 did not trace the difference further), and 0.272% on VDD and 0.275% on VSS at the top, whose worst points are the sample
 buffer's flops crowded at the west edge (run record *Layout of the 160 MHz grade*).
+
+Per-slice injection (functional ECO)
+====================================
+
+Release 1.4 lets software leave slices out of the fault injection, so that the
+checker itself can be tested for latent faults. Up to release 1.3, ``INJECT``
+flips the MISR input bit of one lane in all four slices at once. The verdict is
+the AND over the four slices of ``match_valid & match``, so a stuck-at-1 on one
+slice's ``match`` into that AND stays hidden: the other three slices still fail
+the verdict. With ``INJECT.SKIP`` (bits [27:24]) software injects into one
+slice at a time and sees the verdict fail through that slice alone. The rules
+are in *regen-vpu interface*, section "Injection and retries".
+
+Every slice already acts on the one global verdict, so injection into slice 0
+alone rolls back slices 1 to 3 exactly as all-slice injection does. Per-slice
+injection adds no coverage of the restore. That stays with the replayed results
+of integrating blocks, which the testbench compares with the model.
+
+Where the change sits
+---------------------
+
+The change is at the top alone, and the slices keep their RTL, netlist, layout
+and views. The distributor keeps ``SKIP`` (``skip_q``) beside ``LANE``,
+``SLOT`` and ``COUNT``, and copies it into ``block_skip_q`` when an attempt
+starts, as it copies ``LANE`` and ``SLOT``. Each slice port gates its
+``op_inject_a`` and ``op_inject_b`` registers with its own bit of the block
+copy. The port registers take the bus one cycle after the distributor, when the
+block copy already holds the attempt whose slot the bus carries, so the first
+slot of an attempt is gated by that attempt's ``SKIP``. The register file
+returns ``SKIP`` in the ``INJECT`` read, and the request's byte strobe 3, which
+no core register used before, now reaches the core.
+
+Synthesis of the patched top gives 9 new registers: ``skip_q[3:0]``,
+``block_skip_q[3:0]`` and the strobe bit ``u_regfile.req_wstrb[3]``, which the
+released synthesis had dropped because nothing read it. The other registers
+whose next state changes are the eight slice-port injection registers and the
+read-data bits ``axi_rdata[27:24]``. None of the new registers sits behind a
+clock gate. The whole resynthesized netlist differs from release 1.0's by 342
+cells (``make inject-cell-diff``), because synthesis restructures logic far from
+the change. That is why the layouts take only the changed cones and not the new
+netlist.
+
+ECO form
+--------
+
+Releases 1.0 to 1.3 stay frozen. The RTL, model and testbench change is the
+patch series in ``eco/``, which ``make eco-src`` applies to a copy under
+``build/eco/src``, and the checkout's ``rtl/``, ``model/`` and ``tb/`` stay as
+released. The patched top is synthesized with release 1.0's script,
+constraints, approved list and slice views (``make inject-synth``). One ECO
+stage (``flow/inject``) then carries the change into two routed tops: release
+1.2's (140 MHz, ``make inject-gds``) and release 1.3's (the 160 MHz grade,
+``make inject_160-gds``). Its steps each save a database:
+
+#. The patch compares the two netlists by simulation on random register and
+   port values, and by the registers that each endpoint reads. It copies the
+   fan-in cones of the changed and new registers gate by gate, down to the
+   nets of the routed top that already carry the same function from the same
+   registers.
+#. The edit adds the copied gates and the new registers as scan flops, rewires
+   the changed registers, and sweeps the gates left without loads. Each new
+   flop joins the core chain (or the AXI chain, for the strobe bit) right after
+   the nearest scan flop of its own clock tree, with its scan enable from a
+   net of the scan enable's tree that has room under the fanout limit of 8.
+#. Each new flop is clocked from a leaf of the tree that synthesis gives it,
+   here the ``clk`` or ``axi_clk`` port's own tree. Leaves behind a clock gate,
+   nets that reach an SRAM's or a slice's clock pin, and the grade's SRAM lead
+   chains are never taken. The built trees have nearly every leaf at the
+   fanout limit, so a flop with no leaf with room within 100 µm goes onto a
+   new leaf buffer, a copy of its nearest leaf's buffer, hung on the net that
+   drives that leaf.
+#. New cells go to the mean of the pins they join, into the fill. A cell
+   takes the place of whole fillers, and the rest of the space is filled again,
+   so no existing cell moves. Ties are shared where one with room lies within
+   60 µm.
+#. Slew, capacitance, fanout and hold are repaired on the changed nets alone,
+   with every other net and cell held and locked. Setup is not repaired there
+   (see below).
+#. Only the changed nets are routed again, and the antenna check runs on the
+   result, with up to three rounds of diodes on what it finds.
+#. The last step extracts the layout as sign-off does, reports the new paths at
+   both corners and writes the DEF and netlist. The flow's merge writes the
+   GDS.
+
+Budgets
+-------
+
+The new paths are register to register within ``clk``: ``skip_q`` to
+``block_skip_q``, ``block_skip_q`` through the injection gate to the four slice
+ports along the spine (up to about 1.2 mm), and the ``INJECT`` read into the
+AXI domain's read data, which takes the same path as ``COUNT``. The longest has
+a core cycle less 0.215 ns of uncertainty, 6.035 ns in the grade, for about
+1 ns of wire and one gate. Setup repair is therefore left out of the stage: it
+would chase the released paths, whose wires the placement estimate reads worse
+than their routes. Hold on the new flops is met with the repair's buffers
+within the 10% share.
+
+The ECO's own targets stand as goals in its sign-off configurations
+(``signoff/vpu_top_inject.toml``, ``signoff/vpu_top_160_inject.toml``): no
+existing cell moved, at most 200 cells added and at most 500 nets rerouted at
+each top. The removed gates and the new flops and leaf buffers are listed as the
+frozen check's exceptions, written from the stage's cell table by
+``flow/inject/frozen_except.py``. The fillers that new cells replaced are not
+counted as moved or removed cells.
