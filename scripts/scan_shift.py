@@ -329,20 +329,21 @@ class Level:
 
 
 def trace(levels, module_name, start_bit):
-    """Walk the chain from an input port bit: (output port bit, flops, inversions, block segments passed)."""
+    """Walk the chain from an input port bit: (output port bit, flops in shift order, inversions, block segments
+    passed). A flop inside a block is named with the block's instance in front, as in block/flop."""
     level = levels[module_name]
     net = start_bit
-    flops = 0
+    flops = []
     inversions = 0
     visited = set()
     segments = []
     while True:
         stops = level.next_stop(net)
         if not stops:
-            raise Fault(f"{module_name}: the chain from {start_bit} ends after {flops} flops, at net {net}")
+            raise Fault(f"{module_name}: the chain from {start_bit} ends after {len(flops)} flops, at net {net}")
         if len(stops) > 1:
             names = ", ".join(str(stop[1]) for stop in stops[:4])
-            raise Fault(f"{module_name}: the chain from {start_bit} forks after {flops} flops, to {names}")
+            raise Fault(f"{module_name}: the chain from {start_bit} forks after {len(flops)} flops, to {names}")
         kind, where, passed = stops[0]
         inversions += passed
         if kind == "port":
@@ -351,7 +352,7 @@ def trace(levels, module_name, start_bit):
             if where in visited:
                 raise Fault(f"{module_name}: the chain from {start_bit} loops at {where}")
             visited.add(where)
-            flops += 1
+            flops.append(where)
             net = level.outputs.get((where, level.kinds[level.masters[where]][2]))
             if net is None:
                 raise Fault(f"{module_name}: {where} has no output net")
@@ -368,9 +369,9 @@ def trace(levels, module_name, start_bit):
         expected_end = port_bit.replace(SCAN_IN, SCAN_OUT, 1)
         if end_bit != expected_end:
             raise Fault(f"{master}: the chain from {port_bit} leaves at {end_bit}")
-        flops += inner_flops
+        flops += [f"{instance}/{name}" for name in inner_flops]
         inversions += inner_inversions
-        segments.append((instance, port_bit, inner_flops))
+        segments.append((instance, port_bit, len(inner_flops)))
         net = level.outputs.get((instance, end_bit))
         if net is None:
             raise Fault(f"{module_name}: {instance} {end_bit} drives no net")
@@ -386,6 +387,43 @@ def read_stitch_log(path):
     if not counts:
         raise Fault(f"{path} has no chain lines")
     return counts
+
+
+def read_chain_description(path, top):
+    """{chain: (length, inverters, flops in shift order)} from a description by flow/vpu_top/scan_chains.tcl."""
+    text = Path(path).read_text()
+    if not re.search(rf"^Scan chains of {re.escape(top)}$", text, re.M):
+        raise Fault(f"{path} describes no chains of {top}")
+    table = {}
+    row = r"^ *(\d+)  scan_in\[\d+\] +scan_out\[\d+\] +\S+ +(\d+) +(\d+)  (?:true|inverted)$"
+    for found in re.finditer(row, text, re.M):
+        table[int(found.group(1))] = (int(found.group(2)), int(found.group(3)))
+    if not table:
+        raise Fault(f"{path} has no table of chains")
+    described = {}
+    for found in re.finditer(r"^chain (\d+)$(.*?)^end chain \1$", text, re.M | re.S):
+        chain = int(found.group(1))
+        flops = []
+        for row in re.finditer(r"^ *(\d+)  (?:true|inverted) +(\S+)$", found.group(2), re.M):
+            if int(row.group(1)) != len(flops) + 1:
+                raise Fault(f"{path}: chain {chain} lists position {row.group(1)} after {len(flops)}")
+            # The description escapes the brackets that belong to a name, the netlist's reader takes them plain.
+            flops.append(re.sub(r"\\(.)", r"\1", row.group(2)))
+        if chain not in table or len(flops) != table[chain][0]:
+            raise Fault(f"{path}: chain {chain} lists {len(flops)} flops against its row in the table of chains")
+        described[chain] = (*table[chain], flops)
+    missing = sorted(set(table) - set(described))
+    if missing:
+        raise Fault(f"{path}: no flop list for chain {missing[0]}")
+    return described
+
+
+def read_added_flops(path):
+    """(flop, predecessor, successor) of each scan flop that an ECO's edit log says it put on a chain."""
+    added = re.findall(r"^scan: (\S+) after (\S+), before (\S+),", Path(path).read_text(), re.M)
+    if not added:
+        raise Fault(f"{path} has no scan lines")
+    return added
 
 
 # testbench
@@ -487,6 +525,12 @@ def main():
     parser.add_argument("--model", action="append", default=[], help="cell and macro models for the simulator")
     parser.add_argument("--stitch-log", action="append", default=[], metavar="MODULE=LOG",
                         help="placement log with the stitching messages of a module")
+    parser.add_argument("--chains", type=Path,
+                        help="description of the top's chains written by flow/vpu_top/scan_chains.tcl, whose lengths, "
+                             "inverters and flop order the netlist must match")
+    parser.add_argument("--added", type=Path, metavar="EDIT_LOG",
+                        help="an ECO's edit log; each scan flop it added must sit between the flops it names, and "
+                             "counts on its chain beside the stitching messages")
     parser.add_argument("--hold", action="append", default=[], metavar="PORT=VALUE",
                         help="input port held during the shift; scan_en, scan_mode and the resets are 1 unless given")
     parser.add_argument("--simulator", required=True, help="simulator command line, to which the file list is added")
@@ -541,10 +585,10 @@ def main():
                 chains.append(None)
                 failed = True
                 continue
-            chains.append((flops, inversions, segments))
-            own = flops - sum(count for _, _, count in segments)
+            chains.append((len(flops), inversions, segments, flops))
+            own = len(flops) - sum(count for _, _, count in segments)
             inner = "".join(f" + {instance} {count}" for instance, _, count in segments)
-            say(f"chain {chain}: {flops} flops ({own} own{inner}), {inversions} inverters")
+            say(f"chain {chain}: {len(flops)} flops ({own} own{inner}), {inversions} inverters")
 
         instances = [args.top, *levels[args.top].blocks.values()]
         in_netlist = sum(len(levels[name].flops) for name in instances)
@@ -554,6 +598,63 @@ def main():
             say(f"FAIL {in_netlist - on_chains} scan flops are on no traced chain")
             failed = True
 
+        # flops added by an ECO, each between the two flops that its edit log names
+        # Another added flop may stand between them, where two were put after the same flop.
+        added_on = {}
+        if args.added:
+            added = read_added_flops(args.added)
+            added_names = {flop for flop, _, _ in added}
+            position_of = {name: (chain, position) for chain, found in enumerate(chains) if found
+                           for position, name in enumerate(found[3])}
+            for flop, before, after in added:
+                if flop not in position_of:
+                    say(f"FAIL {flop}, added by the ECO, is on no traced chain")
+                    failed = True
+                    continue
+                chain, position = position_of[flop]
+                added_on[chain] = added_on.get(chain, 0) + 1
+                names = chains[chain][3]
+                previous = position - 1
+                while previous >= 0 and names[previous] in added_names:
+                    previous -= 1
+                following = position + 1
+                while following < len(names) and names[following] in added_names:
+                    following += 1
+                seen_before = names[previous] if previous >= 0 else f"{SCAN_IN}[{chain}]"
+                seen_after = names[following] if following < len(names) else f"{SCAN_OUT}[{chain}]"
+                if seen_before != before or (seen_after != after and not seen_after.startswith(f"{after}/")):
+                    say(f"FAIL chain {chain}: {flop} sits between {seen_before} and {seen_after}, "
+                        f"the edit log puts it after {before} and before {after}")
+                    failed = True
+            say(f"flops added by the ECO ({args.added}): {len(added)}, "
+                + ", ".join(f"chain {chain} {count}" for chain, count in sorted(added_on.items())))
+
+        # chain description
+        if args.chains:
+            described = read_chain_description(args.chains, args.top)
+            if sorted(described) != list(range(chain_count)):
+                say(f"FAIL the chain description lists chains {sorted(described)}, the netlist has {chain_count}")
+                failed = True
+            for chain, found in enumerate(chains):
+                if not found or chain not in described:
+                    continue
+                flops, inversions, _, names = found
+                length, inverters, listed = described[chain]
+                if flops != length:
+                    say(f"FAIL chain {chain}: {flops} flops in the netlist, {length} in the chain description")
+                    failed = True
+                elif names != listed:
+                    position = next(index for index, (name, other) in enumerate(zip(names, listed)) if name != other)
+                    say(f"FAIL chain {chain}: position {position + 1} holds {names[position]} in the netlist, "
+                        f"{listed[position]} in the chain description")
+                    failed = True
+                if inversions != inverters:
+                    say(f"FAIL chain {chain}: {inversions} inverters in the netlist, "
+                        f"{inverters} in the chain description")
+                    failed = True
+            say(f"chain description {args.chains}: "
+                + ", ".join(f"chain {chain} {entry[0]}" for chain, entry in sorted(described.items())))
+
         # stitching messages
         logged = {}
         for entry in args.stitch_log:
@@ -562,14 +663,17 @@ def main():
         for chain, found in enumerate(chains):
             if not logged or not found:
                 continue
-            flops, _, segments = found
+            flops, _, segments = found[:3]
             expected = logged.get(args.top, {}).get(chain)
             for instance, port_bit, _ in segments:
                 index = int(re.search(r"\[(\d+)\]", port_bit).group(1))
                 inner = logged.get(levels[args.top].blocks[instance], {}).get(index)
                 expected = None if expected is None or inner is None else expected + inner
+            if expected is not None and chain in added_on:
+                expected += added_on[chain]
             if expected != flops:
-                say(f"FAIL chain {chain}: {flops} flops in the netlist, {expected} by the stitching messages")
+                source = " and the edit log" if chain in added_on else ""
+                say(f"FAIL chain {chain}: {flops} flops in the netlist, {expected} by the stitching messages{source}")
                 failed = True
         for name, counts in logged.items():
             say(f"stitching messages of {name}: "
