@@ -27,6 +27,7 @@ include scripts/port_flops.mk
 include scripts/flat_timing_160.mk
 include scripts/floorplan_compare.mk
 include scripts/checks_160.mk
+include scripts/checks_inject.mk
 
 .PHONY: help bench bench-rules mutants model model-test ci signoff handoff reset-x layout-table size-table \
         size-table-cases lef-compare lef-compare-cases
@@ -103,31 +104,35 @@ model-test:
 ci:
 	bash scripts/ci.sh
 
-# every level from a clean checkout to GDS, release 1.0, its ECO (release 1.1), the top's antenna stage (release 1.2)
-# and the 160 MHz grade (release 1.3), then the sign-off command on each layout, the hand-off views, the scan shift
-# simulation and the project's own checks, and for the grade the sign-off command's release bars as well
-# Release 1.0's slice and top are laid out first, because the grade starts from their netlists. Then the 140 MHz
-# releases and the grade go side by side, each as one step at a time in the order listed, and make keeps going after
-# a failed step with every step that does not need it. The target fails if any step failed. RECORD=--record writes
-# the main figures into runs/signoff.csv.
+# every level from a clean checkout to GDS, release 1.0, its ECO (release 1.1), the top's antenna stage (release 1.2),
+# the 160 MHz grade (release 1.3) and the injection ECO on the tops of releases 1.2 and 1.3 (release 1.4), then the
+# sign-off command on each layout, the hand-off views, the scan shift simulation and the project's own checks, and for
+# the grade and its ECO the sign-off command's release bars as well
+# Release 1.0's slice and top are laid out first, because the grade starts from their netlists, and the patched top
+# is synthesized then too, because both sides take it. Then the 140 MHz releases and the grade go side by side, each
+# as one step at a time in the order listed, and make keeps going after a failed step with every step that does not
+# need it. The target fails if any step failed. RECORD=--record writes the main figures into runs/signoff.csv.
 RECORD ?=
 STEP_MAKE = $(MAKE) -j1
 SIGNOFF_STEPS := signoff-layout-slice signoff-layout-top signoff-layout-slice-eco signoff-layout-top-eco \
     signoff-layout-top-eco2 signoff-run-slice signoff-run-top signoff-run-slice-eco signoff-run-top-eco \
     signoff-run-top-eco2 signoff-handoff signoff-scan signoff-scan-eco signoff-scan-eco2 signoff-checks \
-    signoff-checks-eco signoff-checks-eco2
+    signoff-checks-eco signoff-checks-eco2 signoff-layout-inject signoff-run-inject signoff-handoff-inject \
+    signoff-scan-inject signoff-checks-inject
 SIGNOFF_STEPS_160 := signoff-layout-slice-160 signoff-layout-top-160 signoff-run-slice-160 signoff-run-top-160 \
-    signoff-handoff-160 signoff-scan-160 signoff-checks-160 signoff-release-160
+    signoff-handoff-160 signoff-scan-160 signoff-checks-160 signoff-release-160 signoff-layout-inject-160 \
+    signoff-run-inject-160 signoff-handoff-inject-160 signoff-scan-inject-160 signoff-checks-inject-160 \
+    signoff-release-inject-160
 .PHONY: signoff-prepare signoff-steps signoff-steps-160 $(SIGNOFF_STEPS) $(SIGNOFF_STEPS_160)
 
 signoff:
 	$(STEP_MAKE) --keep-going signoff-prepare
 	$(MAKE) -j2 --keep-going signoff-steps signoff-steps-160
 
-# What both sides read is built before they part: release 1.0's layouts, its placed slice and the stricter antenna
-# deck.
+# What both sides read is built before they part: release 1.0's layouts, its placed slice, the stricter antenna
+# deck and the patched top's netlist.
 signoff-prepare: signoff-layout-slice signoff-layout-top
-	$(STEP_MAKE) --stop slice-def $(ANTENNA_DECK)
+	$(STEP_MAKE) --stop slice-def $(ANTENNA_DECK) inject-synth
 
 .NOTPARALLEL: signoff-prepare signoff-steps signoff-steps-160
 signoff-steps: $(SIGNOFF_STEPS)
@@ -189,6 +194,25 @@ signoff-checks-eco: signoff-layout-top-eco
 signoff-checks-eco2: signoff-layout-top-eco2
 	$(STEP_MAKE) own-checks-eco2
 
+# release 1.4 on release 1.2's top
+signoff-layout-inject: signoff-layout-top-eco2
+	$(STEP_MAKE) --stop inject-gds
+
+signoff-run-inject: signoff-layout-inject
+	signoff run signoff/vpu_top_inject.toml -j $(JOBS) $(RECORD) --out $(BUILD)/vpu_top/inject/signoff
+
+signoff-handoff-inject: signoff-layout-inject
+	$(STEP_MAKE) --stop handoff-inject
+	$(STEP_MAKE) --stop inject-sdc-readback
+	$(STEP_MAKE) --stop lef-compare-inject
+
+signoff-scan-inject: signoff-layout-inject
+	$(STEP_MAKE) top-scan-shift-inject
+
+signoff-checks-inject: signoff-layout-inject
+	$(STEP_MAKE) own-checks-inject
+	$(STEP_MAKE) check-inject-except
+
 # the 160 MHz grade, which names none of the steps above, so that its side never starts a make of theirs
 signoff-layout-slice-160:
 	$(STEP_MAKE) --stop slice160-gds slice160-abstract slice160-def
@@ -218,6 +242,27 @@ signoff-release-160: signoff-run-slice-160
 	signoff run signoff/vpu_slice_160.toml --release -j $(JOBS) --out $(BUILD)/vpu_slice_160/signoff_release || status=1; \
 	signoff run signoff/vpu_top_160.toml --release -j $(JOBS) --out $(BUILD)/vpu_top_160/signoff_release || status=1; \
 	exit $$status
+
+# release 1.4 on the grade's top
+signoff-layout-inject-160: signoff-layout-top-160
+	$(STEP_MAKE) --stop inject_160-gds
+
+signoff-run-inject-160: signoff-layout-inject-160
+	signoff run signoff/vpu_top_160_inject.toml -j $(JOBS) $(RECORD) --out $(BUILD)/vpu_top_160/inject/signoff
+
+signoff-handoff-inject-160: signoff-layout-inject-160
+	$(STEP_MAKE) --stop handoff-160-inject
+	$(STEP_MAKE) --stop inject-160-sdc-readback
+	$(STEP_MAKE) --stop lef-compare-inject-160
+
+signoff-scan-inject-160: signoff-layout-inject-160
+	$(STEP_MAKE) top160-scan-shift-inject
+
+signoff-checks-inject-160: signoff-layout-inject-160
+	$(STEP_MAKE) own-checks-inject-160
+
+signoff-release-inject-160: signoff-run-inject-160
+	signoff run signoff/vpu_top_160_inject.toml --release -j $(JOBS) --out $(BUILD)/vpu_top_160/inject/signoff_release
 
 # everything that chip integration takes, in one folder with its manifest and checksums
 handoff: $(TOP_HANDOFF)/MANIFEST.txt

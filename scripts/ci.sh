@@ -62,6 +62,14 @@ step "slice: design, bench, coverage, mutants" \
 step "top: design, bench, coverage, mutants" \
   signoff run signoff/vpu_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/top_function
 
+# release 1.4: the patch series applied to a copy of the frozen sources, and the patched testbench on the patched
+# RTL at both clocks
+step "release 1.4: patch series applies" make eco-src
+step "release 1.4, 140 MHz: design and patched bench" \
+  signoff run signoff/vpu_top_inject.toml --only lock,design,bench -j "$jobs" --out build/ci/inject_bench
+step "release 1.4, 160 MHz: design and patched bench" \
+  signoff run signoff/vpu_top_160_inject.toml --only lock,design,bench -j "$jobs" --out build/ci/inject_160_bench
+
 # the project's own checks, each on a bad input
 step "cell-list check fails on a bad netlist" fails python3 scripts/check_approved.py \
   --approved build/vpu_slice/cells/approved.txt tests/cases/unapproved_cells.v
@@ -77,6 +85,8 @@ step "antenna figures at a block's pin, in the layout tool and in OpenROAD" make
 step "SRAM lead judge on its cases" make check-sram-lead-cases
 step "port flop check on its cases" make check-port-flops-cases
 step "floorplan comparison on its cases" make check-floorplan-cases
+step "ECO exceptions check on its case" make check-inject-except-cases
+step "scan shift with an ECO's added flops on its cases" make scan-shift-inject-case
 step "flat timing judge fails on hold missed at the slow corner" fails python3 scripts/flat_timing.py judge \
   --work tests/cases/flat_hold_slow
 step "strap-end feed fails on upright straps" fails python3 scripts/top_ir_ends.py \

@@ -53,3 +53,24 @@ inject_160_SLICE_GDS := $(TOP160_SLICE_GDS)
 include flow/inject/stage.mk
 $(eval $(call inject_stage,inject))
 $(eval $(call inject_stage,inject_160))
+
+# the frozen check's exceptions in each ECO configuration against the ECO's cell table, and the check on its cases
+.PHONY: inject-except check-inject-except check-inject-except-cases
+
+inject-except: $(inject_OUT)/final/vpu_top.def $(inject_160_OUT)/final/vpu_top.def
+	python3 flow/inject/frozen_except.py --table $(inject_OUT)/final/cells.tsv --config signoff/vpu_top_inject.toml --write
+	python3 flow/inject/frozen_except.py --table $(inject_160_OUT)/final/cells.tsv --config signoff/vpu_top_160_inject.toml --write
+
+check-inject-except:
+	python3 flow/inject/frozen_except.py --table $(inject_OUT)/final/cells.tsv --config signoff/vpu_top_inject.toml
+	python3 flow/inject/frozen_except.py --table $(inject_160_OUT)/final/cells.tsv --config signoff/vpu_top_160_inject.toml
+
+# The case's configuration lists one removed gate too few, so the check must fail on it and pass on the fixed copy.
+check-inject-except-cases:
+	mkdir -p $(BUILD)/ci
+	if python3 flow/inject/frozen_except.py --table tests/cases/inject_cells.tsv --config tests/cases/inject_except_short.toml; \
+	    then echo "the exceptions check passed a configuration that lacks a removed gate"; exit 1; fi
+	cp tests/cases/inject_except_short.toml $(BUILD)/ci/inject_except.toml
+	python3 flow/inject/frozen_except.py --table tests/cases/inject_cells.tsv --config $(BUILD)/ci/inject_except.toml --write
+	python3 flow/inject/frozen_except.py --table tests/cases/inject_cells.tsv --config $(BUILD)/ci/inject_except.toml
+include flow/inject/handoff.mk
