@@ -36,18 +36,18 @@ $(1)_INPUTS := $($(1)_SDC) $($(1)_VIEWS)/vpu_slice.lef $($(1)_VIEWS)/vpu_slice_s
 
 # the patch: cones of the changed and new registers, against the routed netlist
 $($(1)_OUT)/stamps/patch: FORCE | $(INJECT_NETLIST) $($(1)_DEF)
-	@$$(call top_stamp,$(INJECT_NETLIST) $($(1)_NETLIST) $($(1)_LIBS) flow/inject/cone_patch.py)
+	@$$(call top_stamp,$(INJECT_NETLIST) $($(1)_NETLIST) $$($(1)_LIBS) flow/inject/cone_patch.py)
 
 $($(1)_OUT)/patch/edits.tcl: $($(1)_OUT)/stamps/patch
 	mkdir -p $$(@D)
 	python3 flow/inject/cone_patch.py --new $(INJECT_NETLIST) --routed $($(1)_NETLIST) \
-	    $(foreach lib,$($(1)_LIBS),--liberty $(lib)) \
+	    $$(foreach lib,$$($(1)_LIBS),--liberty $$(lib)) \
 	    --ignore 'port:scan_out*' --ignore 'pin:u_slice*/scan_in*' --tcl $$@.new --report $$(@D)/cone_report.txt
 	mv $$@.new $$@
 
 # the netlist patch, scan, clock and places
 $($(1)_OUT)/stamps/edit: FORCE | $($(1)_OUT)/patch/edits.tcl
-	@$$(call top_stamp,$($(1)_OUT)/patch/edits.tcl $($(1)_DEF) $($(1)_INPUTS) flow/inject/edit.tcl)
+	@$$(call top_stamp,$($(1)_OUT)/patch/edits.tcl $($(1)_DEF) $$($(1)_INPUTS) flow/inject/edit.tcl)
 
 $($(1)_OUT)/edit/edit.odb: $($(1)_OUT)/stamps/edit
 	rm -rf $$(@D)
@@ -58,7 +58,7 @@ $($(1)_OUT)/edit/edit.odb: $($(1)_OUT)/stamps/edit
 
 # repair of the changed nets
 $($(1)_OUT)/stamps/repair: FORCE | $($(1)_OUT)/edit/edit.odb
-	@$$(call top_stamp,$($(1)_OUT)/edit/edit.odb $($(1)_INPUTS) flow/inject/repair.tcl)
+	@$$(call top_stamp,$($(1)_OUT)/edit/edit.odb $$($(1)_INPUTS) flow/inject/repair.tcl)
 
 $($(1)_OUT)/repair/repair.odb: $($(1)_OUT)/stamps/repair
 	rm -rf $$(@D)
@@ -69,7 +69,7 @@ $($(1)_OUT)/repair/repair.odb: $($(1)_OUT)/stamps/repair
 
 # routing of the changed nets, and their antennas
 $($(1)_OUT)/stamps/route: FORCE | $($(1)_OUT)/repair/repair.odb
-	@$$(call top_stamp,$($(1)_OUT)/repair/repair.odb $($(1)_INPUTS) flow/inject/route.tcl)
+	@$$(call top_stamp,$($(1)_OUT)/repair/repair.odb $$($(1)_INPUTS) flow/inject/route.tcl)
 
 $($(1)_OUT)/route/route.odb: $($(1)_OUT)/stamps/route
 	rm -rf $$(@D)
@@ -80,7 +80,7 @@ $($(1)_OUT)/route/route.odb: $($(1)_OUT)/stamps/route
 
 # extraction, the new paths, DEF and netlist
 $($(1)_OUT)/stamps/final: FORCE | $($(1)_OUT)/route/route.odb
-	@$$(call top_stamp,$($(1)_OUT)/route/route.odb $($(1)_INPUTS) flow/inject/final.tcl $(TOP_FLOW)/export.tcl)
+	@$$(call top_stamp,$($(1)_OUT)/route/route.odb $$($(1)_INPUTS) flow/inject/final.tcl $(TOP_FLOW)/export.tcl)
 
 $($(1)_OUT)/final/vpu_top.def: $($(1)_OUT)/stamps/final
 	rm -rf $$(@D)
