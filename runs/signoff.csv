@@ -71,6 +71,21 @@ vpu_top_160,setup_slack_ns,0.25274
 vpu_top_160,synth_cells,9819
 vpu_top_160,timed_endpoints,18972
 vpu_top_160,wire_length_um,1.3302e+06
+vpu_top_160_inject,bench_block_cycles,263
+vpu_top_160_inject,bench_cycles,6105
+vpu_top_160_inject,cell_area_um2,379857
+vpu_top_160_inject,core_area_um2,5.14583e+06
+vpu_top_160_inject,die_area_um2,5.66242e+06
+vpu_top_160_inject,excepted_endpoints,8
+vpu_top_160_inject,exceptions,8
+vpu_top_160_inject,hold_slack_ns,0.102383
+vpu_top_160_inject,max_delays_ns,6.25
+vpu_top_160_inject,period_ns,6.25
+vpu_top_160_inject,power_mw,235.964
+vpu_top_160_inject,setup_slack_ns,0.252241
+vpu_top_160_inject,synth_cells,10161
+vpu_top_160_inject,timed_endpoints,19008
+vpu_top_160_inject,wire_length_um,1.33875e+06
 vpu_top_eco,bench_block_cycles,263
 vpu_top_eco,bench_cycles,6105
 vpu_top_eco,cell_area_um2,378656
@@ -101,3 +116,18 @@ vpu_top_eco2,setup_slack_ns,0.538489
 vpu_top_eco2,synth_cells,9819
 vpu_top_eco2,timed_endpoints,18972
 vpu_top_eco2,wire_length_um,1.31255e+06
+vpu_top_inject,bench_block_cycles,263
+vpu_top_inject,bench_cycles,6105
+vpu_top_inject,cell_area_um2,373605
+vpu_top_inject,core_area_um2,5.14583e+06
+vpu_top_inject,die_area_um2,5.66242e+06
+vpu_top_inject,excepted_endpoints,8
+vpu_top_inject,exceptions,8
+vpu_top_inject,hold_slack_ns,0.069492
+vpu_top_inject,max_delays_ns,7.142
+vpu_top_inject,period_ns,7.142
+vpu_top_inject,power_mw,205.343
+vpu_top_inject,setup_slack_ns,0.538035
+vpu_top_inject,synth_cells,10161
+vpu_top_inject,timed_endpoints,19008
+vpu_top_inject,wire_length_um,1.32098e+06
