@@ -11,6 +11,52 @@ and computed again from the same samples. The ports and registers are specified
 in *regen-vpu ports and registers*, and the design in *regen-vpu
 specification*.
 
+Per-slice injection (release 1.4)
+=================================
+
+Release 1.4 adds the field ``INJECT.SKIP`` (bits [27:24]), with which software
+injects a fault into chosen slices only, so that the checker can be tested for
+latent faults. It comes as two layouts, each a functional ECO of a released
+top: ``make handoff-inject`` builds the 140 MHz bundle from release 1.2's top
+into ``build/vpu_top/inject/handoff``, and ``make handoff-160-inject`` the
+160 MHz bundle from release 1.3's top into ``build/vpu_top_160/inject/handoff``.
+Each bundle has the files of section Hand-off views.
+
+For software, a write with ``SKIP`` = 0 behaves exactly as in releases 1.0 to
+1.3, so existing drivers need no change. Bits [27:24] of ``INJECT`` read 0 and
+ignore writes in those releases, so a driver finds the field by writing 0xF to
+it and reading it back. The rules are in *regen-vpu ports and registers*,
+section "Injection and retries".
+
+For the chip nothing changes at the pins. Each ECO keeps its release's outline,
+pins, pin order, macros and power grid, and every existing cell in its place
+(sign-off's frozen check on each layout). The abstracts equal their releases'
+in shapes and antenna figures (``make lef-compare-inject
+lef-compare-inject-160``). Timing at the ports is that of the release, and the
+standalone SDC reads back against sign-off within 0.5 ps (``make
+inject-sdc-readback inject-160-sdc-readback``). The ECO adds 9 scan flops, so
+two chains are longer than in the release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - chain
+     - clock
+     - flops up to release 1.3
+     - flops in release 1.4
+   * - ``scan_in[2]`` to ``scan_out[2]``
+     - ``clk``
+     - 3,296
+     - 3,304
+   * - ``scan_in[4]`` to ``scan_out[4]``
+     - ``axi_clk``
+     - 168
+     - 169
+
+The other chains keep their lengths. The order of each chain is in the bundle's
+``vpu_top_scan_chains.txt``, as before.
+
 160 MHz grade (release 1.3)
 ===========================
 

@@ -1,3 +1,1 @@
 rtl.patch
-model.patch
-testbench.patch
