@@ -27,11 +27,11 @@
       "+test=workload",
       "+test=ops",
       "+test=backpressure",
-      "+test=rollback",
-      "+test=fatal",
-      "+test=axi",
-      "+test=reset_core",
-      "+test=reset_axi",
+      "+test=rollback +then=inject_slices",
+      "+test=fatal +then=inject_count",
+      "+test=axi +then=inject_fields",
+      "+test=reset_core +then=inject_reset_core",
+      "+test=reset_axi +then=inject_reset_axi",
       "+test=reset_both",
       "+test=reset_sweep",
       "+test=random +seed=1",
