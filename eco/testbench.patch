@@ -132,7 +132,7 @@ diff -ruN a/tb/vpu_tb_tests.svh b/tb/vpu_tb_tests.svh
    write_reg(REG_FAULT, 32'hffff_ffff);
    check_all_registers();
  
-@@ -1318,6 +1318,364 @@
+@@ -1318,6 +1318,378 @@
    $display("random run: %0d attempts, %0d commits, %0d rollbacks, %0d beats", attempt_starts, release_pulses, replay_pulses, beats_received);
  endtask
  
@@ -348,6 +348,20 @@ diff -ruN a/tb/vpu_tb_tests.svh b/tb/vpu_tb_tests.svh
 +  if (mismatch_count_model != mismatches + 1) fail("COUNT 2 with SKIP moved: expected one failed verdict");
 +  expect_reg(REG_INJECT, 32'h0b00_b401);
 +
++  // COUNT cleared through its own byte while the injected attempt runs: that attempt stays injected, and its
++  // verdict leaves COUNT at 0 instead of taking it below
++  put_inject(1'b0, 200, 1, 4'h0);
++  block = blocks_limit;
++  blocks_limit += 2;
++  wait_sent(block, 40);
++  put(REG_INJECT, 32'h0, 4'b0100);
++  wait_mismatches(mismatches + 2);
++  expect_reg(REG_INJECT, 32'h0000_c800);
++  expect_reg(REG_LAST_FAIL, 32'hf);
++  wait_idle(6000);
++  if (mismatch_count_model != mismatches + 2) fail("COUNT cleared in a block: expected one failed verdict");
++  expect_reg(REG_INJECT, 32'h0000_c800);
++
 +  // one slice failing RETRY_LIMIT times in a row, at limits 3 and 2
 +  put(REG_FAULT, 32'h1);
 +  for (int limit = 3; limit >= 2; limit--) begin
@@ -497,7 +511,7 @@ diff -ruN a/tb/vpu_tb_tests.svh b/tb/vpu_tb_tests.svh
  task automatic run_test();
    case (test_name)
      "workload": test_workload();
-@@ -1331,6 +1689,7 @@
+@@ -1331,6 +1703,7 @@
      "reset_both": test_reset_both();
      "reset_sweep": test_reset_sweep();
      "random": test_random();
