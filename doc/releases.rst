@@ -5,7 +5,8 @@ regen-vpu releases
 ``vpu_top`` is released as a hard macro for the chip, with its hardened slice ``vpu_slice``. Releases 1.0 to 1.2 run
 the core at 140 MHz (``clk`` 7.142 ns). Release 1.0 is the first signed-off layout, release 1.1 an ECO of it at both
 levels, and release 1.2 changes only the top's antenna protection. Release 1.3 is the 160 MHz grade (``clk``
-6.250 ns) of the same RTL, laid out again from release 1.0's synthesized netlists. The design is specified in
+6.250 ns) of the same RTL, laid out again from release 1.0's synthesized netlists. Release 1.4 adds per-slice fault injection as a functional ECO
+on the routed tops of releases 1.2 and 1.3. The design is specified in
 *regen-vpu specification*, and what the chip must provide in *regen-vpu integration notes*.
 
 Release 1.0
@@ -446,6 +447,117 @@ times them, and the check counts them for the inputs. Clocking those flops early
 not tried. The SRAM lead was first measured with the platform's nominal extraction (0.286 to 0.342 ns slow, 0.118 to
 0.147 ns fast). It is now timed with the sign-off run's parasitics of each corner, which carry 1.12 and 0.88 of the
 nominal capacitance.
+
+Release 1.4
+===========
+
+Release 1.4 adds the field ``INJECT.SKIP`` (bits [27:24]), which leaves chosen slices out of the fault injection, so
+that the checker can be tested for latent faults (*regen-vpu specification*, section Per-slice injection (functional
+ECO)). It comes after the 140 MHz views were handed off, so releases 1.0 to 1.3 stay frozen and rebuild to their
+checksums: the RTL, model and testbench change is the patch series in ``eco/``, applied to a copy under ``build/``,
+and ``flow/inject`` carries the resynthesized change into release 1.2's routed top (140 MHz, ``vpu_top_inject``) and
+release 1.3's (160 MHz, ``vpu_top_160_inject``). The slices are those of each release. The ECO was developed on the
+working build (record `Per-slice injection: the ECO on the routed tops <../runs/inject_1.rst>`__) and released from
+a clean clone (record `Release 1.4 from a clean clone <../runs/release_6.rst>`__).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - 140 MHz (release 1.2)
+     - 160 MHz (release 1.3)
+     - from
+   * - existing cells moved
+     - 0
+     - 0
+     - 0
+     - sign-off ``frozen`` and ``goals``
+   * - cells added
+     - at most 200
+     - 78
+     - 82
+     - sign-off ``goals``
+   * - nets rerouted
+     - at most 500
+     - 208
+     - 228
+     - sign-off ``goals``
+   * - cells removed
+     - the swept gates only, listed
+     - 14
+     - 14
+     - sign-off ``frozen`` with its exceptions
+   * - equivalence with the resynthesized patched netlist, and with the patched RTL
+     - proved
+     - proved
+     - proved
+     - sign-off ``equiv`` and ``rtl``
+   * - setup, hold at the top
+     - slack >= 0
+     - +0.538, +0.069 ns (release 1.2: the same)
+     - +0.252, +0.102 ns (release 1.3: +0.253, +0.102)
+     - sign-off ``slack``
+   * - flat timing with the four slices, func: setup; hold fast, slow
+     - slack >= 0
+     - +0.531; +0.038, +0.166 ns
+     - +0.296; +0.081, +0.306 ns
+     - ``make own-checks-inject``, ``own-checks-inject-160``
+   * - ``scan_en`` in capture: scan flops, SRAM enables
+     - slack >= 0
+     - +0.670, +0.854 ns
+     - +0.800, +0.638 ns
+     - ``make check-flat-capture`` in the own checks
+   * - scan shift, every chain with the new flops
+     - every chain
+     - 5 chains pass (3,304 and 169 flops on chains 2 and 4)
+     - 5 chains pass (the same lengths)
+     - ``make top-scan-shift-inject``, ``top160-scan-shift-inject``
+   * - hold buffers, slice and top
+     - < 10% of cell area
+     - 2.73%, 0.49%
+     - 2.85%, 0.74%
+     - ``make check-hold-share``
+   * - IR drop at the top, VDD and VSS
+     - 1.5% per level
+     - 0.241%, 0.265%
+     - 0.272%, 0.276%
+     - sign-off ``ir``
+   * - sample-buffer flops beside their pins
+     - within 50 µm
+     -
+     - 43.3 µm
+     - ``make check-port-flops``
+   * - antenna: sign-off's check, the stricter deck on the merged GDS
+     - clean
+     - clean, 0 markers
+     - clean, 0 markers
+     - sign-off ``antenna``, ``make check-antenna-deck``
+   * - DRC (kit deck with extra rules), LVS
+     - clean
+     - clean
+     - clean
+     - sign-off ``drc``, ``lvs``
+   * - power with the slices, workload, typical
+     - no goal
+     - 205.34 mW (release 1.2: 205.26 mW)
+     - 235.96 mW (release 1.3: 235.86 mW)
+     - sign-off ``power``
+
+``vpu_top_160_inject`` has nothing pending. ``vpu_top_inject`` is open on its ``levels`` item alone, because it keeps
+release 1.2's slices, those of release 1.1, whose run stays open on its power goal (row
+``vpu_top_inject:levels:vpu_slice`` in ``signoff/pending``).
+
+Known weaknesses of release 1.4:
+
+- The patch finds the changed registers and the nets it may reuse by simulating both netlists on 1,024 random values
+  and by the registers behind each cone. Random values alone missed the ``INJECT`` read behind its full decode, which
+  the second rule caught. The equivalence checks prove the result, and nothing else does.
+- The clock trees had almost every leaf at the fanout limit of 8, so most new flops hang on two new leaf buffers on
+  the register trees. The frozen check lists them among its exceptions with the new flops.
+- The sign-off command's mutant draw is its own. On the patched top one drawn mutant fell on a register that the
+  patch changes (``u_port2.op_inject_a`` stuck at 1, caught), and none on ``skip_q``, ``block_skip_q`` or the gating
+  term itself. The patched testbench's runs of single-slice injection and of ``SKIP`` = 0xF check those directly.
 
 Open and known weaknesses of releases 1.0 to 1.2
 ================================================

@@ -64,3 +64,6 @@ grade_1,2026-12-24,vpu_top,clock tree,,,,,,,,stopped on the slice-pin check: the
 grade_1,2026-12-24,vpu_top,global route,0.196,0.000,0.104,0,,,,sample-buffer flops within 43.3 um of their pins; inverter pair on sb_ready taken out
 release_5,2026-12-24,vpu_slice,sign-off and release,0.362,0.000,0.084,0,0,348472,23170,make signoff on a clean clone of 8a4fb21: releases 1.0 to 1.2 rebuilt to their DEFs with the verdicts of release_4; vpu_slice_160 SIGNOFF PASS (record compared) and --release PASS; see release_5.rst
 release_5,2026-12-24,vpu_top,sign-off and release,0.253,0.000,0.102,0,0,378674,14008,make signoff on a clean clone of 8a4fb21: vpu_top_160 SIGNOFF PASS (record compared) and --release PASS; own checks of all four releases passed; flat +0.296/+0.082 ns; see release_5.rst
+inject_1,2026-12-24,vpu_top,ECO to sign-off,0.538,0.000,0.069,0,0,373605,34740,injection ECO on release 1.2 top: 0 moved / 78 added / 208 rerouted; SIGNOFF OPEN on levels only; see inject_1.rst
+inject_1,2026-12-24,vpu_top,ECO to sign-off,0.252,0.000,0.102,0,0,379857,34909,injection ECO on release 1.3 top: 0 moved / 82 added / 228 rerouted; SIGNOFF PASS; see inject_1.rst
+release_6,2026-12-24,vpu_top,sign-off and release,0.252,0.000,0.102,0,0,379857,34909,make signoff on a clean clone of ea50b80 then 4732c6b for the 1.4 steps: nine DEFs rebuilt; vpu_top_160_inject SIGNOFF PASS and --release PASS; vpu_top_inject OPEN on levels; see release_6.rst

@@ -8,13 +8,16 @@ mismatch every slice restores its checkpoint and the block is sent again. The to
 of the hardened partition `vpu_slice`, the sample distributor, two coefficient tables, the signature comparator, the
 result FIFO and an AXI4-Lite register file. The block has 18 SRAMs (four per slice, two at the top). Release 1.3 is a
 160 MHz grade of the same RTL, laid out again from release 1.0's synthesized netlists within release 1.0's outline
-and pins, so the chip can take it in place of the 140 MHz views.
+and pins, so the chip can take it in place of the 140 MHz views. Release 1.4 adds per-slice fault injection
+(`INJECT.SKIP`) as a functional ECO on the routed tops of releases 1.2 (140 MHz) and 1.3 (160 MHz): the RTL change
+is a patch series in [eco/](eco/), and [flow/inject/](flow/inject/) carries it into both layouts with no existing
+cell moved.
 
 <img src="doc/images/vpu_top_160_routed.png" width="320" alt="vpu_top of the 160 MHz grade, routed: four slices about the spine">
 
 ## Status
 
-At 140 MHz the current release is 1.2, commit `d840107` (tag `v1.2`). Release 1.0 (commit `cf16bb7`, tag `v1.0`)
+At 140 MHz the current release is 1.4 (below). Before it came release 1.2, commit `d840107` (tag `v1.2`). Release 1.0 (commit `cf16bb7`, tag `v1.0`)
 is signed off: **SIGNOFF PASS** for `vpu_slice` and `vpu_top`, and `signoff run --release` passed at both levels.
 Release 1.1 (commit `92335f4`, tag `v1.1`), an ECO of release 1.0's layouts, is **SIGNOFF OPEN** on four pending
 goals (the slice's power and the top's cells, area and power). Release 1.2 keeps release 1.1's slice and changes
@@ -31,7 +34,24 @@ record [runs/release_5.rst](runs/release_5.rst)), `make signoff` rebuilt the fiv
 top `3e95d7b3`, as on the working build, run record [runs/grade_1.rst](runs/grade_1.rst)), and gave **SIGNOFF PASS**
 for `vpu_slice_160` and `vpu_top_160` with every figure within the record, the approved cell list in force and
 every own check of the grade passed. `signoff run --release` passed at both levels of the grade. Nothing of the
-grade is open. `make handoff-160` builds its bundle. Later commits change documents and the comparison rules only.
+grade is open. `make handoff-160` builds its bundle.
+
+**Release 1.4**, per-slice injection, is commit `4732c6b` (tag `v1.4`). On a clean clone (run `release_6`,
+record [runs/release_6.rst](runs/release_6.rst)), `make signoff` rebuilt the seven DEFs of releases 1.0 to 1.3 to
+their checksums with the verdicts above and built both ECO'd tops (`dbe2e601` at 140 MHz, `9bb6f3a5` at 160 MHz, as
+on the working build, record [runs/inject_1.rst](runs/inject_1.rst)). **SIGNOFF PASS** for `vpu_top_160_inject`,
+and `signoff run --release` passed on it. `vpu_top_inject` passed every item but `levels`, which stays open as in
+release 1.2 because it keeps release 1.1's slices. Both tops passed their release's own checks and the scan shift
+with the 9 new flops. `make handoff-inject` and `make handoff-160-inject` build the bundles.
+
+| release 1.4 target | limit | 140 MHz (release 1.2's top) | 160 MHz (release 1.3's top) |
+|---|---|---|---|
+| existing cells moved, cells added, nets rerouted | 0, at most 200, at most 500 | 0, 78, 208 | 0, 82, 228 |
+| equivalence with the resynthesized patched netlist | proved | proved | proved |
+| setup, hold at the top | slack >= 0 | +0.538, +0.069 ns | +0.252, +0.102 ns |
+| flat timing, setup and hold | slack >= 0 | +0.531, +0.038 ns | +0.296, +0.081 ns |
+| power with the four slices | no goal | 205.34 mW (1.2: 205.26) | 235.96 mW (1.3: 235.86) |
+| DRC, LVS, antenna deck | clean | clean | clean |
 
 | target | limit | release 1.0, 140 MHz (`release_1`) | release 1.2, 140 MHz (`release_4`) | release 1.3, 160 MHz (`release_5`) |
 |---|---|---|---|---|
@@ -76,12 +96,14 @@ deck (9 minutes on the top) to `make signoff`. For the grade, CI runs the slice 
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks of every landing (the test command): bench and mutants at both levels, the slice through global placement with its checks, the equivalence proof and the early sign-off run, the top on the slice's views |
+| `make ci` | the checks of every landing (the test command): bench and mutants at both levels, the patched bench of release 1.4 at both clocks, the slice through global placement with its checks, the equivalence proof and the early sign-off run, the top on the slice's views |
 | `make bench` | the testbench on the RTL, at both levels |
 | `make reset-x` | the four-state test that no control output is unknown after reset |
 | `make bench-rules` | the bench's twelve runs on the RTL with the internal rules bound |
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
-| `make signoff` | every level from a clean checkout to GDS: release 1.0, its ECO (1.1), the top's antenna stage (1.2) and the 160 MHz grade (1.3), the last beside the others once release 1.0's layouts are built; the sign-off command on the seven configurations (`signoff/vpu_slice.toml`, `vpu_top.toml`, `vpu_slice_eco.toml`, `vpu_top_eco.toml`, `vpu_top_eco2.toml`, `vpu_slice_160.toml`, `vpu_top_160.toml`), the hand-off bundles of releases 1.2 and 1.3, the scan shift simulation and the own checks of each release, the stricter antenna deck with them, and the release bars on the grade; `RECORD=--record` writes `runs/signoff.csv` |
+| `make signoff` | every level from a clean checkout to GDS: release 1.0, its ECO (1.1), the top's antenna stage (1.2), the 160 MHz grade (1.3) and the injection ECO on the tops of 1.2 and 1.3 (1.4), the grade's side beside the others once release 1.0's layouts are built; the sign-off command on the nine configurations (`signoff/vpu_slice.toml`, `vpu_top.toml`, `vpu_slice_eco.toml`, `vpu_top_eco.toml`, `vpu_top_eco2.toml`, `vpu_slice_160.toml`, `vpu_top_160.toml`, `vpu_top_inject.toml`, `vpu_top_160_inject.toml`), the hand-off bundles of releases 1.2, 1.3 and 1.4, the scan shift simulation and the own checks of each release, the stricter antenna deck with them, and the release bars on the grade and its ECO; `RECORD=--record` writes `runs/signoff.csv` |
+| `make eco-src`, `make inject-synth`, `make inject-gds`, `make inject_160-gds` | release 1.4: the patch series applied to a copy in `build/eco/src`, the patched top synthesized, and the ECO stage (`patch`, `edit`, `repair`, `route`, `final`, `gds`, each also as `inject-<step>`) on release 1.2's and 1.3's routed tops, in `build/vpu_top/inject/` and `build/vpu_top_160/inject/` |
+| `make own-checks-inject`, `make own-checks-inject-160`, `make top-scan-shift-inject top160-scan-shift-inject`, `make handoff-inject handoff-160-inject` | release 1.4's own checks, scan shift and hand-off bundles on both ECO'd tops |
 | `make slice160-<stage>`, `make top160-<stage>` | the 160 MHz grade's layout stage by stage (`floorplan`, `place`, `cts`, `route`, `final`, `gds`, and the slice's `abstract`) from release 1.0's netlists, in `build/vpu_slice_160/` and `build/vpu_top_160/`; its sign-off configurations are `signoff/vpu_slice_160.toml` and `vpu_top_160.toml` |
 | `make own-checks-160`, `make slice160-scan-shift top160-scan-shift` | the grade's own checks (those of release 1.2 with release 1.0's floorplan, `make check-floorplan-160`, the SRAM clock lead, `make check-sram-lead`, the sample buffer's port flops, `make check-port-flops`, and `scan_en` in the capture cycle, `make check-flat-capture`), and the scan shift simulation of its routed netlists |
 | `make handoff-160`, `make top160-sdc-readback` | the grade's hand-off bundle in `build/vpu_top_160/handoff/`, and its standalone SDC read back against the grade's sign-off |
