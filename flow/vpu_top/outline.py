@@ -35,12 +35,13 @@ def slice_size(lef):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True, help="abstract of the slice")
+    parser.add_argument("--spine", type=float, default=SPINE, help="spine height before rounding to rows, um")
     parser.add_argument("area", choices=["die", "core", "report"])
     args = parser.parse_args()
 
     side_x, side_y = slice_size(args.lef)
     core_width = whole(2 * side_x + CHANNEL + SITE, SITE)
-    core_height = whole(2 * side_y + SPINE, ROW)
+    core_height = whole(2 * side_y + args.spine, ROW)
     die_width = core_width + 2 * MARGIN_X
     die_height = core_height + 2 * MARGIN_Y
 
@@ -51,7 +52,7 @@ def main():
     else:
         print(f"slice {side_x:.2f} x {side_y:.2f} um")
         print(f"core width  2 x {side_x:.2f} + {CHANNEL:.0f} + {SITE} -> {core_width:.2f} um (whole sites)")
-        print(f"core height 2 x {side_y:.2f} + {SPINE:.0f} -> {core_height:.2f} um (whole rows)")
+        print(f"core height 2 x {side_y:.2f} + {args.spine:.0f} -> {core_height:.2f} um (whole rows)")
         print(f"die width   {core_width:.2f} + 2 x {MARGIN_X:.2f} = {die_width:.2f} um")
         print(f"die height  {core_height:.2f} + 2 x {MARGIN_Y:.2f} = {die_height:.2f} um")
 
