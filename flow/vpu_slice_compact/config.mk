@@ -12,7 +12,7 @@ include $(COMPACT_FLOW)/../vpu_slice/config.mk
 #   SRAMs 291,510 um2 + routed cells about 335,000 um2 = 626,510 um2; / 0.70 = 895,000 um2, a side of about 946 um
 #   the goal's die side of at most 961.77 um less two margins of 6.72 um leaves 948.33 um, rounded down to
 #   1,975 sites (948.00 um); the die is 961.44 um square (924,367 um2)
-#   starting utilization (291,510 + 294,855) / 948.00^2 = 65.2%
+#   starting utilization (291,510 + 294,855) / (948.00 x 945.00, the rows start on the row grid) = 65.5%
 export SLICE_CORE_SIDE = 948.00
 # The checkpoint banks stay stacked in the middle as in release 1.0. Side by side across the middle, they gave 5% more
 # wire, an overflowing gcell and lane A's copy wires 76% longer at placement (run record compact_1).

@@ -5,7 +5,7 @@
 TOPC_HANDOFF_SIGNOFF ?= build/vpu_top_compact/signoff
 TOPC_HANDOFF_DOCS := doc/integration.rst doc/integration_ports_compact.rst doc/integration_layout_compact.rst
 TOPC_HANDOFF_VARIABLES = TOP_HANDOFF=build/vpu_top_compact/handoff TOP_HANDOFF_LAYOUT=build/vpu_top_compact/final \
-    TOP_HANDOFF_DB=build/vpu_top_compact/orfs/results/ihp-sg13g2/vpu_top/base/6_final.odb \
+    TOP_HANDOFF_DB=build/vpu_top_compact/antenna/vpu_top.odb \
     TOP_HANDOFF_SLICE_VIEWS=build/vpu_slice_compact/views TOP_HANDOFF_SLICE_LEF=build/vpu_slice_compact/views/vpu_slice.lef \
     TOP_HANDOFF_SLICE_LAYOUT=build/vpu_slice_compact/final \
     TOP_HANDOFF_SLICE_DB=build/vpu_slice_compact/orfs/results/ihp-sg13g2/vpu_slice/base/6_final.odb \

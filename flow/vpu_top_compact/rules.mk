@@ -9,6 +9,7 @@ TOPC_STAMPS := $(TOPC_BUILD)/stamps
 TOPC_RESULTS := $(TOPC_BUILD)/orfs/results/ihp-sg13g2/vpu_top/base
 TOPC_LOGS := $(TOPC_BUILD)/orfs/logs/ihp-sg13g2/vpu_top/base
 TOPC_FINAL := $(TOPC_BUILD)/final
+TOPC_ROUTED := $(TOPC_BUILD)/routed
 TOPC_SDC := constraints/vpu_top.sdc
 TOPC_SLICE_VIEWS := $(SLICEC_VIEWS)
 TOPC_SLICE_GDS := $(SLICEC_FINAL)/vpu_slice.gds
@@ -25,7 +26,7 @@ TOPC_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
               TOP_SLICE_INSERTION="$(foreach corner,slow fast,$(corner) $(shell cat $(TOPC_SLICE_VIEWS)/insertion_$(corner).txt 2>/dev/null))"
 
 .PHONY: top-compact-floorplan top-compact-place top-compact-def top-compact-timing top-compact-early top-compact-cts top-compact-grt top-compact-route \
-        top-compact-final top-compact-gds top-compact-final-checks top-compact-final-timing top-compact-routed-picture
+        top-compact-routed top-compact-final-checks top-compact-final-timing top-compact-routed-picture
 
 # approved cell list of release 1.0
 $(TOPC_BUILD)/cells/approved.mk: $(TOP_BUILD)/cells/approved.mk
@@ -103,32 +104,30 @@ $(TOPC_STAMPS)/route: FORCE | $(TOPC_RESULTS)/5_1_grt.odb
 $(TOPC_RESULTS)/5_route.odb: $(TOPC_STAMPS)/route
 	$(TOPC_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# final database, DEF, netlist and GDS
-top-compact-final: $(TOPC_FINAL)/vpu_top.def
+# routed database, DEF, netlist and GDS of the flow, before the antenna stage (antenna.mk)
+top-compact-routed: $(TOPC_ROUTED)/vpu_top.def
 
 $(TOPC_STAMPS)/final: FORCE | $(TOPC_RESULTS)/5_route.odb
 	@$(call top_stamp,$(TOPC_RESULTS)/5_route.odb)
 
-$(TOPC_FINAL)/vpu_top.def: $(TOPC_STAMPS)/final
+$(TOPC_ROUTED)/vpu_top.def: $(TOPC_STAMPS)/final
 	$(TOPC_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	mkdir -p $(@D)
 	cp $(TOPC_RESULTS)/6_final.def $@
 	TOP_DB=$(TOPC_RESULTS)/6_final.odb TOP_VERILOG=$(@D)/vpu_top.v $(LAYOUT_CMD) $(TOP_FLOW)/export.tcl \
 	    > $(@D)/export.log 2>&1 || (tail -20 $(@D)/export.log; exit 1)
 
-top-compact-gds: $(TOPC_FINAL)/vpu_top.gds
-
-$(TOPC_STAMPS)/gds: FORCE | $(TOPC_FINAL)/vpu_top.def
+$(TOPC_STAMPS)/gds: FORCE | $(TOPC_ROUTED)/vpu_top.def
 	@$(call top_stamp,$(TOPC_RESULTS)/6_final.def $(TOPC_SLICE_GDS))
 
-$(TOPC_FINAL)/vpu_top.gds: $(TOPC_STAMPS)/gds
+$(TOPC_ROUTED)/vpu_top.gds: $(TOPC_STAMPS)/gds
 	$(TOPC_ORFS) do-gds
 	cp $(TOPC_RESULTS)/6_final.gds $@
 
 top-compact-final-checks: $(TOPC_FINAL)/vpu_top.def
 	python3 scripts/check_approved.py --approved $(TOPC_BUILD)/cells/approved.txt $(TOPC_FINAL)/vpu_top.v $<
 
-top-compact-final-timing: $(TOPC_RESULTS)/5_route.odb
+top-compact-final-timing: $(TOPC_ANTENNA)/vpu_top.odb
 	mkdir -p $(TOPC_FINAL)
 	$(foreach corner,slow fast,TOP_DB=$< TOP_SDC=$(TOPC_SDC) TOP_LIBS="$(TOPC_LIBS_$(corner))" TOP_CORNER=$(corner) \
 	    TOP_PARASITICS=extract TOP_SPEF=$(TOPC_FINAL)/vpu_top_$(corner).spef PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
