@@ -7,12 +7,16 @@ import sys
 from pathlib import Path
 
 # The floorplan starts at 52%. Until detailed placement the flow's tie cells for the flops' reset pins and the
-# sizing of timing-driven placement add up to four points.
+# sizing of timing-driven placement add up to four points. A level that starts elsewhere gives its own range.
 UTILIZATION_RANGE = (0.51, 0.56)
 CHAIN_COUNT = 4
 SIGNAL_LAYERS = {"Metal2", "Metal4"}
+# pins on the upright layers' tracks, two tracks apart on each layer
+PIN_PITCH = 0.48
+PIN_SPACING_TRACKS = 2
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYER = "TopMetal1"
+SITE_WIDTH = 0.48
 # lane, role: orientation in DEF terms (N is R0, FS is MX)
 MACRO_ORIENTATION = {("a", "scratchpad"): "N", ("a", "checkpoint"): "FS",
                      ("b", "checkpoint"): "N", ("b", "scratchpad"): "FS"}
@@ -35,12 +39,30 @@ def read_lef_sizes(paths):
     return sizes
 
 
-def read_make_settings(path):
-    settings = {}
-    for line in Path(path).read_text().splitlines():
-        found = re.match(r"\s*(?:export\s+)?([A-Z_]+)\s*[:?+]?=\s*(.*)$", line)
-        if found:
-            settings[found.group(1)] = found.group(2).strip()
+def read_make_settings(path, settings=None):
+    """Plain assignments of a config.mk, and of the settings files that it includes by a path we can resolve."""
+    path = Path(path)
+    settings = {} if settings is None else settings
+    for line in path.read_text().splitlines():
+        include = re.match(r"\s*include\s+(\S+)\s*$", line)
+        if include:
+            # A derivative's config.mk includes its parent's through a variable that holds its own folder. Other
+            # includes (the cell list, tool options) are build products or carry no floorplan setting.
+            target = re.sub(r"\$\((\w+)\)", lambda name: settings.get(name.group(1), name.group(0)), include.group(1))
+            if "$" not in target and Path(target).is_file():
+                read_make_settings(target, settings)
+            continue
+        found = re.match(r"\s*(?:export\s+)?([A-Z_]+)\s*([:?+]?)=\s*(.*)$", line)
+        if not found:
+            continue
+        name, kind, value = found.group(1), found.group(2), found.group(3).strip()
+        if "$(lastword $(MAKEFILE_LIST))" in value:
+            value = str(path.parent)
+        if kind == "?" and name in settings:
+            continue
+        if kind == "+" and name in settings:
+            value = f"{settings[name]} {value}"
+        settings[name] = value
     return settings
 
 
@@ -100,7 +122,7 @@ def read_def(path):
     return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets}
 
 
-def check_utilization(design, sizes, core):
+def check_utilization(design, sizes, core, bounds=UTILIZATION_RANGE):
     area = 0.0
     for component in design["components"].values():
         width, height, _ = sizes[component["master"]]
@@ -108,9 +130,9 @@ def check_utilization(design, sizes, core):
             area += width * height
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = area / core_area
-    low, high = UTILIZATION_RANGE
+    low, high = bounds
     if not low <= utilization <= high:
-        raise Fault(f"utilization {utilization:.1%} lies outside {low:.0%} to {high:.0%}")
+        raise Fault(f"utilization {utilization:.1%} lies outside {low * 100:g}% to {high * 100:g}%")
     return f"{utilization:.1%} of a {core[2] - core[0]:.2f} um square core ({area:,.0f} um2 of cells and macros)"
 
 
@@ -136,7 +158,9 @@ def check_keep_outs(design, boxes, halo):
     return f"no row within {halo:g} um of the {len(boxes)} macros"
 
 
-def check_macros(design, boxes, core):
+def check_macros(design, boxes, core, arrangement="stacked"):
+    if arrangement != "stacked":
+        raise Fault(f"the check knows the stacked arrangement of the checkpoint banks only, not {arrangement}")
     found = {}
     for name, box in boxes.items():
         lane = re.search(r"lane_?([ab])[._/\\]", name)
@@ -176,6 +200,7 @@ def check_pins(design, core, boxes, halo):
         raise Fault("no macro along the south edge")
     segment = (core[0], min(box[0] for box in south) - halo)
     signal = supply = 0
+    layer_positions = {}
     for name, pin in design["pins"].items():
         layers = {layer for layer, _ in pin["shapes"]}
         if pin["supply"]:
@@ -193,12 +218,27 @@ def check_pins(design, core, boxes, halo):
             faults.append(f"{name} at ({x:.2f}, {y:.2f}) lies outside the south segment")
         if not layers <= SIGNAL_LAYERS:
             faults.append(f"{name} on {sorted(layers)}")
+        for layer in layers:
+            layer_positions.setdefault(layer, []).append((x, name))
+    spacing = PIN_SPACING_TRACKS * PIN_PITCH
+    gaps = []
+    for layer, positions in sorted(layer_positions.items()):
+        positions.sort()
+        for (x0, first), (x1, second) in zip(positions, positions[1:]):
+            gaps.append(x1 - x0)
+            if x1 - x0 < spacing - 0.005:
+                faults.append(f"{first} and {second} on {layer} are {x1 - x0:.2f} um apart, less than {spacing:.2f} um")
     if faults:
         raise Fault(f"{len(faults)} pins out of place: " + "; ".join(faults[:5]))
     if not supply:
         raise Fault("no supply pins")
-    return (f"{signal} signal pins on the south edge from x = {segment[0]:.2f} to {segment[1]:.2f} um, "
-            f"{supply} supply pins on {SUPPLY_LAYER}")
+    if not gaps:
+        raise Fault("fewer than two signal pins on any layer")
+    width = segment[1] - segment[0]
+    slots = int(width / spacing + 0.005) * len(SIGNAL_LAYERS)
+    return (f"{signal} signal pins on the south edge from x = {segment[0]:.2f} to {segment[1]:.2f} um "
+            f"({width:.2f} um, {slots} slots {PIN_SPACING_TRACKS} tracks apart on {len(SIGNAL_LAYERS)} layers), "
+            f"at least {min(gaps):.2f} um apart on a layer, {supply} supply pins on {SUPPLY_LAYER}")
 
 
 def check_chains(design, sizes):
@@ -288,15 +328,32 @@ def check_settings(config, keep_out, pdn_script):
     return f"signals {low} to {high}, pins on {config['IO_PLACER_V']}, supply pins on {SUPPLY_LAYER}"
 
 
-def core_area(design, floorplan_script):
-    """The core from the floorplan script's side and margin, held against the DEF's die."""
+def floorplan_outline(floorplan_script, config=None):
+    """Core side and margin of the floorplan script, with the side that a level's config.mk may set instead."""
     text = Path(floorplan_script).read_text()
     side = float(re.search(r"^set core_side ([\d.]+)", text, re.M).group(1))
     margin = float(re.search(r"^set core_margin ([\d.]+)", text, re.M).group(1))
+    if config and config.get("SLICE_CORE_SIDE"):
+        side = float(config["SLICE_CORE_SIDE"])
+    return side, margin
+
+
+def check_outline(design, side, margin):
     die = design["die"]
+    sites = side / SITE_WIDTH
+    if abs(sites - round(sites)) > 1e-6:
+        raise Fault(f"the core side of {side:.2f} um is not a whole number of {SITE_WIDTH} um sites")
     if abs(die[2] - die[0] - side - 2 * margin) > 0.01 or abs(die[3] - die[1] - side - 2 * margin) > 0.01:
         raise Fault(f"the die ({die[2] - die[0]:.2f} by {die[3] - die[1]:.2f} um) is not the floorplan's "
                     f"{side:.2f} um core with {margin:.2f} um margins")
+    return f"{die[2] - die[0]:.2f} um square die, {side:.2f} um core ({round(sites)} sites) with {margin:.2f} um margins"
+
+
+def core_area(design, floorplan_script, config=None):
+    """The core from the floorplan's side and margin, held against the DEF's die."""
+    side, margin = floorplan_outline(floorplan_script, config)
+    check_outline(design, side, margin)
+    die = design["die"]
     return (die[0] + margin, die[1] + margin, die[0] + margin + side, die[1] + margin + side)
 
 
@@ -308,6 +365,9 @@ def main():
     parser.add_argument("--floorplan", required=True, help="the floorplan script with the core side")
     parser.add_argument("--rows", required=True, help="the rows script with the keep-out")
     parser.add_argument("--pdn", required=True, help="the power grid script")
+    parser.add_argument("--utilization", nargs=2, type=float, metavar=("LOW", "HIGH"),
+                        default=[bound * 100 for bound in UTILIZATION_RANGE],
+                        help="placed utilization range in percent (default: release 1.0's)")
     args = parser.parse_args()
 
     try:
@@ -315,11 +375,18 @@ def main():
         keep_out = read_keep_out(args.rows)
         design = read_def(args.def_file)
         sizes = read_lef_sizes(args.lef)
-        core = core_area(design, args.floorplan)
+        side, margin = floorplan_outline(args.floorplan, config)
         boxes = macro_boxes(design, sizes)
     except (Fault, OSError, AttributeError, KeyError, ValueError) as error:
         print(f"FAIL reading the inputs: {error}")
         return 1
+
+    # Utilization and the pin segment are taken over the DEF's own core, so that a slice of another outline is
+    # still measured and fails on its figures too, not only on its outline.
+    die = design["die"]
+    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    bounds = tuple(bound / 100 for bound in args.utilization)
+    arrangement = config.get("SLICE_MACRO_ARRANGEMENT", "stacked")
 
     results = []
 
@@ -333,9 +400,10 @@ def main():
             results.append(False)
 
     run("settings", check_settings, config, keep_out, args.pdn)
-    run("utilization", check_utilization, design, sizes, core)
+    run("outline", check_outline, design, side, margin)
+    run("utilization", check_utilization, design, sizes, core, bounds)
     run("keep-outs", check_keep_outs, design, boxes, keep_out)
-    run("macro orientation", check_macros, design, boxes, core)
+    run("macro orientation", check_macros, design, boxes, core, arrangement)
     run("pin sides", check_pins, design, core, boxes, keep_out)
     run("scan chains", check_chains, design, sizes)
     return 0 if all(results) else 1

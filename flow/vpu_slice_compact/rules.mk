@@ -145,14 +145,13 @@ $(SLICEC_BUILD)/placed/vpu_slice.def: $(SLICEC_STAMPS)/def
 	SLICE_DB=$(SLICEC_RESULTS)/3_3_place_gp.odb SLICE_DEF=$@ SLICE_VERILOG=$(@D)/vpu_slice.v $(LAYOUT_CMD) $(SLICE_FLOW)/export.tcl \
 	    > $(@D)/export.log 2>&1 || (tail -20 $(@D)/export.log; exit 1)
 
-# the placed slice: constraints, macros, supplies, floorplan targets, approved cells, and the floorplan of release 1.0
+# the placed slice: constraints, macros, supplies, the derivative's own floorplan targets (outline, starting
+# utilization, pin segment, keep-outs, layers; scripts/checks_compact.mk) and approved cells
 slice-compact-checks: $(SLICEC_BUILD)/placed/vpu_slice.def
 	SLICE_DB=$(SLICEC_RESULTS)/3_3_place_gp.odb SLICE_SDC=$(SLICEC_SDC) SLICE_LIBS="$(SLICE_SLOW_LIBS)" \
 	    $(LAYOUT_CMD) $(SLICE_FLOW)/checks.tcl 2>&1 | tee $(SLICEC_BUILD)/placed/checks.log | grep -E '^(PASS|FAIL)'
 	! grep -q '^FAIL' $(SLICEC_BUILD)/placed/checks.log
-	python3 scripts/check_floorplan.py --def $(SLICEC_BUILD)/placed/vpu_slice.def \
-	    $(foreach lef,$(SLICE_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach sram,$(SLICE_SRAMS),$(SLICE_SRAM_DIR)/lef/$(sram).lef),--lef $(lef)) \
-	    --config $(SLICE_FLOW)/config.mk --floorplan $(SLICE_FLOW)/floorplan.tcl --rows $(SLICE_FLOW)/rows.tcl --pdn $(SLICE_FLOW)/pdn.tcl
+	$(COMPACT_FLOORPLAN) --def $(SLICEC_BUILD)/placed/vpu_slice.def
 	python3 scripts/check_approved.py --approved $(SLICEC_BUILD)/cells/approved.txt \
 	    $(SLICEC_BUILD)/placed/vpu_slice.v $(SLICEC_BUILD)/placed/vpu_slice.def $(SLICEC_RESULTS)/3_3_place_gp.odb
 

@@ -4,7 +4,7 @@
 # list, and places the compact slices by their own views and abstract, in an outline that follows from them.
 
 TOPC_FLOW := flow/vpu_top_compact
-TOPC_BUILD := $(abspath build/vpu_top_compact)
+TOPC_BUILD ?= $(abspath build/vpu_top_compact)
 TOPC_STAMPS := $(TOPC_BUILD)/stamps
 TOPC_RESULTS := $(TOPC_BUILD)/orfs/results/ihp-sg13g2/vpu_top/base
 TOPC_LOGS := $(TOPC_BUILD)/orfs/logs/ihp-sg13g2/vpu_top/base
