@@ -12,12 +12,16 @@ export HOME := $(or $(HOME),/tmp)
 include tools/tools.mk
 include flow/vpu_slice/rules.mk
 include flow/vpu_slice_160/rules.mk
+include flow/vpu_slice_compact/rules.mk
 include flow/vpu_top/rules.mk
 include flow/vpu_top_160/rules.mk
 include flow/eco/rules.mk
 include eco/rules.mk
 include flow/antenna/rules.mk
 include flow/inject/rules.mk
+include flow/vpu_top_compact/rules.mk
+include flow/vpu_top_compact/antenna.mk
+include flow/vpu_top_compact/handoff.mk
 include flow/antenna/pin_case.mk
 include scripts/antenna.mk
 include scripts/scan.mk
@@ -28,6 +32,7 @@ include scripts/flat_timing_160.mk
 include scripts/floorplan_compare.mk
 include scripts/checks_160.mk
 include scripts/checks_inject.mk
+include scripts/checks_compact.mk
 
 .PHONY: help bench bench-rules mutants model model-test ci signoff handoff reset-x layout-table size-table \
         size-table-cases lef-compare lef-compare-cases
@@ -105,13 +110,14 @@ ci:
 	bash scripts/ci.sh
 
 # every level from a clean checkout to GDS, release 1.0, its ECO (release 1.1), the top's antenna stage (release 1.2),
-# the 160 MHz grade (release 1.3) and the injection ECO on the tops of releases 1.2 and 1.3 (release 1.4), then the
-# sign-off command on each layout, the hand-off views, the scan shift simulation and the project's own checks, and for
-# the grade and its ECO the sign-off command's release bars as well
-# Release 1.0's slice and top are laid out first, because the grade starts from their netlists, and the patched top
-# is synthesized then too, because both sides take it. Then the 140 MHz releases and the grade go side by side, each
-# as one step at a time in the order listed, and make keeps going after a failed step with every step that does not
-# need it. The target fails if any step failed. RECORD=--record writes the main figures into runs/signoff.csv.
+# the 160 MHz grade (release 1.3), the injection ECO on the tops of releases 1.2 and 1.3 (release 1.4) and the compact
+# derivative (release 1.5), then the sign-off command on each layout, the hand-off views, the scan shift simulation
+# and the project's own checks, and for the grade, its ECO and the derivative the sign-off command's release bars too
+# Release 1.0's slice and top are laid out first, because the grade and the derivative start from their netlists, and
+# the patched top is synthesized then too, because three sides take it. Then the 140 MHz releases, the grade and the
+# derivative go side by side, each as one step at a time in the order listed, and make keeps going after a failed step
+# with every step that does not need it. The target fails if any step failed. RECORD=--record writes the main figures
+# into runs/signoff.csv.
 RECORD ?=
 STEP_MAKE = $(MAKE) -j1
 SIGNOFF_STEPS := signoff-layout-slice signoff-layout-top signoff-layout-slice-eco signoff-layout-top-eco \
@@ -123,20 +129,24 @@ SIGNOFF_STEPS_160 := signoff-layout-slice-160 signoff-layout-top-160 signoff-run
     signoff-handoff-160 signoff-scan-160 signoff-checks-160 signoff-release-160 signoff-layout-inject-160 \
     signoff-run-inject-160 signoff-handoff-inject-160 signoff-scan-inject-160 signoff-checks-inject-160 \
     signoff-release-inject-160
-.PHONY: signoff-prepare signoff-steps signoff-steps-160 $(SIGNOFF_STEPS) $(SIGNOFF_STEPS_160)
+SIGNOFF_STEPS_COMPACT := signoff-layout-slice-compact signoff-layout-top-compact signoff-run-slice-compact \
+    signoff-run-top-compact signoff-handoff-compact signoff-scan-compact signoff-checks-compact signoff-release-compact
+.PHONY: signoff-prepare signoff-steps signoff-steps-160 signoff-steps-compact $(SIGNOFF_STEPS) $(SIGNOFF_STEPS_160) \
+    $(SIGNOFF_STEPS_COMPACT)
 
 signoff:
 	$(STEP_MAKE) --keep-going signoff-prepare
-	$(MAKE) -j2 --keep-going signoff-steps signoff-steps-160
+	$(MAKE) -j3 --keep-going signoff-steps signoff-steps-160 signoff-steps-compact
 
-# What both sides read is built before they part: release 1.0's layouts, its placed slice, the stricter antenna
-# deck and the patched top's netlist.
+# What the sides read is built before they part: release 1.0's layouts, its placed slice, the stricter antenna deck
+# and the patched top's netlist.
 signoff-prepare: signoff-layout-slice signoff-layout-top
 	$(STEP_MAKE) --stop slice-def $(ANTENNA_DECK) inject-synth
 
-.NOTPARALLEL: signoff-prepare signoff-steps signoff-steps-160
+.NOTPARALLEL: signoff-prepare signoff-steps signoff-steps-160 signoff-steps-compact
 signoff-steps: $(SIGNOFF_STEPS)
 signoff-steps-160: $(SIGNOFF_STEPS_160)
+signoff-steps-compact: $(SIGNOFF_STEPS_COMPACT)
 
 # Some rules look for the other level's files when make reads them, so each layout step is a make of its own. These
 # makes stop at their first error, so that no later stage of the flow runs on what an earlier run left behind.
@@ -264,6 +274,35 @@ signoff-checks-inject-160: signoff-layout-inject-160
 signoff-release-inject-160: signoff-run-inject-160
 	signoff run signoff/vpu_top_160_inject.toml --release -j $(JOBS) --out $(BUILD)/vpu_top_160/inject/signoff_release
 
+# the compact derivative (release 1.5), which names none of the steps of the other sides
+signoff-layout-slice-compact:
+	$(STEP_MAKE) --stop slice-compact-gds slice-compact-abstract slice-compact-def
+
+signoff-layout-top-compact: signoff-layout-slice-compact
+	$(STEP_MAKE) --stop top-compact-gds
+
+signoff-run-slice-compact: signoff-layout-slice-compact
+	signoff run signoff/vpu_slice_compact.toml -j $(JOBS) $(RECORD) --out $(BUILD)/vpu_slice_compact/signoff
+
+signoff-run-top-compact: signoff-layout-top-compact signoff-run-slice-compact
+	signoff run signoff/vpu_top_compact.toml -j $(JOBS) $(RECORD) --out $(BUILD)/vpu_top_compact/signoff
+
+signoff-handoff-compact: signoff-run-top-compact
+	$(STEP_MAKE) --stop handoff-compact
+	$(STEP_MAKE) --stop top-compact-sdc-readback
+
+signoff-scan-compact: signoff-layout-top-compact
+	$(STEP_MAKE) slice-compact-scan-shift top-compact-scan-shift
+
+signoff-checks-compact: signoff-run-top-compact
+	$(STEP_MAKE) own-checks-compact
+
+signoff-release-compact: signoff-run-top-compact
+	@status=0; \
+	signoff run signoff/vpu_slice_compact.toml --release -j $(JOBS) --out $(BUILD)/vpu_slice_compact/signoff_release || status=1; \
+	signoff run signoff/vpu_top_compact.toml --release -j $(JOBS) --out $(BUILD)/vpu_top_compact/signoff_release || status=1; \
+	exit $$status
+
 # everything that chip integration takes, in one folder with its manifest and checksums
 handoff: $(TOP_HANDOFF)/MANIFEST.txt
 
@@ -288,6 +327,11 @@ SIZE_RST_1_2 ?= doc/size_1_2.rst
 SIZE_SLICE_160_DEF ?= $(BUILD)/vpu_slice_160/final/vpu_slice.def
 SIZE_TOP_160_DEF ?= $(BUILD)/vpu_top_160/final/vpu_top.def
 SIZE_RST_1_3 ?= doc/size_1_3.rst
+# The compact derivative is laid out from release 1.0's slice netlist and release 1.4's top netlist, and counted beside
+# release 1.0.
+SIZE_SLICE_COMPACT_DEF ?= $(BUILD)/vpu_slice_compact/final/vpu_slice.def
+SIZE_TOP_COMPACT_DEF ?= $(BUILD)/vpu_top_compact/final/vpu_top.def
+SIZE_RST_1_5 ?= doc/size_1_5.rst
 size_eco_def = $(if $(filter file,$(origin $(1))),$(wildcard $($(1))),$($(1)))
 
 size-table: $(BUILD)/vpu_slice/final/vpu_slice.def $(BUILD)/vpu_top/final/vpu_top.def
@@ -306,6 +350,11 @@ size-table: $(BUILD)/vpu_slice/final/vpu_slice.def $(BUILD)/vpu_top/final/vpu_to
 	    --level vpu_top $(BUILD)/vpu_top/synth/vpu_top.v $(BUILD)/vpu_top/final/vpu_top.def \
 	    --eco vpu_slice $(SIZE_SLICE_160_DEF) --eco vpu_top $(SIZE_TOP_160_DEF) \
 	    $(foreach lef,$(SIZE_LEFS),--lef $(lef)) --rst $(SIZE_RST_1_3))
+	$(if $(call size_eco_def,SIZE_TOP_COMPACT_DEF),python3 scripts/size_table.py --releases 1.0 1.5 \
+	    --level vpu_slice $(BUILD)/vpu_slice/synth/vpu_slice.v $(BUILD)/vpu_slice/final/vpu_slice.def \
+	    --level vpu_top $(BUILD)/vpu_top/synth/vpu_top.v $(BUILD)/vpu_top/final/vpu_top.def \
+	    --eco vpu_slice $(SIZE_SLICE_COMPACT_DEF) --eco vpu_top $(SIZE_TOP_COMPACT_DEF) --eco-synth vpu_top $(BUILD)/eco/synth/vpu_top.v \
+	    $(foreach lef,$(SIZE_LEFS),--lef $(lef)) --rst $(SIZE_RST_1_5))
 
 # the size table on its bad inputs, each of which must fail, and on the released layout of the ECO case
 SIZE_CASE_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
@@ -321,6 +370,9 @@ size-table-cases:
 	expect_fail "ECO with a dangling hold buffer" python3 scripts/size_table.py --level vpu_slice \
 	    tests/cases/size_table_stray.v tests/cases/size_table_released.def \
 	    --eco vpu_slice tests/cases/size_table_eco_dangling.def --lef $(SIZE_CASE_LEF); \
+	expect_fail "second netlist for a level with no second layout" python3 scripts/size_table.py --level vpu_slice \
+	    tests/cases/size_table_stray.v tests/cases/size_table_released.def \
+	    --eco-synth vpu_slice tests/cases/size_table_stray.v --lef $(SIZE_CASE_LEF); \
 	if [ -n "$$failed" ]; then echo "size table cases that ended otherwise: $${failed#, }"; exit 1; fi; \
 	echo "the size table failed on every bad input"
 

@@ -56,6 +56,18 @@ step "grade top: placement" make top160-def
 step "grade top: early sign-off" make top160-early
 step "grade top: sample-buffer flops beside their pins after placement" make check-port-flops PORT_FLOPS_DEF=build/vpu_top_160/placed/vpu_top.def
 
+# the compact derivative: its slice through global placement with the derivative's floorplan check and the early
+# sign-off run, then routed for its views, and its top placed on them from release 1.4's patched netlist
+step "compact slice: global placement" make slice-compact-global-place
+step "compact slice: floorplan, cell-list and constraint checks" make slice-compact-checks
+step "compact slice: early sign-off" make slice-compact-early
+step "compact slice: layout and views" make slice-compact-abstract
+step "release 1.4: synthesis of the patched top" make inject-synth
+step "compact top: placement" make top-compact-def
+step "compact top: channels, slice orientation and pin edges after placement" python3 scripts/check_channels.py \
+  --floorplan --def build/vpu_top_compact/placed/vpu_top.def --lef build/vpu_slice_compact/views/vpu_slice.lef
+step "compact top: early sign-off" make top-compact-early
+
 # testbench, coverage and mutants on the RTL
 step "slice: design, bench, coverage, mutants" \
   signoff run signoff/vpu_slice.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/slice_function
@@ -85,6 +97,7 @@ step "antenna figures at a block's pin, in the layout tool and in OpenROAD" make
 step "SRAM lead judge on its cases" make check-sram-lead-cases
 step "port flop check on its cases" make check-port-flops-cases
 step "floorplan comparison on its cases" make check-floorplan-cases
+step "compact floorplan checks on their cases, release 1.0's slice failing on utilization" make check-floorplan-compact-cases
 step "ECO exceptions check on its case" make check-inject-except-cases
 step "scan shift with an ECO's added flops on its cases" make scan-shift-inject-case
 step "flat timing judge fails on hold missed at the slow corner" fails python3 scripts/flat_timing.py judge \
