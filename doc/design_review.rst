@@ -238,3 +238,40 @@ three findings follow, and the section was corrected for each.
        results of integrating blocks.
      - the released testbench runs of rollback under injection with
        ``INTEGRATE`` set
+   * - R18
+     - The compact derivative cannot start at the specification's 52%. Its
+       SRAMs and synthesized cells, 586,365 µm² with the scan flops, need a
+       1,062 µm core at 52%, which is release 1.0's outline, 25% over the
+       derivative's goal. The plan's list of what does not change said
+       nothing, so a floorplan check held to 52% would fail, and one quietly
+       moved to 65% would hide the change.
+     - serious
+     - The plan states the departure and its reason. The derivative starts
+       at 65.5% by design, releases 1.0 to 1.4 keep 52%, and every other
+       limit stands. The floorplan check holds the derivative to its own
+       planned starting utilization, and the figure is stated wherever the
+       derivative's figures are given.
+     - ``make slice-compact-checks`` in CI, ``make
+       check-floorplan-compact-cases`` (release 1.0's placed slice fails the
+       derivative's utilization range), and the derivative's row in the
+       README's targets table
+   * - R19
+     - The top's outline goal was first sized on release 1.2's cell area,
+       which came from an ECO, and left 0.13% of margin. A fresh top routes
+       to about 378,700 µm², and at release 1.0's spine density of 66% that
+       needs a 369 µm spine and a 4.70 mm² die, over a goal of 4,700,000 µm²
+       before the rows are rounded.
+     - minor
+     - The spine is sized on a fresh layout's area at 66%, and the goal is
+       4,750,000 µm² (16% under release 1.0), which leaves about 25 µm of
+       spine height for whole rows and the spine's keep-outs.
+     - the ``die_area_um2`` goal of ``vpu_top_compact`` (4,726,875 µm²)
+   * - R20
+     - The top's width was computed with a 40.00 µm channel, which is not a
+       whole number of 0.48 µm sites. Rounded up it is 40.32 µm, over the
+       limit of 40 µm.
+     - minor
+     - The plan takes release 1.0's 39.84 µm (83 sites), and the top's
+       macro placement keeps the columns whole track pitches apart.
+     - ``make check-channels`` in ``make own-checks-compact``, and the
+       84-site case of ``make check-floorplan-compact-cases``

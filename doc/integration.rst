@@ -11,6 +11,68 @@ and computed again from the same samples. The ports and registers are specified
 in *regen-vpu ports and registers*, and the design in *regen-vpu
 specification*.
 
+Compact derivative (release 1.5)
+================================
+
+Release 1.5 is the block in a smaller outline, for chips that have less room
+for the vector unit. It has the function of release 1.4, per-slice injection
+included, at 140 MHz, and both levels are laid out afresh: the slice from
+release 1.0's netlist and the top from release 1.4's patched netlist (*regen-vpu
+specification*, section Compact derivative). ``make handoff-compact`` builds
+its bundle into ``build/vpu_top_compact/handoff``, with the files of section
+Hand-off views and this derivative's own pin and port tables.
+
+What the chip must change:
+
+- The outline is 2,004.00 x 2,358.72 um (4.73 mm²) in place of 2,232.48 x
+  2,536.38 um (5.66 mm²), so the block's place in the chip's floorplan and the
+  routes to it must be planned again. The abstract is a new one and cannot
+  stand in for release 1.0's.
+- Every pin keeps its name, edge and layer, but the positions along the edges
+  move with the smaller outline. The table below is generated from the routed
+  DEF, and the bundle's ``vpu_top.lef`` is the reference.
+- The TopMetal2 supply straps keep their width and 75.6 um pitch over the
+  smaller die (31 VDD and 30 VSS straps).
+
+What stays:
+
+- The function, ports and registers of release 1.4, the clocks and modes, the
+  port budgets, the reset and scan structure, the pin edges (``sb_*`` on the
+  west edge and ``rs_*`` on the east edge within the spine, the clocks,
+  resets, AXI4-Lite, fault and scan pins on the south edge at the mouth of the
+  channel) and the supply layers. Nothing is routed over the block.
+- The chains are stitched by location, so their order is the derivative's
+  own, and ``vpu_top_scan_chains.txt`` in the bundle gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - release 1.4, 140 MHz
+     - release 1.5
+   * - outline
+     - 2,232.48 x 2,536.38 um
+     - 2,004.00 x 2,358.72 um
+   * - power with the four slices, workload, typical
+     - 205.34 mW
+     - 203.36 mW
+   * - static IR drop, top and inside a slice (worse rail)
+     - 0.265% and 0.083%
+     - 0.274% and 0.111%
+   * - antenna diodes at the top
+     - 24 (release 1.2's stage) and the ECO's
+     - 13 (11 of the router's repair, 2 of the antenna stage)
+
+Read back against the derivative's sign-off run, every standalone SDC of the
+bundle times within 0.4 ps of sign-off (``make top-compact-sdc-readback``).
+
+.. include:: integration_layout_compact.rst
+
+The derivative's ports, as its own hand-off Liberty views give them:
+
+.. include:: integration_ports_compact.rst
+
 Per-slice injection (release 1.4)
 =================================
 

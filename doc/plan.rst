@@ -1415,3 +1415,164 @@ each top. The removed gates and the new flops and leaf buffers are listed as the
 frozen check's exceptions, written from the stage's cell table by
 ``flow/inject/frozen_except.py``. The fillers that new cells replaced are not
 counted as moved or removed cells.
+
+Compact derivative
+==================
+
+Release 1.5 lays the block out again in smaller squares, for chips that have
+less room for the vector unit. It carries release 1.4's function, per-slice
+injection included, at 140 MHz, and stands on its own two levels,
+``vpu_slice_compact`` and ``vpu_top_compact``. Releases 1.0 to 1.4 keep their
+outlines and rebuild to their checksums. The chip has to place the new outline
+and pins, so the derivative's abstract is a new one and cannot stand in for
+release 1.0's.
+
+Sources
+-------
+
+The slice's RTL has not changed since release 1.0, so its layout starts from
+release 1.0's synthesized netlist. The top is synthesized from release 1.4's
+patched sources (the ``eco/`` series applied to a copy, ``make inject-synth``)
+with the released synthesis script and approved cell list. This is the netlist
+that release 1.4's equivalence check takes. The top's bench is release 1.4's
+patched bench and the slice's bench is the released one. The derivative makes
+no RTL change.
+
+Both levels run the released scripts, with the outline and arrangement as
+settings: ``SLICE_CORE_SIDE`` and ``SLICE_MACRO_ARRANGEMENT`` for the slice
+(``flow/vpu_slice_compact/config.mk``) and the spine height for the top's
+outline script (``flow/vpu_top_compact/config.mk``). Left unset, they give
+release 1.0's values.
+
+Slice outline
+-------------
+
+Release 1.0's routed slice holds 291,510 µm² of SRAMs and 343,863 µm² of
+standard cells on a 1,062.24 µm core, 52% used at the start and 56% once
+routed. Its routing layers are 13 to 22% used, so the slice can be much
+denser. Sized for about 70% once routed, with 335,000 µm² of cells,
+
+* (291,510 + 335,000) / 0.70 = 895,000 µm², a core side of about 946 µm.
+
+The goal is a die of at most 925,000 µm², a side of at most 961.77 µm and 20%
+under release 1.0's 1,157,100 µm². With release 1.0's margin of 6.72 µm a side,
+that leaves a core of at most 948.33 µm, and we round down to whole sites:
+
+* core 1,975 × 0.48 = 948.00 µm, die 948.00 + 2 × 6.72 = 961.44 µm square,
+  924,367 µm².
+
+As in release 1.0, the rows start on the row grid 0.84 µm above the core's
+lower edge, so the placed core is 948.00 × 945.00 µm (895,860 µm²).
+
+Starting utilization
+--------------------
+
+The specification's 52% starting utilization is that of releases 1.0 to 1.4,
+and they keep it. The derivative cannot hold it, because it exists to take
+less area: the SRAMs and the synthesized cells with their scan flops,
+586,365 µm² in all, need a 1,062 µm core at 52%, which is release 1.0's outline.
+The derivative therefore starts at
+
+* (291,510 + 294,855) / 895,860 = 65.5%,
+
+by design. This departure is stated wherever the derivative's figures are given,
+and the floorplan check holds the derivative to its own planned starting
+utilization instead of 52%. Every other limit of the specification stands for
+the derivative (design review, R18).
+
+Slice floorplan
+---------------
+
+Release 1.0's stacked arrangement in the smaller core leaves 948.00 − 2 ×
+136.97 − 2 × 118.78 = 434.5 µm of height for the two lane bands, about 217 µm
+each. The first arrangement tried put both checkpoint banks side by side across
+the middle instead (2 × 416.64 µm with 20.16 µm between them), lane A's on the
+west with its pins facing north and lane B's on the east with its pins facing
+south, which gives each lane band about 275 µm of height and the core's whole
+width. Both were placed and compared (run record ``compact_1``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - at placement
+     - side by side
+     - stacked
+   * - local density, lane A and B bands
+     - 53.8%, 61.3%
+     - 56.1%, 59.8%
+   * - mean wire to lane A's, lane B's checkpoint bank
+     - 66.6, 45.6 µm
+     - 37.8, 41.8 µm
+   * - global route wire length
+     - 1,270,008 µm
+     - 1,205,372 µm
+   * - overflowing gcell edges
+     - 1
+     - 0
+   * - worst setup slack, ideal clock
+     - +0.474 ns
+     - +0.483 ns
+
+Side by side, lane A's checkpoint bank moves into the west half, about 340 µm
+away from the middle of lane A's scratchpad, which keeps to the east edge. Its
+wires grow by three quarters, and the whole slice carries 5% more wire. The stacked arrangement is
+kept: both banks back to back in the middle, centred under the scratchpads,
+lane A's mirrored so that its pins face north. The scratchpads stay along the
+north and south edges with their pins facing the logic, and no macro is
+rotated, so the SRAMs' Metal4 supply pins still cross the Metal5 straps.
+
+The slice's 294 signal pins stay on the south edge, west of lane B's
+scratchpad and its 10 µm keep-out. The segment now runs from x = 7.20 to
+241.44 µm (234.2 µm, against 349 µm in release 1.0), with 187 pins on Metal2 and
+107 on Metal4, each layer's pins at least two tracks (0.96 µm) apart.
+
+Power grid between the levels
+-----------------------------
+
+The slice keeps its grid: Metal5 straps 1.6 µm wide at a 37.8 µm pitch across
+the whole core, over the SRAMs, and upright TopMetal1 straps 2.2 µm wide at a
+75.6 µm pitch, which are the slice's supply pins. Since the TopMetal1 straps are
+upright and the top's TopMetal2 straps run across the die at the same 75.6 µm
+pitch, every top strap crosses every slice strap wherever the slices are
+placed, and the top's macro grid drops its vias at each crossing. The smaller
+core has 25 TopMetal1 straps of the two supplies where release 1.0 had 28.
+
+Top outline
+-----------
+
+The top keeps release 1.0's arrangement: two rows of slices with the spine
+between them, the plain channel between the columns, margins of 42 sites
+(20.16 µm) east and west and 7 rows (26.46 µm) north and south, and the same pin
+edges. The east column sits a whole number of Metal2 tracks from the west one,
+so the channel is 39.84 µm (83 sites), under the 40 µm limit (design review,
+R20). With the 961.44 µm slice,
+
+* core width 2 × 961.44 + 39.84 = 1,962.72 µm, rounded with one spare site to
+  1,963.68 µm, die width 2,004.00 µm.
+
+A fresh layout of the top routes to about 378,700 µm² of cells, and release
+1.0's spine held its cells and the two tables (99,000 µm²) at 66%. At that
+density the spine needs
+
+* (378,700 + 99,000) / 1,963.68 / 0.66 = 369 µm,
+
+and we give it 380 µm, which the outline script rounds to whole rows:
+
+* core height 2 × 961.44 + 380 = 2,302.88 µm, rounded to 2,305.80 µm, die
+  height 2,358.72 µm,
+* die 2,004.00 × 2,358.72 = 4,726,875 µm², under the goal of 4,750,000 µm²
+  (16% under release 1.0's 5,662,500 µm², design review R19).
+
+The spine between the slices is 382.92 µm high. The aspect ratio is 0.85, near
+square as before.
+
+What does not change
+--------------------
+
+Clocks, modes, port budgets, uncertainties, the IR split of 1.5% per level, the
+routing and grid layers of both levels, the approved cell list, the hold-buffer
+share, the channel width limit, the pin edges, the scan structure and the
+throughput goal are those of releases 1.0 and 1.4. The top's clock tree still
+reaches each slice's clock pin early by the slice's insertion delay. Power is
+recorded beside release 1.4's 205.34 mW, with no goal.

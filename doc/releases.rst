@@ -6,7 +6,8 @@ regen-vpu releases
 the core at 140 MHz (``clk`` 7.142 ns). Release 1.0 is the first signed-off layout, release 1.1 an ECO of it at both
 levels, and release 1.2 changes only the top's antenna protection. Release 1.3 is the 160 MHz grade (``clk``
 6.250 ns) of the same RTL, laid out again from release 1.0's synthesized netlists. Release 1.4 adds per-slice fault injection as a functional ECO
-on the routed tops of releases 1.2 and 1.3. The design is specified in
+on the routed tops of releases 1.2 and 1.3. Release 1.5 is a compact derivative with release 1.4's function at
+140 MHz, laid out afresh at both levels in smaller outlines. The design is specified in
 *regen-vpu specification*, and what the chip must provide in *regen-vpu integration notes*.
 
 Release 1.0
@@ -558,6 +559,142 @@ Known weaknesses of release 1.4:
 - The sign-off command's mutant draw is its own. On the patched top one drawn mutant fell on a register that the
   patch changes (``u_port2.op_inject_a`` stuck at 1, caught), and none on ``skip_q``, ``block_skip_q`` or the gating
   term itself. The patched testbench's runs of single-slice injection and of ``SKIP`` = 0xF check those directly.
+
+Release 1.5
+===========
+
+Release 1.5 is the block in smaller squares, for chips with less room for the vector unit (*regen-vpu
+specification*, section Compact derivative). It carries release 1.4's function, per-slice injection included, at
+140 MHz, and stands on its own two levels, ``vpu_slice_compact`` and ``vpu_top_compact``, so the 140 MHz line has a
+signed-off release with the newest function that inherits no open goal. The slice is laid out from release 1.0's
+synthesized netlist and the top from release 1.4's patched netlist, by the released scripts with the outline and
+macro arrangement as settings, in ``build/vpu_slice_compact/`` and ``build/vpu_top_compact/``. Releases 1.0 to 1.4
+keep their outlines and rebuild to their checksums. The derivative starts at 65.5% utilization by design, against
+the specification's 52% that releases 1.0 to 1.4 keep, and its floorplan check holds it to its own figure (design
+review, R18).
+
+The layout was developed and judged on the working build (record `Compact derivative: floorplan and layout
+<../runs/compact_1.rst>`__). The slice keeps release 1.0's stacked macro arrangement: the checkpoint banks side by
+side across the middle gave 5% more wire, an overflowing gcell edge and lane A's checkpoint nets 76% longer at
+placement. The top needed an antenna stage after routing, where sign-off's check in OpenROAD found two slice inputs
+over the ratio that the router's own check passed; it placed 2 diodes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 1.0
+     - release 1.5
+     - from
+   * - slice die area
+     - at most 925,000 µm²
+     - 1,157,088 µm² (1,075.68 µm square)
+     - 924,367 µm² (961.44 µm square)
+     - sign-off ``goals``
+   * - top die area
+     - at most 4,750,000 µm²
+     - 5,662,428 µm² (2,232.48 × 2,536.38 µm)
+     - 4,726,875 µm² (2,004.00 × 2,358.72 µm)
+     - sign-off ``goals``
+   * - starting utilization of the slice, planned and at global placement
+     - the derivative's own, 64 to 70% at global placement
+     - 52%, 55.2%
+     - 65.5%, 69.3%
+     - ``make slice-compact-checks``
+   * - routed utilization of the slice
+     - none
+     - 56.5%
+     - 70.6%
+     - sign-off ``placement``
+   * - channel between the slice columns
+     - at most 40 µm
+     - 39.84 µm
+     - 39.84 µm
+     - ``make check-channels``
+   * - setup, slice and top
+     - slack >= 0
+     - +0.806, +0.925 ns
+     - +0.857, +1.132 ns
+     - sign-off ``slack``
+   * - hold, slice and top
+     - slack >= 0
+     - +0.070, +0.102 ns
+     - +0.096, +0.095 ns
+     - sign-off ``slack``
+   * - flat timing with the four slices, func: setup; hold fast
+     - slack >= 0
+     - +0.759; +0.070 ns
+     - +0.857; +0.074 ns
+     - ``make own-checks-compact``
+   * - ``scan_en`` in capture: scan flops, SRAM enables
+     - slack >= 0
+     -
+     - +1.281, +1.163 ns
+     - ``make check-flat-capture``
+   * - scan shift through every chain
+     - every chain
+     - passed
+     - 4 slice chains, 5 top chains (13,359 flops) passed
+     - ``make slice-compact-scan-shift top-compact-scan-shift``
+   * - hold buffers, slice and top
+     - < 10% of cell area
+     - 4.14%, 0.77%
+     - 4.05%, 0.80%
+     - ``make check-hold-share``
+   * - static IR drop, slice and top (worse rail)
+     - 1.5% per level
+     - 0.083%, 0.267%
+     - 0.111%, 0.274%
+     - sign-off ``ir``, ``make check-ir-split``
+   * - placed instances, whole block
+     - none
+     - 105,785
+     - 103,688
+     - size table
+   * - wire length, slice and top
+     - none
+     - 1,021,900 and 1,286,630 µm
+     - 943,430 and 1,275,685 µm
+     - sign-off ``routing``
+   * - power with the four slices, workload, typical
+     - no goal
+     - 206.08 mW (release 1.4: 205.34 mW)
+     - 203.36 mW
+     - sign-off ``power``
+   * - block interval, sustained workload
+     - at most 263 cycles
+     - 263
+     - 263
+     - sign-off ``bench``
+   * - antenna: sign-off's check, the stricter deck on the merged GDS
+     - clean
+     - clean
+     - clean, 0 markers
+     - sign-off ``antenna``, ``make check-antenna-deck``
+   * - DRC (kit deck with extra rules), LVS, approved cells
+     - clean
+     - clean
+     - clean
+     - sign-off ``drc``, ``lvs``; ``make check-approved``
+
+Both configurations passed sign-off and ``signoff run --release``, and nothing is pending. ``make handoff-compact``
+builds the bundle, and its standalone SDC files read back within 0.4 ps of sign-off.
+
+Known weaknesses of release 1.5:
+
+- The placed slice stands at 69.3% against the top of its check's range of 70%, so a change that grows the slice's
+  cells by more than about 6,000 µm² before global placement fails the floorplan check until the range is argued
+  again.
+- The layout tool's antenna check does not see what sign-off's check in OpenROAD sees at a slice input, so the top
+  relies on the antenna stage with OpenROAD's check after routing, as release 1.2 did.
+- The side-by-side arrangement of the slice was judged at placement and never routed, and the spine height was set
+  once at 380 µm, so a denser spine was not tried.
+- DRC density is unchecked, as for every release, and the stricter antenna deck is not in CI.
+
+The derivative counted beside release 1.0, written by ``make size-table``:
+
+.. include:: size_1_5.rst
 
 Open and known weaknesses of releases 1.0 to 1.2
 ================================================

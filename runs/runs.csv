@@ -67,3 +67,6 @@ release_5,2026-12-24,vpu_top,sign-off and release,0.253,0.000,0.102,0,0,378674,1
 inject_1,2026-12-24,vpu_top,ECO to sign-off,0.538,0.000,0.069,0,0,373605,34740,injection ECO on release 1.2 top: 0 moved / 78 added / 208 rerouted; SIGNOFF OPEN on levels only; see inject_1.rst
 inject_1,2026-12-24,vpu_top,ECO to sign-off,0.252,0.000,0.102,0,0,379857,34909,injection ECO on release 1.3 top: 0 moved / 82 added / 228 rerouted; SIGNOFF PASS; see inject_1.rst
 release_6,2026-12-24,vpu_top,sign-off and release,0.252,0.000,0.102,0,0,379857,34909,make signoff on a clean clone of ea50b80 then 4732c6b for the 1.4 steps: nine DEFs rebuilt; vpu_top_160_inject SIGNOFF PASS and --release PASS; vpu_top_inject OPEN on levels; see release_6.rst
+compact_1,2026-12-24,vpu_slice,placement,0.474,0.000,-0.583,1,,,,compact slice with the checkpoint banks side by side: global-route wire 1270008 um; lane A checkpoint nets 66.6 um mean; not kept; see compact_1.rst
+compact_1,2026-12-24,vpu_slice,sign-off and release,0.857,0.000,0.096,0,0,341363,22396,compact slice stacked as release 1.0: 961.44 um die; 70.6% routed; SIGNOFF PASS and --release PASS; see compact_1.rst
+compact_1,2026-12-24,vpu_top,sign-off and release,1.132,0.000,0.095,0,0,378776,14104,compact top 2004.00 x 2358.72 um: antenna stage placed 2 diodes; SIGNOFF PASS and --release PASS; flat +0.857/+0.074 ns; see compact_1.rst

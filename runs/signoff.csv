@@ -27,6 +27,20 @@ vpu_slice_160,setup_slack_ns,0.362028
 vpu_slice_160,synth_cells,17730
 vpu_slice_160,timed_endpoints,9530
 vpu_slice_160,wire_length_um,1.02816e+06
+vpu_slice_compact,bench_block_cycles,263
+vpu_slice_compact,bench_cycles,6105
+vpu_slice_compact,cell_area_um2,341363
+vpu_slice_compact,core_area_um2,895860
+vpu_slice_compact,die_area_um2,924367
+vpu_slice_compact,excepted_endpoints,0
+vpu_slice_compact,exceptions,2
+vpu_slice_compact,hold_slack_ns,0.096349
+vpu_slice_compact,period_ns,7.142
+vpu_slice_compact,power_mw,42.4746
+vpu_slice_compact,setup_slack_ns,0.857407
+vpu_slice_compact,synth_cells,17730
+vpu_slice_compact,timed_endpoints,9530
+vpu_slice_compact,wire_length_um,943430
 vpu_slice_eco,bench_block_cycles,263
 vpu_slice_eco,bench_cycles,6105
 vpu_slice_eco,cell_area_um2,328782
@@ -86,6 +100,21 @@ vpu_top_160_inject,setup_slack_ns,0.252241
 vpu_top_160_inject,synth_cells,10161
 vpu_top_160_inject,timed_endpoints,19008
 vpu_top_160_inject,wire_length_um,1.33875e+06
+vpu_top_compact,bench_block_cycles,263
+vpu_top_compact,bench_cycles,6105
+vpu_top_compact,cell_area_um2,378776
+vpu_top_compact,core_area_um2,4.30517e+06
+vpu_top_compact,die_area_um2,4.72687e+06
+vpu_top_compact,excepted_endpoints,8
+vpu_top_compact,exceptions,8
+vpu_top_compact,hold_slack_ns,0.095322
+vpu_top_compact,max_delays_ns,7.142
+vpu_top_compact,period_ns,7.142
+vpu_top_compact,power_mw,203.361
+vpu_top_compact,setup_slack_ns,1.13184
+vpu_top_compact,synth_cells,10161
+vpu_top_compact,timed_endpoints,19008
+vpu_top_compact,wire_length_um,1.27569e+06
 vpu_top_eco,bench_block_cycles,263
 vpu_top_eco,bench_cycles,6105
 vpu_top_eco,cell_area_um2,378656

@@ -11,13 +11,46 @@ result FIFO and an AXI4-Lite register file. The block has 18 SRAMs (four per sli
 and pins, so the chip can take it in place of the 140 MHz views. Release 1.4 adds per-slice fault injection
 (`INJECT.SKIP`) as a functional ECO on the routed tops of releases 1.2 (140 MHz) and 1.3 (160 MHz): the RTL change
 is a patch series in [eco/](eco/), and [flow/inject/](flow/inject/) carries it into both layouts with no existing
-cell moved.
+cell moved. Release 1.5 is a compact derivative with release 1.4's function at 140 MHz, laid out afresh at both
+levels in smaller squares: a 961.44 µm slice (924,367 µm², 20% under release 1.0) and a 2,004.00 × 2,358.72 µm top
+(4,726,875 µm², 16% under). It starts at 65.5% utilization by design, where releases 1.0 to 1.4 start at the
+specification's 52%.
 
-<img src="doc/images/vpu_top_160_routed.png" width="320" alt="vpu_top of the 160 MHz grade, routed: four slices about the spine">
+<img src="doc/images/vpu_top_compact_routed.png" width="320" alt="vpu_top of the compact derivative, routed: four compact slices about the spine">
 
 ## Status
 
-At 140 MHz the current release is 1.4 (below). Before it came release 1.2, commit `d840107` (tag `v1.2`). Release 1.0 (commit `cf16bb7`, tag `v1.0`)
+**Release 1.5**, the compact derivative (`vpu_slice_compact`, `vpu_top_compact`), was laid out and signed off on the
+working build at commit `d064025` (run record [runs/compact_1.rst](runs/compact_1.rst)): **SIGNOFF PASS** at both
+levels, `signoff run --release` passed at both, and nothing is pending. Its own checks (`make own-checks-compact`)
+and the scan shift of both levels passed. The slice keeps release 1.0's stacked macro arrangement, which needed 5%
+less wire than the checkpoint banks side by side (record `compact_1`). The top has an antenna stage after routing,
+because sign-off's check marked two slice inputs that the router's own check passed. `make handoff-compact` builds
+its bundle, and the integration notes give its new outline and pin positions. The release run from a clean clone of
+the release commit is still to be recorded.
+
+| release 1.5 target | limit | release 1.0 | release 1.4, 140 MHz | release 1.5 |
+|---|---|---|---|---|
+| die area, slice and top | at most 925,000 and 4,750,000 µm² | 1,157,088 and 5,662,428 µm² | the same as 1.0 | 924,367 and 4,726,875 µm² |
+| starting utilization of the slice, planned (at global placement) | 52% for 1.0 to 1.4; the derivative's own 65.5% | 52% (55.2%) | 52% | 65.5% (69.3%, check range 64 to 70%) |
+| routed utilization of the slice (cells and SRAMs over the core) | none | 56.5% | 55.2% | 70.6% |
+| setup, slice and top | slack >= 0 | +0.806, +0.925 ns | +0.532, +0.538 ns | +0.857, +1.132 ns |
+| hold, slice and top | slack >= 0 | +0.070, +0.102 ns | +0.037, +0.069 ns | +0.096, +0.095 ns |
+| flat timing with the four slices, setup and hold | slack >= 0 | +0.759, +0.070 ns | +0.531, +0.038 ns | +0.857, +0.074 ns |
+| power with the four slices, workload, typical | no goal | 206.08 mW | 205.34 mW | 203.36 mW |
+| placed instances, whole block | none | 105,785 | 96,455 | 103,688 |
+| wire length, slice and top | none | 1,021,900 and 1,286,630 µm | 1,033,400 and 1,320,980 µm | 943,430 and 1,275,685 µm |
+| hold buffers, slice and top | < 10% of cell area | 4.14%, 0.77% | 2.73%, 0.49% | 4.05%, 0.80% |
+| channel between the slice columns | at most 40 µm | 39.84 µm | 39.84 µm | 39.84 µm |
+| static IR drop, slice and top (worse rail) | 1.5% per level | 0.083%, 0.267% | 0.083%, 0.265% | 0.111%, 0.274% |
+| block interval, sustained workload | <= 263 cycles | 263 | 263 | 263 |
+| antenna (sign-off, stricter deck), DRC, LVS | clean | clean | clean | clean |
+
+Release 1.4's slices are release 1.1's. The figures of release 1.5 come from the sign-off runs of the working build
+(`signoff run --record`, rows in [runs/signoff.csv](runs/signoff.csv)) and from `make own-checks-compact` on the
+same layouts.
+
+At 140 MHz release 1.4 (below) came before the derivative. Before it came release 1.2, commit `d840107` (tag `v1.2`). Release 1.0 (commit `cf16bb7`, tag `v1.0`)
 is signed off: **SIGNOFF PASS** for `vpu_slice` and `vpu_top`, and `signoff run --release` passed at both levels.
 Release 1.1 (commit `92335f4`, tag `v1.1`), an ECO of release 1.0's layouts, is **SIGNOFF OPEN** on four pending
 goals (the slice's power and the top's cells, area and power). Release 1.2 keeps release 1.1's slice and changes
@@ -79,7 +112,7 @@ its goal tables, what is closed and open, and the known weaknesses, is in
 
 | document | contents |
 |---|---|
-| [doc/plan.rst](doc/plan.rst) | the specification: operation, pipeline, verdict, resets, floorplan, clocking, budgets, and the 160 MHz grade |
+| [doc/plan.rst](doc/plan.rst) | the specification: operation, pipeline, verdict, resets, floorplan, clocking, budgets, the 160 MHz grade, per-slice injection and the compact derivative |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, and the outcome wherever requests meet on one resource |
 | [doc/integration.rst](doc/integration.rst) | what the chip must provide, and the hand-off views |
 | [doc/design_review.rst](doc/design_review.rst) | the review table, with the test or run that covers each case |
@@ -92,16 +125,18 @@ its goal tables, what is closed and open, and the known weaknesses, is in
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys,
 Verilator, KLayout, Python 3 with pytest, the four tools named in [tools/](tools/README.rst), and the installed
 sign-off command `signoff`, which judges every level. Built files go to `build/`. CI leaves the stricter antenna
-deck (9 minutes on the top) to `make signoff`. For the grade, CI runs the slice through global placement with its checks and early sign-off run, then routes it for its views and places the top on them for the early run of the grade's top constraints; the grade's routing of the top, its whole sign-off runs, flat timing, SRAM lead, scan shift and hand-off are left to `make signoff`.
+deck (9 minutes on the top) to `make signoff`. For the grade, CI runs the slice through global placement with its checks and early sign-off run, then routes it for its views and places the top on them for the early run of the grade's top constraints; the grade's routing of the top, its whole sign-off runs, flat timing, SRAM lead, scan shift and hand-off are left to `make signoff`. CI does the same for the compact derivative, with the derivative's floorplan check on the placed slice and its cases (release 1.0's slice must fail on utilization), and a check of the compact top's channels, slice orientation and pin edges after placement.
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks of every landing (the test command): bench and mutants at both levels, the patched bench of release 1.4 at both clocks, the slice through global placement with its checks, the equivalence proof and the early sign-off run, the top on the slice's views |
+| `make ci` | the checks of every landing (the test command): bench and mutants at both levels, the patched bench of release 1.4 at both clocks, the slice through global placement with its checks, the equivalence proof and the early sign-off run, the top on the slice's views, and the same for the grade and the compact derivative |
 | `make bench` | the testbench on the RTL, at both levels |
 | `make reset-x` | the four-state test that no control output is unknown after reset |
 | `make bench-rules` | the bench's twelve runs on the RTL with the internal rules bound |
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
-| `make signoff` | every level from a clean checkout to GDS: release 1.0, its ECO (1.1), the top's antenna stage (1.2), the 160 MHz grade (1.3) and the injection ECO on the tops of 1.2 and 1.3 (1.4), the grade's side beside the others once release 1.0's layouts are built; the sign-off command on the nine configurations (`signoff/vpu_slice.toml`, `vpu_top.toml`, `vpu_slice_eco.toml`, `vpu_top_eco.toml`, `vpu_top_eco2.toml`, `vpu_slice_160.toml`, `vpu_top_160.toml`, `vpu_top_inject.toml`, `vpu_top_160_inject.toml`), the hand-off bundles of releases 1.2, 1.3 and 1.4, the scan shift simulation and the own checks of each release, the stricter antenna deck with them, and the release bars on the grade and its ECO; `RECORD=--record` writes `runs/signoff.csv` |
+| `make signoff` | every level from a clean checkout to GDS: release 1.0, its ECO (1.1), the top's antenna stage (1.2), the 160 MHz grade (1.3), the injection ECO on the tops of 1.2 and 1.3 (1.4) and the compact derivative (1.5), the grade's and the derivative's sides beside the others once release 1.0's layouts are built; the sign-off command on the eleven configurations (`signoff/vpu_slice.toml`, `vpu_top.toml`, `vpu_slice_eco.toml`, `vpu_top_eco.toml`, `vpu_top_eco2.toml`, `vpu_slice_160.toml`, `vpu_top_160.toml`, `vpu_top_inject.toml`, `vpu_top_160_inject.toml`, `vpu_slice_compact.toml`, `vpu_top_compact.toml`), the hand-off bundles of releases 1.2 to 1.5, the scan shift simulation and the own checks of each release, the stricter antenna deck with them, and the release bars on the grade, its ECO and the derivative; `RECORD=--record` writes `runs/signoff.csv` |
+| `make slice-compact-<stage>`, `make top-compact-<stage>` | the compact derivative's layout stage by stage (`floorplan`, `place`, `cts`, `route`, `final`, `gds`, the slice's `abstract`, and the top's `routed` before its antenna stage) in `build/vpu_slice_compact/` and `build/vpu_top_compact/`; `make slice-compact-compare` gives the figures of a placed slice for the choice of macro arrangement |
+| `make own-checks-compact`, `make slice-compact-scan-shift top-compact-scan-shift`, `make handoff-compact`, `make top-compact-sdc-readback` | the derivative's own checks (those of release 1.4 with its own floorplan check, `make check-floorplan-compact`), the scan shift of both levels, its hand-off bundle in `build/vpu_top_compact/handoff/`, and its standalone SDC read back against its sign-off |
 | `make eco-src`, `make inject-synth`, `make inject-gds`, `make inject_160-gds` | release 1.4: the patch series applied to a copy in `build/eco/src`, the patched top synthesized, and the ECO stage (`patch`, `edit`, `repair`, `route`, `final`, `gds`, each also as `inject-<step>`) on release 1.2's and 1.3's routed tops, in `build/vpu_top/inject/` and `build/vpu_top_160/inject/` |
 | `make own-checks-inject`, `make own-checks-inject-160`, `make top-scan-shift-inject top160-scan-shift-inject`, `make handoff-inject handoff-160-inject` | release 1.4's own checks, scan shift and hand-off bundles on both ECO'd tops |
 | `make slice160-<stage>`, `make top160-<stage>` | the 160 MHz grade's layout stage by stage (`floorplan`, `place`, `cts`, `route`, `final`, `gds`, and the slice's `abstract`) from release 1.0's netlists, in `build/vpu_slice_160/` and `build/vpu_top_160/`; its sign-off configurations are `signoff/vpu_slice_160.toml` and `vpu_top_160.toml` |
