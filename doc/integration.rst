@@ -18,7 +18,9 @@ Release 1.5 is the block in a smaller outline, for chips that have less room
 for the vector unit. It has the function of release 1.4, per-slice injection
 included, at 140 MHz, and both levels are laid out afresh: the slice from
 release 1.0's netlist and the top from release 1.4's patched netlist (*regen-vpu
-specification*, section Compact derivative). ``make handoff-compact`` builds
+specification*, section Compact derivative). To take less area the slice
+starts at 65.5% utilization by design, where releases 1.0 to 1.4 start at the
+specification's 52%. ``make handoff-compact`` builds
 its bundle into ``build/vpu_top_compact/handoff``, with the files of section
 Hand-off views and this derivative's own pin and port tables.
 

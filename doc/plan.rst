@@ -1523,9 +1523,11 @@ north and south edges with their pins facing the logic, and no macro is
 rotated, so the SRAMs' Metal4 supply pins still cross the Metal5 straps.
 
 The slice's 294 signal pins stay on the south edge, west of lane B's
-scratchpad and its 10 µm keep-out. The segment now runs from x = 7.20 to
-241.44 µm (234.2 µm, against 349 µm in release 1.0), with 187 pins on Metal2 and
-107 on Metal4, each layer's pins at least two tracks (0.96 µm) apart.
+scratchpad and its 10 µm keep-out. The segment runs from the core's west edge
+at x = 6.72 µm to 241.52 µm, 234.80 µm against 349 µm in release 1.0, which
+gives 488 slots two tracks apart on the two upright layers. The placer puts
+the pins between x = 7.20 and 241.44 µm, 187 on Metal2 and 107 on Metal4, with
+each layer's pins at least two tracks (0.96 µm) apart.
 
 Power grid between the levels
 -----------------------------

@@ -573,8 +573,10 @@ keep their outlines and rebuild to their checksums. The derivative starts at 65.
 the specification's 52% that releases 1.0 to 1.4 keep, and its floorplan check holds it to its own figure (design
 review, R18).
 
-The layout was developed and judged on the working build (record `Compact derivative: floorplan and layout
-<../runs/compact_1.rst>`__). The slice keeps release 1.0's stacked macro arrangement: the checkpoint banks side by
+Release 1.5 is commit ``3026996`` (tag ``v1.5``). The layout was developed and judged on the working build (record
+`Compact derivative: floorplan and layout <../runs/compact_1.rst>`__) and released from a clean clone of the release
+commit itself, where ``make signoff`` rebuilt the nine DEFs of releases 1.0 to 1.4 to their checksums and the
+derivative's two to the working build's (record `Release 1.5 from a clean clone <../runs/release_7.rst>`__). The slice keeps release 1.0's stacked macro arrangement: the checkpoint banks side by
 side across the middle gave 5% more wire, an overflowing gcell edge and lane A's checkpoint nets 76% longer at
 placement. The top needed an antenna stage after routing, where sign-off's check in OpenROAD found two slice inputs
 over the ratio that the router's own check passed; it placed 2 diodes.

@@ -20,14 +20,16 @@ specification's 52%.
 
 ## Status
 
-**Release 1.5**, the compact derivative (`vpu_slice_compact`, `vpu_top_compact`), was laid out and signed off on the
-working build at commit `d064025` (run record [runs/compact_1.rst](runs/compact_1.rst)): **SIGNOFF PASS** at both
-levels, `signoff run --release` passed at both, and nothing is pending. Its own checks (`make own-checks-compact`)
-and the scan shift of both levels passed. The slice keeps release 1.0's stacked macro arrangement, which needed 5%
-less wire than the checkpoint banks side by side (record `compact_1`). The top has an antenna stage after routing,
-because sign-off's check marked two slice inputs that the router's own check passed. `make handoff-compact` builds
-its bundle, and the integration notes give its new outline and pin positions. The release run from a clean clone of
-the release commit is still to be recorded.
+**Release 1.5**, the compact derivative (`vpu_slice_compact`, `vpu_top_compact`), is commit `3026996` (tag `v1.5`).
+On a clean clone of that commit (run `release_7`, record [runs/release_7.rst](runs/release_7.rst)), `make signoff`
+rebuilt the nine DEFs of releases 1.0 to 1.4 to their checksums with the verdicts above and below, laid out the
+derivative as on the working build (slice `61bb2fff`, top `dd57d712`, run record [runs/compact_1.rst](runs/compact_1.rst)),
+and gave **SIGNOFF PASS** for both compact levels with every figure within the record. `signoff run --release`
+passed at both levels, and nothing of the derivative is pending. Its own checks (`make own-checks-compact`) and the
+scan shift of both levels passed. The slice keeps release 1.0's stacked macro arrangement, which needed 5% less wire
+than the checkpoint banks side by side. The top has an antenna stage after routing, because sign-off's check marked
+two slice inputs that the router's own check passed. `make handoff-compact` builds its bundle, and the integration
+notes give its new outline and pin positions. CI was rehearsed on a clean clone of `3026996` (50 passed, 0 failed).
 
 | release 1.5 target | limit | release 1.0 | release 1.4, 140 MHz | release 1.5 |
 |---|---|---|---|---|
@@ -46,9 +48,8 @@ the release commit is still to be recorded.
 | block interval, sustained workload | <= 263 cycles | 263 | 263 | 263 |
 | antenna (sign-off, stricter deck), DRC, LVS | clean | clean | clean | clean |
 
-Release 1.4's slices are release 1.1's. The figures of release 1.5 come from the sign-off runs of the working build
-(`signoff run --record`, rows in [runs/signoff.csv](runs/signoff.csv)) and from `make own-checks-compact` on the
-same layouts.
+Release 1.4's slices are release 1.1's. The figures of release 1.5 are those of `release_7`, which equal the working
+build's record in [runs/signoff.csv](runs/signoff.csv), and of `make own-checks-compact` on the same layouts.
 
 At 140 MHz release 1.4 (below) came before the derivative. Before it came release 1.2, commit `d840107` (tag `v1.2`). Release 1.0 (commit `cf16bb7`, tag `v1.0`)
 is signed off: **SIGNOFF PASS** for `vpu_slice` and `vpu_top`, and `signoff run --release` passed at both levels.
