@@ -692,6 +692,9 @@ Known weaknesses of release 1.5:
   relies on the antenna stage with OpenROAD's check after routing, as release 1.2 did.
 - The side-by-side arrangement of the slice was judged at placement and never routed, and the spine height was set
   once at 380 µm, so a denser spine was not tried.
+- The pin-edge check allows the south pins within 60 µm of the channel's centre, the window that the top's pin
+  script asks for. That window is centred 0.08 µm off the channel's centre, and the outermost pin stands 0.24 µm
+  inside the check's limit, so the check passes only because the pins lie on the 0.48 µm tracks.
 - DRC density is unchecked, as for every release, and the stricter antenna deck is not in CI.
 
 The derivative counted beside release 1.0, written by ``make size-table``:
