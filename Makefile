@@ -22,6 +22,8 @@ include flow/inject/rules.mk
 include flow/vpu_top_compact/rules.mk
 include flow/vpu_top_compact/antenna.mk
 include flow/vpu_top_compact/handoff.mk
+include flow/spare/rules.mk
+include flow/spare/handoff.mk
 include flow/antenna/pin_case.mk
 include scripts/antenna.mk
 include scripts/scan.mk
@@ -33,6 +35,7 @@ include scripts/floorplan_compare.mk
 include scripts/checks_160.mk
 include scripts/checks_inject.mk
 include scripts/checks_compact.mk
+include scripts/checks_spare.mk
 
 .PHONY: help bench bench-rules mutants model model-test ci signoff handoff reset-x layout-table size-table \
         size-table-cases lef-compare lef-compare-cases

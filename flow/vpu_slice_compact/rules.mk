@@ -13,6 +13,20 @@ SLICEC_LOGS := $(SLICEC_BUILD)/orfs/logs/ihp-sg13g2/vpu_slice/base
 SLICEC_REPORTS := $(SLICEC_BUILD)/orfs/reports/ihp-sg13g2/vpu_slice/base
 SLICEC_FINAL := $(SLICEC_BUILD)/final
 SLICEC_SDC := constraints/vpu_slice.sdc
+SLICEC_SIGNOFF ?= signoff/vpu_slice_compact.toml
+
+# spare cells
+# With SLICEC_SPARES=on the chains are stitched after the spares go in, and the floorplan check reads the database of
+# global placement from before them, kept in placed_base/ (plan, section "Spare cells").
+SLICEC_SPARES ?= off
+SLICEC_PLACED_BASE := $(SLICEC_BUILD)/placed_base
+ifeq ($(SLICEC_SPARES),on)
+SLICEC_FLOORPLAN_DEF := $(SLICEC_PLACED_BASE)/vpu_slice.def
+SLICEC_STITCH_LOG := $(SLICEC_LOGS)/3_3_spares.log
+else
+SLICEC_FLOORPLAN_DEF := $(SLICEC_BUILD)/placed/vpu_slice.def
+SLICEC_STITCH_LOG := $(SLICEC_LOGS)/3_3_place_gp.log
+endif
 
 SLICEC_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(SLICEC_FLOW)/config.mk) \
                 WORK_HOME=$(SLICEC_BUILD)/orfs SLICE_BUILD=$(SLICEC_BUILD) SLICE_MACRO_ARRANGEMENT=$(SLICEC_ARRANGEMENT) SYNTH_NETLIST_FILES=$(SLICE_NETLIST)
@@ -47,10 +61,22 @@ slice-compact-place: $(SLICEC_RESULTS)/3_place.odb
 
 $(SLICEC_STAMPS)/global_place: FORCE | $(SLICEC_RESULTS)/2_floorplan.odb
 	@$(call slice_stamp,$(SLICEC_RESULTS)/2_floorplan.odb $(SLICE_FLOW)/scan_stitch.tcl $(SLICE_FLOW)/pins.tcl \
-	    $(SLICE_FLOW)/config.mk $(SLICEC_FLOW)/config.mk flow/corner_rc.tcl)
+	    $(SLICE_FLOW)/config.mk $(SLICEC_FLOW)/config.mk flow/corner_rc.tcl \
+	    $(if $(filter on,$(SLICEC_SPARES)),$(SPARE_FILES) $(SPARE_REGIONS_SLICE)))
 
+ifeq ($(SLICEC_SPARES),on)
+$(SLICEC_RESULTS)/3_3_place_gp.odb: $(SLICEC_STAMPS)/global_place
+	$(SLICEC_ORFS) POST_GLOBAL_PLACE_TCL= do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	mkdir -p $(SLICEC_PLACED_BASE)
+	mv $@ $(SLICEC_PLACED_BASE)/3_3_place_gp.odb
+	SPARE_DB=$(SLICEC_PLACED_BASE)/3_3_place_gp.odb SPARE_DB_OUT=$@ SPARE_SDC=$(SLICEC_SDC) SPARE_LIBS="$(SLICE_SLOW_LIBS)" \
+	SPARE_CLUSTER=$(SPARE_CLUSTER) SPARE_REGIONS=$(SPARE_REGIONS_SLICE) SPARE_STITCH=$(SLICE_FLOW)/scan_stitch.tcl \
+	    $(LAYOUT_CMD) $(SPARE_FLOW)/spares.tcl > $(SLICEC_STITCH_LOG) 2>&1 || (tail -20 $(SLICEC_STITCH_LOG); exit 1)
+	grep -E 'FLW-020[49]' $(SLICEC_STITCH_LOG)
+else
 $(SLICEC_RESULTS)/3_3_place_gp.odb: $(SLICEC_STAMPS)/global_place
 	$(SLICEC_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+endif
 
 $(SLICEC_STAMPS)/place: FORCE | $(SLICEC_RESULTS)/3_3_place_gp.odb
 	@$(call slice_stamp,$(SLICEC_RESULTS)/3_3_place_gp.odb $(SLICE_FLOW)/place_repair.tcl $(SLICE_FLOW)/config.mk \
@@ -126,16 +152,17 @@ slice-compact-final-checks: $(SLICEC_FINAL)/vpu_slice.def
 	    $(foreach lef,$(SLICE_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach sram,$(SLICE_SRAMS),$(SLICE_SRAM_DIR)/lef/$(sram).lef),--lef $(lef))
 	python3 scripts/check_approved.py --approved $(SLICEC_BUILD)/cells/approved.txt $(SLICEC_FINAL)/vpu_slice.v $<
 
-slice-compact-routed-picture: doc/images/vpu_slice_compact_routed.png
+SLICEC_PICTURE ?= doc/images/vpu_slice_compact_routed.png
+slice-compact-routed-picture: $(SLICEC_PICTURE)
 
-doc/images/vpu_slice_compact_routed.png: $(SLICEC_FINAL)/vpu_slice.def $(SLICE_FLOW)/picture.tcl
+$(SLICEC_PICTURE): $(SLICEC_FINAL)/vpu_slice.def $(SLICE_FLOW)/picture.tcl
 	mkdir -p $(SLICEC_BUILD)/picture $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$(abspath $@) \
 	PICTURE_LEFS="$(SLICE_PLATFORM)/lef/sg13g2_tech.lef $(SLICE_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach sram,$(SLICE_SRAMS),$(SLICE_SRAM_DIR)/lef/$(sram).lef)" \
 	    openroad -no_init -exit $(SLICE_FLOW)/picture.tcl > $(SLICEC_BUILD)/picture/routed_picture.log 2>&1
 
 # placed DEF and netlist for the checks and the early sign-off run
-slice-compact-def: $(SLICEC_BUILD)/placed/vpu_slice.def
+slice-compact-def: $(SLICEC_BUILD)/placed/vpu_slice.def $(SLICEC_FLOORPLAN_DEF)
 
 $(SLICEC_STAMPS)/def: FORCE | $(SLICEC_RESULTS)/3_3_place_gp.odb
 	@$(call slice_stamp,$(SLICEC_RESULTS)/3_3_place_gp.odb $(SLICE_FLOW)/export.tcl)
@@ -145,19 +172,24 @@ $(SLICEC_BUILD)/placed/vpu_slice.def: $(SLICEC_STAMPS)/def
 	SLICE_DB=$(SLICEC_RESULTS)/3_3_place_gp.odb SLICE_DEF=$@ SLICE_VERILOG=$(@D)/vpu_slice.v $(LAYOUT_CMD) $(SLICE_FLOW)/export.tcl \
 	    > $(@D)/export.log 2>&1 || (tail -20 $(@D)/export.log; exit 1)
 
+$(SLICEC_PLACED_BASE)/vpu_slice.def: $(SLICEC_STAMPS)/def
+	mkdir -p $(@D)
+	SLICE_DB=$(SLICEC_PLACED_BASE)/3_3_place_gp.odb SLICE_DEF=$@ SLICE_VERILOG=$(@D)/vpu_slice.v $(LAYOUT_CMD) $(SLICE_FLOW)/export.tcl \
+	    > $(@D)/export.log 2>&1 || (tail -20 $(@D)/export.log; exit 1)
+
 # the placed slice: constraints, macros, supplies, the derivative's own floorplan targets (outline, starting
 # utilization, pin segment, keep-outs, layers; scripts/checks_compact.mk) and approved cells
-slice-compact-checks: $(SLICEC_BUILD)/placed/vpu_slice.def
+slice-compact-checks: $(SLICEC_BUILD)/placed/vpu_slice.def $(SLICEC_FLOORPLAN_DEF)
 	SLICE_DB=$(SLICEC_RESULTS)/3_3_place_gp.odb SLICE_SDC=$(SLICEC_SDC) SLICE_LIBS="$(SLICE_SLOW_LIBS)" \
 	    $(LAYOUT_CMD) $(SLICE_FLOW)/checks.tcl 2>&1 | tee $(SLICEC_BUILD)/placed/checks.log | grep -E '^(PASS|FAIL)'
 	! grep -q '^FAIL' $(SLICEC_BUILD)/placed/checks.log
-	$(COMPACT_FLOORPLAN) --def $(SLICEC_BUILD)/placed/vpu_slice.def
+	$(COMPACT_FLOORPLAN) --def $(SLICEC_FLOORPLAN_DEF)
 	python3 scripts/check_approved.py --approved $(SLICEC_BUILD)/cells/approved.txt \
 	    $(SLICEC_BUILD)/placed/vpu_slice.v $(SLICEC_BUILD)/placed/vpu_slice.def $(SLICEC_RESULTS)/3_3_place_gp.odb
 
 # constraints and taps before routing, by the sign-off command
 slice-compact-early: $(SLICEC_BUILD)/placed/vpu_slice.def
-	signoff run signoff/vpu_slice_compact.toml --early $(SLICEC_BUILD)/placed/vpu_slice.def --out $(SLICEC_BUILD)/early
+	signoff run $(SLICEC_SIGNOFF) --early $(SLICEC_BUILD)/placed/vpu_slice.def --out $(SLICEC_BUILD)/early
 
 # the subset that CI runs on every landing
 slice-compact-ci:

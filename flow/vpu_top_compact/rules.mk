@@ -11,6 +11,16 @@ TOPC_LOGS := $(TOPC_BUILD)/orfs/logs/ihp-sg13g2/vpu_top/base
 TOPC_FINAL := $(TOPC_BUILD)/final
 TOPC_ROUTED := $(TOPC_BUILD)/routed
 TOPC_SDC := constraints/vpu_top.sdc
+TOPC_SIGNOFF ?= signoff/vpu_top_compact.toml
+
+# spare cells, as for the slice (flow/vpu_slice_compact/rules.mk)
+TOPC_SPARES ?= off
+TOPC_PLACED_BASE := $(TOPC_BUILD)/placed_base
+ifeq ($(TOPC_SPARES),on)
+TOPC_STITCH_LOG := $(TOPC_LOGS)/3_3_spares.log
+else
+TOPC_STITCH_LOG := $(TOPC_LOGS)/3_3_place_gp.log
+endif
 TOPC_SLICE_VIEWS := $(SLICEC_VIEWS)
 TOPC_SLICE_GDS := $(SLICEC_FINAL)/vpu_slice.gds
 TOPC_SLICE_FILES := $(TOPC_SLICE_VIEWS)/vpu_slice.lef $(TOPC_SLICE_VIEWS)/vpu_slice_slow.lib \
@@ -51,11 +61,25 @@ top-compact-place: $(TOPC_RESULTS)/3_place.odb
 
 $(TOPC_STAMPS)/place: FORCE | $(TOPC_RESULTS)/2_floorplan.odb
 	@$(call top_stamp,$(TOPC_RESULTS)/2_floorplan.odb $(TOP_FLOW)/config.mk $(TOPC_FLOW)/config.mk flow/corner_rc.tcl \
-	    $(TOP_FLOW)/channels.tcl $(TOP_FLOW)/scan_stitch.tcl)
+	    $(TOP_FLOW)/channels.tcl $(TOP_FLOW)/scan_stitch.tcl \
+	    $(if $(filter on,$(TOPC_SPARES)),$(SPARE_FILES) $(SPARE_REGIONS_TOP)))
 
+ifeq ($(TOPC_SPARES),on)
+$(TOPC_RESULTS)/3_place.odb: $(TOPC_STAMPS)/place
+	$(TOPC_ORFS) POST_GLOBAL_PLACE_TCL= do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	mkdir -p $(TOPC_PLACED_BASE)
+	mv $(TOPC_RESULTS)/3_3_place_gp.odb $(TOPC_PLACED_BASE)/3_3_place_gp.odb
+	SPARE_DB=$(TOPC_PLACED_BASE)/3_3_place_gp.odb SPARE_DB_OUT=$(TOPC_RESULTS)/3_3_place_gp.odb SPARE_SDC=$(TOPC_SDC) \
+	SPARE_LIBS="$(TOPC_LIBS_slow)" SPARE_CLUSTER=$(SPARE_CLUSTER) SPARE_REGIONS=$(SPARE_REGIONS_TOP) \
+	SPARE_STITCH=$(TOP_FLOW)/scan_stitch.tcl \
+	    $(LAYOUT_CMD) $(SPARE_FLOW)/spares.tcl > $(TOPC_STITCH_LOG) 2>&1 || (tail -20 $(TOPC_STITCH_LOG); exit 1)
+	grep -E 'FLW-020[49]' $(TOPC_STITCH_LOG)
+	$(TOPC_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+else
 $(TOPC_RESULTS)/3_place.odb: $(TOPC_STAMPS)/place
 	$(TOPC_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp \
 	    do-3_place do-3_place.sdc
+endif
 
 top-compact-def: $(TOPC_BUILD)/placed/vpu_top.def
 
@@ -72,7 +96,7 @@ top-compact-timing: $(TOPC_RESULTS)/3_place.odb
 
 # constraints before routing, by the sign-off command
 top-compact-early: $(TOPC_BUILD)/placed/vpu_top.def
-	signoff run signoff/vpu_top_compact.toml --early $< --out $(TOPC_BUILD)/early
+	signoff run $(TOPC_SIGNOFF) --early $< --out $(TOPC_BUILD)/early
 
 # clock trees, then timing and hold repair at both corners
 top-compact-cts: $(TOPC_RESULTS)/4_cts.odb
@@ -134,8 +158,9 @@ top-compact-final-timing: $(TOPC_ANTENNA)/vpu_top.odb
 	    $(LAYOUT_CMD) $(TOP_FLOW)/routed_timing.tcl > $(TOPC_FINAL)/timing_$(corner).rpt 2>&1;)
 	grep -E '^(corner|wns|tns|worst slack|hold cells)' $(TOPC_FINAL)/timing_slow.rpt $(TOPC_FINAL)/timing_fast.rpt
 
-top-compact-routed-picture: doc/images/vpu_top_compact_routed.png
+TOPC_PICTURE ?= doc/images/vpu_top_compact_routed.png
+top-compact-routed-picture: $(TOPC_PICTURE)
 
-doc/images/vpu_top_compact_routed.png: $(TOPC_FINAL)/vpu_top.def
+$(TOPC_PICTURE): $(TOPC_FINAL)/vpu_top.def
 	mkdir -p $(@D)
 	klayout -zz -rd def_file=$< -rd lefs="$(TOPC_LEFS)" -rd png=$(abspath $@) -rd width=900 -r $(TOP_FLOW)/picture.py
