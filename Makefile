@@ -36,6 +36,7 @@ include scripts/checks_160.mk
 include scripts/checks_inject.mk
 include scripts/checks_compact.mk
 include scripts/checks_spare.mk
+include scripts/spare_cases.mk
 
 .PHONY: help bench bench-rules mutants model model-test ci signoff handoff reset-x layout-table size-table \
         size-table-cases lef-compare lef-compare-cases
@@ -113,8 +114,8 @@ ci:
 	bash scripts/ci.sh
 
 # every level from a clean checkout to GDS, release 1.0, its ECO (release 1.1), the top's antenna stage (release 1.2),
-# the 160 MHz grade (release 1.3), the injection ECO on the tops of releases 1.2 and 1.3 (release 1.4) and the compact
-# derivative (release 1.5), then the sign-off command on each layout, the hand-off views, the scan shift simulation
+# the 160 MHz grade (release 1.3), the injection ECO on the tops of releases 1.2 and 1.3 (release 1.4), the compact
+# derivative (release 1.5) and its spare base (release 1.6), then the sign-off command on each layout, the hand-off views, the scan shift simulation
 # and the project's own checks, and for the grade, its ECO and the derivative the sign-off command's release bars too
 # Release 1.0's slice and top are laid out first, because the grade and the derivative start from their netlists, and
 # the patched top is synthesized then too, because three sides take it. Then the 140 MHz releases, the grade and the
@@ -133,7 +134,9 @@ SIGNOFF_STEPS_160 := signoff-layout-slice-160 signoff-layout-top-160 signoff-run
     signoff-run-inject-160 signoff-handoff-inject-160 signoff-scan-inject-160 signoff-checks-inject-160 \
     signoff-release-inject-160
 SIGNOFF_STEPS_COMPACT := signoff-layout-slice-compact signoff-layout-top-compact signoff-run-slice-compact \
-    signoff-run-top-compact signoff-handoff-compact signoff-scan-compact signoff-checks-compact signoff-release-compact
+    signoff-run-top-compact signoff-handoff-compact signoff-scan-compact signoff-checks-compact signoff-release-compact \
+    signoff-layout-slice-spare signoff-layout-top-spare signoff-run-slice-spare signoff-run-top-spare \
+    signoff-handoff-spare signoff-scan-spare signoff-checks-spare signoff-release-spare
 .PHONY: signoff-prepare signoff-steps signoff-steps-160 signoff-steps-compact $(SIGNOFF_STEPS) $(SIGNOFF_STEPS_160) \
     $(SIGNOFF_STEPS_COMPACT)
 
@@ -304,6 +307,37 @@ signoff-release-compact: signoff-run-top-compact
 	@status=0; \
 	signoff run signoff/vpu_slice_compact.toml --release -j $(JOBS) --out $(BUILD)/vpu_slice_compact/signoff_release || status=1; \
 	signoff run signoff/vpu_top_compact.toml --release -j $(JOBS) --out $(BUILD)/vpu_top_compact/signoff_release || status=1; \
+	exit $$status
+
+# the spare base (release 1.6), after the compact derivative on the same side, since its frozen comparison and its
+# LEF comparison read release 1.5's layouts and hand-off
+signoff-layout-slice-spare:
+	$(STEP_MAKE) --stop slice-spare-gds slice-spare-abstract slice-spare-def
+
+signoff-layout-top-spare: signoff-layout-slice-spare
+	$(STEP_MAKE) --stop top-spare-gds
+
+signoff-run-slice-spare: signoff-layout-slice-spare signoff-layout-slice-compact
+	signoff run signoff/vpu_slice_spare.toml -j $(JOBS) $(RECORD) --out $(BUILD)/vpu_slice_spare/signoff
+
+signoff-run-top-spare: signoff-layout-top-spare signoff-run-slice-spare signoff-layout-top-compact
+	signoff run signoff/vpu_top_spare.toml -j $(JOBS) $(RECORD) --out $(BUILD)/vpu_top_spare/signoff
+
+signoff-handoff-spare: signoff-run-top-spare signoff-handoff-compact
+	$(STEP_MAKE) --stop handoff-spare
+	$(STEP_MAKE) --stop top-spare-sdc-readback
+	$(STEP_MAKE) --stop lef-compare-spare
+
+signoff-scan-spare: signoff-handoff-spare
+	$(STEP_MAKE) slice-spare-scan-shift top-spare-scan-shift
+
+signoff-checks-spare: signoff-run-top-spare
+	$(STEP_MAKE) own-checks-spare
+
+signoff-release-spare: signoff-run-top-spare
+	@status=0; \
+	signoff run signoff/vpu_slice_spare.toml --release -j $(JOBS) --out $(BUILD)/vpu_slice_spare/signoff_release || status=1; \
+	signoff run signoff/vpu_top_spare.toml --release -j $(JOBS) --out $(BUILD)/vpu_top_spare/signoff_release || status=1; \
 	exit $$status
 
 # everything that chip integration takes, in one folder with its manifest and checksums

@@ -26,7 +26,8 @@ fails() {
   ! "$@" > /dev/null 2>&1
 }
 
-jobs=${JOBS:-6}
+# The function runs are most of the time, and CI runs alone on the machine's 15 cores.
+jobs=${JOBS:-12}
 
 step "locked limits" signoff lock
 step "reference model" python3 -m pytest -q tests/test_model.py
@@ -68,6 +69,18 @@ step "compact top: channels, slice orientation and pin edges after placement" py
   --floorplan --def build/vpu_top_compact/placed/vpu_top.def --lef build/vpu_slice_compact/views/vpu_slice.lef
 step "compact top: early sign-off" make top-compact-early
 
+# the spare base: the compact slice placed again with its spare clusters, the floorplan check on its global
+# placement from before them, the spare check and the early sign-off run, then routed for its views, and its top
+# placed on them with its own clusters
+step "spare slice: global placement and spare clusters" make slice-spare-global-place
+step "spare slice: floorplan check before the spares, cell-list and constraint checks" make slice-spare-checks
+step "spare slice: spare check after placement" make spare-check-slice-placed
+step "spare slice: early sign-off" make slice-spare-early
+step "spare slice: layout and views" make slice-spare-abstract
+step "spare top: placement with spare clusters" make top-spare-def
+step "spare top: spare check after placement" make spare-check-top-placed
+step "spare top: early sign-off" make top-spare-early
+
 # testbench, coverage and mutants on the RTL
 step "slice: design, bench, coverage, mutants" \
   signoff run signoff/vpu_slice.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/slice_function
@@ -99,6 +112,7 @@ step "port flop check on its cases" make check-port-flops-cases
 step "floorplan comparison on its cases" make check-floorplan-cases
 step "compact floorplan checks on their cases, release 1.0's slice failing on utilization" make check-floorplan-compact-cases
 step "ECO exceptions check on its case" make check-inject-except-cases
+step "spare check on its cases" make check-spares-cases
 step "scan shift with an ECO's added flops on its cases" make scan-shift-inject-case
 step "flat timing judge fails on hold missed at the slow corner" fails python3 scripts/flat_timing.py judge \
   --work tests/cases/flat_hold_slow

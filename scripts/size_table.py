@@ -65,6 +65,7 @@ CATEGORIES = [
     ("fanout trees rebuilt by the ECO", r"eco_tree\d+", BUFFER),
     ("timing repair logic", r"remap\d+", COMBINATIONAL),
     ("electrical repair buffers", r"fanout\d+|max_cap\d+|load_slew\d+|max_length\d+|wire\d+", BUFFER),
+    ("spare cells", r"spare_\w+", r"sg13g2_(nand2_2|nor2_2|inv_2|buf_2|mux2_1|a21oi_2|xor2_1|sdfrbpq_1|tielo|tiehi)"),
     ("tie cells", None, r"sg13g2_tie(hi|lo)"),
     ("antenna diodes", r"ANTENNA_\d+|slice_antenna_\d+|flat_antenna_\d+", r"sg13g2_antennanp"),
     ("tap cells", r"TAP_\d+|PHY_\d+", r"sg13g2_\w*tap\w*"),
@@ -80,6 +81,7 @@ COLUMNS = [
     ("repair", {"timing repair buffers", "timing repair logic", "electrical repair buffers",
                 "fanout trees rebuilt by the ECO"}),
     ("ties", {"tie cells"}),
+    ("spares", {"spare cells"}),
     ("diodes", {"antenna diodes"}),
 ]
 

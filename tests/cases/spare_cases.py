@@ -1,0 +1,129 @@
+#!/usr/bin/env python3
+"""Write the spare check's bad cases from spare_good.def, one fault each. Run it again after editing the good case."""
+
+import re
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+GOOD = (HERE / "spare_good.def").read_text()
+SPARE = "spare_lane_c00"
+ROW = 3780
+
+
+def replace(text, old, new):
+    if text.count(old) != 1:
+        raise SystemExit(f"spare_good.def holds '{old}' {text.count(old)} times, expected once")
+    return text.replace(old, new)
+
+
+def shift(text, dx, dy, only=None):
+    """Move the components, all of them or those whose name starts with `only`."""
+    def moved(match):
+        if only and not match.group(2).startswith(only):
+            return match.group(0)
+        return f"{match.group(1)}( {int(match.group(3)) + dx} {int(match.group(4)) + dy} )"
+    return re.sub(r"^(    - (\S+) \S+ .*?\+ (?:PLACED|FIXED) )\( (-?\d+) (-?\d+) \)", moved, text, flags=re.M)
+
+
+def recount(text, name):
+    found = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}$", text, re.S | re.M)
+    count = sum(1 for statement in found.group(1).split(";") if statement.strip())
+    return text[:found.start()] + f"{name} {count} ;\n" + text[found.start(1):]
+
+
+def floating(text):
+    return replace(text, f" ( {SPARE}_nand2_1 B )", "")
+
+
+def loaded(text):
+    text = replace(text, " ( u_lane.add_1 B ) (", " (")
+    return replace(text, f"( {SPARE}_xor2 X ) +", f"( {SPARE}_xor2 X ) ( u_lane.add_1 B ) +")
+
+
+def q_logic(text):
+    text = replace(text, " ( u_lane.add_0 B ) (", " (")
+    return replace(text, f"( {SPARE}_flop Q ) ( hold_0 A )", f"( {SPARE}_flop Q ) ( hold_0 A ) ( u_lane.add_0 B )")
+
+
+def outside(text):
+    # Ten rows up puts the centroid above the lane's registers but still close to acc_q[2], so only the box fails.
+    return shift(text, 0, 10 * ROW, SPARE)
+
+
+def unapproved(text):
+    return replace(text, f"{SPARE}_aoi21 sg13g2_a21oi_2", f"{SPARE}_aoi21 sg13g2_a21oi_1")
+
+
+def keep_out(text):
+    return shift(text, 0, 24 * ROW, SPARE)
+
+
+def fanout(text):
+    moved = []
+    for net in ("low_1", "low_2"):
+        found = re.search(rf"(- {SPARE}_{net} \( {SPARE}_tielo_\d L_LO \))(.*?)( \+ USE)", text, re.S)
+        moved += re.findall(r"\( \S+ \S+ \)", found.group(2))
+        text = text[:found.end(1)] + found.group(3) + text[found.end(3):]
+    return replace(text, f"( {SPARE}_nor2_1 A ) + USE", f"( {SPARE}_nor2_1 A ) {' '.join(moved)} + USE")
+
+
+def unstitched(text):
+    # The insertion leaves each spare flop reading its own Q until the chains are stitched.
+    text = replace(text, f"( u_lane.add_0 A ) ( {SPARE}_flop SCD )", "( u_lane.add_0 A ) ( hold_0 A )")
+    return replace(text, f"( {SPARE}_flop Q ) ( hold_0 A )", f"( {SPARE}_flop Q ) ( {SPARE}_flop SCD )")
+
+
+def channel(text):
+    # The lane moves between two slices of a top, into the channel that they leave between them.
+    text = shift(text, 980000, 0)
+    text = replace(text, "DIEAREA ( 0 0 ) ( 480000 300000 ) ;", "DIEAREA ( 0 0 ) ( 2430000 961440 ) ;")
+    text = replace(text, "END COMPONENTS", "    - u_slice0 vpu_slice + FIXED ( 0 0 ) N ;\n"
+                   "    - u_slice1 vpu_slice + FIXED ( 1460000 0 ) N ;\nEND COMPONENTS")
+    return recount(text, "COMPONENTS")
+
+
+def unparsed(text):
+    return replace(text, f"( {SPARE}_nand2_0 A )", f"( {SPARE}_nand2_0 )")
+
+
+def unknown_region(text):
+    return text.replace(f"{SPARE}_", "spare_lanes_c00_")
+
+
+def no_spares(text):
+    for name in ("COMPONENTS", "NETS"):
+        found = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}$", text, re.S | re.M)
+        kept = []
+        for statement in found.group(1).split(";")[:-1]:
+            if not re.match(rf"\s*- {SPARE}_", statement):
+                kept.append(re.sub(rf"\s*\( {SPARE}_\S+ \S+ \)", "", statement))
+        text = text[:found.start(1)] + ";".join(kept) + ";\n" + text[found.end(1):]
+        text = recount(text, name)
+    return text
+
+
+CASES = {
+    "floating": ("a gate input left on no net", floating),
+    "loaded": ("the spare XOR's output drives a lane gate", loaded),
+    "q_logic": ("the spare flop's Q drives a lane gate besides the next scan input", q_logic),
+    "outside": ("the cluster ten rows above its lane's registers", outside),
+    "unapproved": ("the AOI at a drive that is not approved", unapproved),
+    "keep_out": ("the cluster in the SRAM's halo", keep_out),
+    "fanout": ("one low tie for every gate input", fanout),
+    "unstitched": ("the spare flop left out of the chain on its own Q", unstitched),
+    "channel": ("the lane between two slices", channel),
+    "unparsed": ("a net connection without its pin", unparsed),
+    "unknown_region": ("the cluster named for a region that the regions file does not hold", unknown_region),
+    "no_spares": ("the cluster taken out", no_spares),
+}
+
+
+def main():
+    body = GOOD.split("\n", 1)[1]
+    for name, (fault, edit) in CASES.items():
+        heading = f"# generated by tests/cases/spare_cases.py from spare_good.def: {fault}\n"
+        (HERE / f"spare_{name}.def").write_text(heading + edit(body))
+
+
+if __name__ == "__main__":
+    main()
