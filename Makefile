@@ -369,6 +369,10 @@ SIZE_RST_1_3 ?= doc/size_1_3.rst
 SIZE_SLICE_COMPACT_DEF ?= $(BUILD)/vpu_slice_compact/final/vpu_slice.def
 SIZE_TOP_COMPACT_DEF ?= $(BUILD)/vpu_top_compact/final/vpu_top.def
 SIZE_RST_1_5 ?= doc/size_1_5.rst
+# The spare base is counted beside release 1.5, from the same netlists.
+SIZE_SLICE_SPARE_DEF ?= $(BUILD)/vpu_slice_spare/final/vpu_slice.def
+SIZE_TOP_SPARE_DEF ?= $(BUILD)/vpu_top_spare/final/vpu_top.def
+SIZE_RST_1_6 ?= doc/size_1_6.rst
 size_eco_def = $(if $(filter file,$(origin $(1))),$(wildcard $($(1))),$($(1)))
 
 size-table: $(BUILD)/vpu_slice/final/vpu_slice.def $(BUILD)/vpu_top/final/vpu_top.def
@@ -392,6 +396,11 @@ size-table: $(BUILD)/vpu_slice/final/vpu_slice.def $(BUILD)/vpu_top/final/vpu_to
 	    --level vpu_top $(BUILD)/vpu_top/synth/vpu_top.v $(BUILD)/vpu_top/final/vpu_top.def \
 	    --eco vpu_slice $(SIZE_SLICE_COMPACT_DEF) --eco vpu_top $(SIZE_TOP_COMPACT_DEF) --eco-synth vpu_top $(BUILD)/eco/synth/vpu_top.v \
 	    $(foreach lef,$(SIZE_LEFS),--lef $(lef)) --rst $(SIZE_RST_1_5))
+	$(if $(call size_eco_def,SIZE_TOP_SPARE_DEF),python3 scripts/size_table.py --releases 1.5 1.6 \
+	    --level vpu_slice $(BUILD)/vpu_slice/synth/vpu_slice.v $(SIZE_SLICE_COMPACT_DEF) \
+	    --level vpu_top $(BUILD)/eco/synth/vpu_top.v $(SIZE_TOP_COMPACT_DEF) \
+	    --eco vpu_slice $(SIZE_SLICE_SPARE_DEF) --eco vpu_top $(SIZE_TOP_SPARE_DEF) \
+	    $(foreach lef,$(SIZE_LEFS),--lef $(lef)) --rst $(SIZE_RST_1_6))
 
 # the size table on its bad inputs, each of which must fail, and on the released layout of the ECO case
 SIZE_CASE_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef

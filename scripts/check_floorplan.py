@@ -368,12 +368,16 @@ def main():
     parser.add_argument("--utilization", nargs=2, type=float, metavar=("LOW", "HIGH"),
                         default=[bound * 100 for bound in UTILIZATION_RANGE],
                         help="placed utilization range in percent (default: release 1.0's)")
+    parser.add_argument("--chains-def",
+                        help="placed DEF whose scan chains are checked, where the chains are stitched after the "
+                             "database of --def (default: --def)")
     args = parser.parse_args()
 
     try:
         config = read_make_settings(args.config)
         keep_out = read_keep_out(args.rows)
         design = read_def(args.def_file)
+        chain_design = read_def(args.chains_def) if args.chains_def else design
         sizes = read_lef_sizes(args.lef)
         side, margin = floorplan_outline(args.floorplan, config)
         boxes = macro_boxes(design, sizes)
@@ -405,7 +409,7 @@ def main():
     run("keep-outs", check_keep_outs, design, boxes, keep_out)
     run("macro orientation", check_macros, design, boxes, core, arrangement)
     run("pin sides", check_pins, design, core, boxes, keep_out)
-    run("scan chains", check_chains, design, sizes)
+    run("scan chains", check_chains, chain_design, sizes)
     return 0 if all(results) else 1
 
 

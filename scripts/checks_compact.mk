@@ -32,7 +32,7 @@ COMPACT_FLOORPLAN = $(call compact_floorplan,flow/vpu_slice_compact/config.mk)
 check-floorplan-compact:
 	@status=0; \
 	echo "=== vpu_slice, placed"; \
-	$(COMPACT_FLOORPLAN) --def $(CHECK_SLICE_PLACED) || status=1; \
+	$(COMPACT_FLOORPLAN) --def $(CHECK_SLICE_PLACED) $(if $(CHECK_SLICE_CHAINS),--chains-def $(CHECK_SLICE_CHAINS)) || status=1; \
 	echo "=== vpu_top"; \
 	python3 scripts/check_channels.py --floorplan --def $(CHECK_TOP_DEF) --lef $(CHECK_SLICE_LEF) || status=1; \
 	exit $$status

@@ -1,7 +1,8 @@
 # scan shift and own checks of the spare base, included by the top Makefile after the compact derivative's checks
 
 # scan shift simulation through every chain with the spare flops
-# The spare levels stitch their chains in the spare stage, whose log carries the stitching messages.
+# The spare levels stitch their chains in the spare stage, whose log carries the stitching messages. The top's chains
+# are also held to the hand-off's chain description, which is new in this release.
 SPARE_SLICE_STITCH_LOG := build/vpu_slice_spare/orfs/logs/ihp-sg13g2/vpu_slice/base/3_3_spares.log
 SPARE_TOP_STITCH_LOG := build/vpu_top_spare/orfs/logs/ihp-sg13g2/vpu_top/base/3_3_spares.log
 
@@ -14,11 +15,11 @@ slice-spare-scan-shift:
 top-spare-scan-shift:
 	$(SCAN_SHIFT) --top vpu_top --netlist build/vpu_top_spare/final/vpu_top.v --netlist build/vpu_slice_spare/final/vpu_slice.v \
 	    --stitch-log vpu_top=$(SPARE_TOP_STITCH_LOG) --stitch-log vpu_slice=$(SPARE_SLICE_STITCH_LOG) \
-	    --out $(SCAN_BUILD)/vpu_top_spare
+	    --chains build/vpu_top_spare/handoff/vpu_top_scan_chains.txt --out $(SCAN_BUILD)/vpu_top_spare
 
 # layouts of the spare base, with their own sign-off runs and work folders
 # The floorplan check reads the slice's global placement from before the spares (placed_base/), since the outline
-# cannot take their area at that stage.
+# cannot take their area at that stage, and the chains from the database after them, where they are stitched.
 CHECK_SPARE := CHECK_SLICE_LEF=build/vpu_slice_spare/views/vpu_slice.lef \
     CHECK_SLICE_DEF=build/vpu_slice_spare/final/vpu_slice.def \
     CHECK_SLICE_NETLIST=build/vpu_slice_spare/final/vpu_slice.v \
@@ -26,6 +27,7 @@ CHECK_SPARE := CHECK_SLICE_LEF=build/vpu_slice_spare/views/vpu_slice.lef \
     CHECK_SLICE_SIGNOFF=build/vpu_slice_spare/signoff \
     CHECK_SLICE_CONFIG=signoff/vpu_slice_spare.toml \
     CHECK_SLICE_PLACED=build/vpu_slice_spare/placed_base/vpu_slice.def \
+    CHECK_SLICE_CHAINS=build/vpu_slice_spare/placed/vpu_slice.def \
     CHECK_TOP_DEF=build/vpu_top_spare/final/vpu_top.def \
     CHECK_TOP_NETLIST=build/vpu_top_spare/final/vpu_top.v \
     CHECK_TOP_DB=build/vpu_top_spare/antenna/vpu_top.odb \

@@ -33,14 +33,20 @@ puts $figures "corner $::env(FLAT_CORNER)"
 puts $figures "blocks [llength $blocks] $blocks"
 
 # annotation
-# The two-port SRAMs' outputs on port A, the write port, drive nets without loads, which need no parasitics.
+# The two-port SRAMs' outputs on port A, the write port, drive nets without loads, and the spare gates' outputs are
+# on no net at all, so neither needs parasitics. A name that cannot be found is counted.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated {}
 foreach line [split $annotation "\n"] {
   set name [string trim $line]
   if {$name eq "" || [string match "Found *" $name]} continue
-  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-  if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] > 1} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    lappend unannotated $name
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net]] > 1} {
     lappend unannotated $name
   }
 }

@@ -49,7 +49,7 @@ check-spares:
 
 # generated map of the spares in the documents, from the routed layouts of the checkout's build
 spare-map:
-	$(call spare_check,$(SPARE_SLICE_BUILD)/final/vpu_slice.def,$(SPARE_REGIONS_SLICE)) \
+	$(call spare_check,build/vpu_slice_spare/final/vpu_slice.def,$(SPARE_REGIONS_SLICE)) \
 	    --map doc/spare_map_slice.rst --run "$(DOC_RUN)"
-	$(call spare_check,$(SPARE_TOP_BUILD)/final/vpu_top.def,$(SPARE_REGIONS_TOP),$(SPARE_SLICE_BUILD)/views/vpu_slice.lef) \
+	$(call spare_check,build/vpu_top_spare/final/vpu_top.def,$(SPARE_REGIONS_TOP),build/vpu_slice_spare/views/vpu_slice.lef) \
 	    --map doc/spare_map_top.rst --run "$(DOC_RUN)"

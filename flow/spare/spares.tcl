@@ -181,7 +181,8 @@ proc is_free {point blocked} {
 }
 
 # Each region's cells are cut in turn along the longer side of their extent into as many groups as it has clusters,
-# and each cluster goes to the free cell nearest its group's centroid.
+# and each cluster goes to the free register nearest its group's centroid, so that it sits beside the region's own
+# registers even where a group is mostly wide logic such as a multiplier's array.
 proc split_groups {points count} {
     if {$count == 1} {
         return [list $points]
@@ -198,7 +199,20 @@ proc split_groups {points count} {
         [split_groups [lrange $sorted $cut end] [expr {$count - $first}]]
 }
 
-proc site_of {group blocked} {
+proc nearest_free {points x y blocked} {
+    set candidates [lmap point $points {
+        list [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}] $point
+    }]
+    foreach candidate [lsort -real -index 0 $candidates] {
+        set point [lindex $candidate 1]
+        if {[is_free $point $blocked]} {
+            return [lrange $point 0 1]
+        }
+    }
+    return {}
+}
+
+proc site_of {group region_registers blocked} {
     set count [llength $group]
     set x 0
     set y 0
@@ -208,16 +222,15 @@ proc site_of {group blocked} {
     }
     set x [expr {$x / $count}]
     set y [expr {$y / $count}]
-    set candidates [lmap point $group {
-        list [expr {hypot([lindex $point 0] - $x, [lindex $point 1] - $y)}] $point
+    set registers [lmap point $group {
+        if {![lindex $point 2]} continue
+        set point
     }]
-    foreach candidate [lsort -real -index 0 $candidates] {
-        set point [lindex $candidate 1]
-        if {[is_free $point $blocked]} {
-            return $point
-        }
+    set site [nearest_free $registers $x $y $blocked]
+    if {$site eq ""} {
+        set site [nearest_free $region_registers $x $y $blocked]
     }
-    return {}
+    return $site
 }
 
 # clock and scan enable of the nearest register
@@ -289,10 +302,14 @@ set untouched {}
 dict for {region entry} $regions {
     set points [lmap inst $cells($region) {
         lassign [centre $inst] x y
-        list $x $y
+        list $x $y [is_register $inst]
+    }]
+    set region_registers [lmap inst $registers($region) {
+        lassign [centre $inst] x y
+        list $x $y 1
     }]
     foreach group [split_groups $points [dict get $regions $region count]] {
-        set site [site_of $group $blocked]
+        set site [site_of $group $region_registers $blocked]
         if {$site eq ""} {
             utl::error FLW 206 "no free place for a cluster of region $region"
         }

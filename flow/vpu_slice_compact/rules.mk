@@ -17,14 +17,17 @@ SLICEC_SIGNOFF ?= signoff/vpu_slice_compact.toml
 
 # spare cells
 # With SLICEC_SPARES=on the chains are stitched after the spares go in, and the floorplan check reads the database of
-# global placement from before them, kept in placed_base/ (plan, section "Spare cells").
+# global placement from before them, kept in placed_base/, and the chains from the database after them (plan,
+# section "Spare cells").
 SLICEC_SPARES ?= off
 SLICEC_PLACED_BASE := $(SLICEC_BUILD)/placed_base
 ifeq ($(SLICEC_SPARES),on)
 SLICEC_FLOORPLAN_DEF := $(SLICEC_PLACED_BASE)/vpu_slice.def
+SLICEC_CHAINS_OPTION := --chains-def $(SLICEC_BUILD)/placed/vpu_slice.def
 SLICEC_STITCH_LOG := $(SLICEC_LOGS)/3_3_spares.log
 else
 SLICEC_FLOORPLAN_DEF := $(SLICEC_BUILD)/placed/vpu_slice.def
+SLICEC_CHAINS_OPTION :=
 SLICEC_STITCH_LOG := $(SLICEC_LOGS)/3_3_place_gp.log
 endif
 
@@ -183,7 +186,7 @@ slice-compact-checks: $(SLICEC_BUILD)/placed/vpu_slice.def $(SLICEC_FLOORPLAN_DE
 	SLICE_DB=$(SLICEC_RESULTS)/3_3_place_gp.odb SLICE_SDC=$(SLICEC_SDC) SLICE_LIBS="$(SLICE_SLOW_LIBS)" \
 	    $(LAYOUT_CMD) $(SLICE_FLOW)/checks.tcl 2>&1 | tee $(SLICEC_BUILD)/placed/checks.log | grep -E '^(PASS|FAIL)'
 	! grep -q '^FAIL' $(SLICEC_BUILD)/placed/checks.log
-	$(COMPACT_FLOORPLAN) --def $(SLICEC_FLOORPLAN_DEF)
+	$(COMPACT_FLOORPLAN) --def $(SLICEC_FLOORPLAN_DEF) $(SLICEC_CHAINS_OPTION)
 	python3 scripts/check_approved.py --approved $(SLICEC_BUILD)/cells/approved.txt \
 	    $(SLICEC_BUILD)/placed/vpu_slice.v $(SLICEC_BUILD)/placed/vpu_slice.def $(SLICEC_RESULTS)/3_3_place_gp.odb
 

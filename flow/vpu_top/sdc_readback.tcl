@@ -28,14 +28,20 @@ if {![dict exists $worst setup] || ![dict exists $worst hold]} {
   error "no setup or hold check was timed"
 }
 
-# Unannotated nets would time as ideal wires. A driver without loads, such as an unused slice output, needs none.
+# Unannotated nets would time as ideal wires. A driver without loads, such as an unused slice output, needs none,
+# and neither does an output on no net, such as a spare gate's. A name that cannot be found is counted.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated 0
 foreach line [split $annotation \n] {
   set name [string trim $line]
   if {$name eq "" || [string match "Found *" $name]} continue
-  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-  if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] > 1} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    incr unannotated
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net]] > 1} {
     incr unannotated
   }
 }
