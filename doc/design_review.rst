@@ -6,7 +6,9 @@ Before any design work the plan was reviewed in three independent passes, each
 given only the requirements, the plan and the kit's data. The passes worked
 concrete cases through the plan and reported only faults that they could show,
 and findings reported by more than one pass are merged. A second review of the
-corrected plan added the last three rows. Each fix below is part of *regen-vpu
+corrected plan added the last three rows. The plan's section on the spare base
+was reviewed in one further pass, given only the requirements and the plan,
+which added rows R21 to R24. Each fix below is part of *regen-vpu
 specification*, and each row names the testbench run, model or layout run that
 covers it.
 
@@ -275,3 +277,53 @@ three findings follow, and the section was corrected for each.
        macro placement keeps the columns whole track pitches apart.
      - ``make check-channels`` in ``make own-checks-compact``, and the
        84-site case of ``make check-floorplan-compact-cases``
+   * - R21
+     - Spares counted at global placement break the floorplan check, and the
+       outline cannot absorb them. Release 1.5's slice measured 69.3% there
+       against the check's range of 64 to 70%. The clusters add about 0.8
+       points, so a database that holds them reads over 70% on every build,
+       and the die is already at its limit of 925,000 µm². Spares that the
+       placer moves with only their tie, clock and chain nets drift out of
+       their regions.
+     - serious
+     - The plan gives the measured 69.3%. The spares are placed by script
+       after the global-placement database that the check reads and before
+       detailed placement, the clock tree and scan stitching, and the routed
+       figure is given as about 71.4%.
+     - the floorplan check on ``placed_base/`` in ``make slice-spare-checks``
+       (CI) and ``make own-checks-spare``, and ``make check-spares`` holding
+       each cluster to its region after routing
+   * - R22
+     - The spare flop's output drives the chain, but the plan required every
+       spare output unloaded. A spare check written to that rule fails on
+       every spare flop, and a stitcher that obeys it leaves the flops out of
+       the chains.
+     - serious
+     - Spare gates have tied inputs and unloaded outputs. The spare flop has
+       its data input and reset tied, its clock from the tree, its scan pins
+       from the chain, and its output drives only the next scan input. The
+       spare check holds exactly this.
+     - ``make check-spares``, and ``make check-spares-cases`` (a flop whose
+       output drives logic, a gate with a floating input)
+   * - R23
+     - The plan called the base a drop-in, but its chains are longer. About
+       170 spare flops join the top's five chains of 13,359 flops, so a chip
+       that keeps release 1.5's patterns loads every bit dozens of places
+       from its flop, and the flush test fails.
+     - serious
+     - The drop-in covers the outline, pins, pin order, abstract and grid.
+       The hand-off's chain description is new, and the integration notes
+       say that the chip's scan patterns must be generated again.
+     - ``make slice-spare-scan-shift`` and ``make top-spare-scan-shift``
+       through every chain, the latter against the hand-off's chain
+       description
+   * - R24
+     - The register file's clusters were sent to the south edge, where there
+       is only the channel. Clusters there would sit in the channel or in the
+       die margin about a millimetre from the register file, and its
+       ``axi_clk`` spare flops would need a tree branch down the channel.
+     - serious
+     - The register file's clusters sit among its cells at the spine's
+       centre, and their flops take ``axi_clk`` beside its AXI-domain
+       registers.
+     - the region rule of ``make check-spares`` and the spare map

@@ -11,6 +11,45 @@ and computed again from the same samples. The ports and registers are specified
 in *regen-vpu ports and registers*, and the design in *regen-vpu
 specification*.
 
+Spare base (release 1.6)
+========================
+
+Release 1.6 is release 1.5 laid out again with clusters of spare cells at both
+levels, so that a later fix of a few gates can be made in the metal and via
+layers alone (*regen-vpu specification*, section Spare cells). It is meant as
+the base that a chip tapes out. ``make handoff-spare`` builds its bundle into
+``build/vpu_top_spare/handoff``, with the files of section Hand-off views, a
+new chain description and the spare maps.
+
+What equals release 1.5:
+
+- The outline, every pin with its name, edge, layer, shape and order, the
+  abstract's shapes, the supply straps and layers, the function, ports and
+  registers, the clocks and modes and the port budgets. Sign-off's frozen
+  comparison holds the ports, pins, pin order and outline against release
+  1.5's final DEF at both levels, and ``make lef-compare-spare`` holds the
+  abstracts of both levels to release 1.5's shapes. A chip places release 1.6
+  where it placed release 1.5, and the outline and pin tables of release 1.5
+  below stand for it.
+
+What changes:
+
+- The scan chains. Every slice carries 37 spare flops and the top 24, so the
+  top's five chains hold 13,531 flops in place of 13,359, and the order within
+  each chain is new. ``vpu_top_scan_chains.txt`` in the bundle gives the
+  chains, and the chip's scan patterns must be generated again.
+- The cell count, cell area and power, by the spares and by the small
+  differences of a fresh placement (figures in the release history).
+- The timing views, which are those of the new layout.
+
+Each cluster holds two NAND2, two NOR2, two inverters, a buffer, a 2:1 mux, an
+AOI21, an XOR2 and one scan flop with reset, with its inputs tied. The spare
+maps list every cluster with its place, cells, tie nets, clock and chain.
+
+.. include:: spare_map_slice.rst
+
+.. include:: spare_map_top.rst
+
 Compact derivative (release 1.5)
 ================================
 

@@ -1578,3 +1578,237 @@ share, the channel width limit, the pin edges, the scan structure and the
 throughput goal are those of releases 1.0 and 1.4. The top's clock tree still
 reaches each slice's clock pin early by the slice's insertion delay. Power is
 recorded beside release 1.4's 205.34 mW, with no goal.
+
+Spare cells (metal-only ECO base)
+=================================
+
+Release 1.5 has no spare cells, so a fix found after its masks are made would
+need new base layers. Release 1.6 lays the compact derivative out again with
+clusters of spare cells at both levels, so that a later fix of a few gates can
+be made in the metal and via layers alone. Its levels are ``vpu_slice_spare``
+and ``vpu_top_spare``. They take release 1.5's netlists (release 1.0's
+synthesized slice and the patched top of ``make inject-synth``), its benches
+and its outlines, with no RTL change, and the top takes the spare slice's
+views. A metal-only functional change on this base comes as a release of its
+own, so the base must rebuild bit for bit from the checkout.
+
+The spares are a setting of the compact derivative's flow (``SLICEC_SPARES``
+and ``TOPC_SPARES``, ``flow/spare/rules.mk``). With it off, the derivative
+rebuilds to release 1.5's DEFs.
+
+Cluster
+-------
+
+A cluster holds one cell of each kind that a small fix is made of, all from
+the approved list (``flow/spare/cluster.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 15 35
+
+   * - cell
+     - count
+     - inputs
+     - use
+   * - ``sg13g2_nand2_2``
+     - 2
+     - 4
+     - gating, decoding
+   * - ``sg13g2_nor2_2``
+     - 2
+     - 4
+     - gating, decoding
+   * - ``sg13g2_inv_2``
+     - 2
+     - 2
+     - polarity
+   * - ``sg13g2_buf_2``
+     - 1
+     - 1
+     - a repeater on a longer new wire
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 3
+     - a hold or load path for a register bit
+   * - ``sg13g2_a21oi_2``
+     - 1
+     - 3
+     - set and clear terms
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 2
+     - compare, parity, toggle
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     -
+     - one new register bit, the design's own scan flop
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3, 1
+     -
+     - ties
+
+One cluster can carry one new register bit with a few gates of next-state
+logic, for example a sticky flag set by a NAND term and cleared through the
+mux, or a change of the logic in front of existing registers. The gates have
+19 inputs, and with the flop's data input that is 20 pins tied low. The
+Liberty fanout limit is 8, so the cluster has three low ties (8, 8 and 4 pins)
+and one high tie for the flop's reset. That is 15 cells in a row width of
+54.72 µm, 206.84 µm².
+
+Count and regions
+-----------------
+
+Each level gets one cluster for every 600 of its placed cells in release 1.5:
+
+* slice 22,396 / 600 = 37.3, so 37 clusters, 7,653 µm²,
+* top 14,104 / 600 = 23.5, so 24 clusters, 4,964 µm².
+
+The clusters follow the logic. The netlists are flat, so only the registers
+keep their modules' names. The spare script finds each region's registers by
+name (``flow/spare/vpu_slice.regions`` and ``vpu_top.regions``) and adds the
+gates in their fan-in, each gate to the first region that reaches it. Every
+region gets one cluster, and each further cluster goes to the region with the
+most cells per cluster (the Sainte-Laguë rule). The script stops if its shares
+differ from those written in the regions files, which are these:
+
+.. list-table:: Slice regions
+   :header-rows: 1
+   :widths: 24 46 15 15
+
+   * - region
+     - registers
+     - cells
+     - clusters
+   * - ``lane_a_mac``
+     - lane A's multipliers, accumulators and pipeline
+     - 7,582
+     - 14
+   * - ``lane_a_signature``
+     - lane A's signature register
+     - 376
+     - 1
+   * - ``lane_a_copy``
+     - lane A's copy engine
+     - 429
+     - 1
+   * - ``lane_b_mac``
+     - lane B's multipliers, accumulators and pipeline
+     - 8,775
+     - 17
+   * - ``lane_b_signature``
+     - lane B's signature register
+     - 313
+     - 1
+   * - ``lane_b_copy``
+     - lane B's copy engine
+     - 444
+     - 1
+   * - ``verdict``
+     - the verdict registers and the slice control
+     - 18
+     - 1
+   * - ``ports``
+     - the input registers at the pin segment
+     - 299
+     - 1
+
+.. list-table:: Top regions
+   :header-rows: 1
+   :widths: 24 46 15 15
+
+   * - region
+     - registers
+     - cells
+     - clusters
+   * - ``distributor``
+     - the sample distributor at the spine's west end
+     - 1,089
+     - 3
+   * - ``comparator``
+     - the comparator at the spine's centre
+     - 425
+     - 1
+   * - ``regfile``
+     - the register file and its AXI bridge at the spine's centre
+     - 1,101
+     - 3
+   * - ``result_fifo``
+     - the result FIFO towards the east end
+     - 5,784
+     - 17
+
+The coefficient tables and the four slice ports get no cluster at the top.
+Their logic is a few gates in front of each register, and a fix there can use
+the neighbouring comparator, distributor or FIFO clusters.
+
+Within a region, the script cuts the region's cells in turn along the longer
+side of their extent into as many groups as the region has clusters, and puts
+each cluster at the cell nearest its group's centroid. No cluster goes within
+15 µm of a macro (its 10 µm keep-out and room for legalization) or of the top's
+channel, so none lands in a keep-out, under an SRAM's halo or in the channel.
+The register file's clusters sit among its cells at the spine's centre (design
+review, R24).
+
+Electrical rules
+----------------
+
+Every gate input is tied low, and every gate output is left unconnected. The spare
+flop has its data input tied low and its reset tied inactive. Its clock is its
+region's clock port net (``clk``, or ``axi_clk`` where the nearest register of
+the region is in the AXI domain), ahead of any clock gate, so the tree builder
+takes it as an ordinary sink and a fix can use it without touching the tree.
+Its scan enable is that of its nearest register, and its scan input and output
+join its level's chains, so its output drives only the next scan input or the
+chain's scan-out buffer (design review, R22). The gates and ties are
+dont_touch. The flops are left free, since the tree builder stops at a
+dont_touch sink. A spare flop has no functional path, but its two scan hops
+are hold paths like any other and can take hold buffers.
+
+Order in the flow
+-----------------
+
+Release 1.5's slice measured 69.3% at global placement against the floorplan
+check's range of 64 to 70%, and the outline cannot grow, so the spares must not
+be counted there: 37 clusters would add 0.85 points. With the spares on, the
+flow runs global placement without its stitching hook, and keeps that database
+in ``placed_base/`` for the floorplan check. The spare stage
+(``flow/spare/spares.tcl``) then places the clusters and runs the level's
+released stitching script, so the chains are stitched with the spare flops in
+them. Resizing, detailed placement, the clock tree, timing repair and routing
+follow as in release 1.5 (design review, R21).
+
+The floorplan check reads ``placed_base/vpu_slice.def``, which measured 69.3%
+(622,546 µm²), and takes the scan chains from the database after the spare
+stage, where they are stitched. The database with the spares reads 70.1% and
+would fail the range.
+
+Chains with the spare flops
+---------------------------
+
+The slice's four chains grow from 560 or 561 flops to 570 each (2,280 flops).
+The top's four core chains carry 1,060 top flops each ahead of the slices'
+chains, where release 1.5 had 1,054 or 1,055, and its AXI chain 171 flops in
+place of 169. Two of the register file's three clusters sit beside its
+AXI-domain registers and take ``axi_clk``, and the third takes ``clk``. In
+all, the top's five chains grow by 4 × 37 + 24 = 172 flops, from 13,359 to
+13,531. The chip's scan patterns must be generated again (design review,
+R23).
+
+Budgets with the spares
+-----------------------
+
+The spares' cells count in the cell area, the hold-buffer share and power like
+any other cells, and every limit of the compact derivative stands. Routed, the
+slice was expected at about 71.4% against release 1.5's 70.6%, and the top's
+spine about 1% fuller. Power rises by the spare flops' clock pins and leakage,
+about 1%, with no goal. The layout met these (slice 71.4% routed, power 1.0%
+higher), and the measured figures are in the release history.
+
+What stays and what changes
+---------------------------
+
+The outline, pins and their order, macro places, power grid, the abstract's
+shapes, the function, clocks, modes and budgets equal release 1.5's. Sign-off's
+frozen comparison holds the ports, pins, pin order and outline against release
+1.5's final DEF at each level, and ``make lef-compare-spare`` holds the
+abstracts. The scan chains, the cell count and power change.

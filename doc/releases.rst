@@ -7,7 +7,8 @@ the core at 140 MHz (``clk`` 7.142 ns). Release 1.0 is the first signed-off layo
 levels, and release 1.2 changes only the top's antenna protection. Release 1.3 is the 160 MHz grade (``clk``
 6.250 ns) of the same RTL, laid out again from release 1.0's synthesized netlists. Release 1.4 adds per-slice fault injection as a functional ECO
 on the routed tops of releases 1.2 and 1.3. Release 1.5 is a compact derivative with release 1.4's function at
-140 MHz, laid out afresh at both levels in smaller outlines. The design is specified in
+140 MHz, laid out afresh at both levels in smaller outlines. Release 1.6 lays release 1.5 out again with spare-cell
+clusters at both levels, as a base for metal-only ECOs that a chip places where it placed release 1.5. The design is specified in
 *regen-vpu specification*, and what the chip must provide in *regen-vpu integration notes*.
 
 Release 1.0
@@ -742,3 +743,124 @@ Open and known weaknesses of releases 1.0 to 1.2
 - The release runs leave the kit's extra DRC rules out, as the sign-off command does above 10,000 cells; the whole
   runs of ``make signoff`` ran them and passed.
 - The protocol models are scaled down (see *regen-vpu specification*, section Protocol models).
+
+Release 1.6
+===========
+
+Release 1.6 is the compact derivative with spare cells, so that a fix of a few gates found after the masks are made
+can be made in the metal and via layers alone (*regen-vpu specification*, section Spare cells). Its levels,
+``vpu_slice_spare`` and ``vpu_top_spare``, take release 1.5's netlists, benches, outlines, pins, macro places and
+grid, and the compact flow with its spare setting on lays them out in ``build/vpu_slice_spare/`` and
+``build/vpu_top_spare/``. Each slice has 37 clusters and the top 24, one for every 600 placed cells of release 1.5,
+shared out among the regions by their cells, and each cluster sits beside its region's registers. With the setting
+off, the compact flow rebuilds release 1.5's DEFs (``61bb2fff`` and ``dd57d712``).
+
+Release 1.6 is the commit tagged ``v1.6``. The layout was developed and judged on the working build (record `Spare base <../runs/spare_1.rst>`__), where both levels gave SIGNOFF PASS and ``signoff run --release`` PASS with nothing pending. Sign-off's
+frozen comparison against release 1.5's final DEFs passed on the ports, pins, pin order and outline at both levels,
+and ``make lef-compare-spare`` found both abstracts equal in their shapes to release 1.5's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 1.5
+     - release 1.6
+     - from
+   * - spare clusters, slice and top (cells)
+     - one for every 600 placed cells
+     - none
+     - 37 (555 cells), 24 (360 cells)
+     - ``make check-spares``
+   * - placed cells, slice and top (spares among them)
+     - none
+     - 22,396 and 14,104
+     - 22,863 and 14,645
+     - size table
+   * - standard-cell area, slice and top
+     - none
+     - 341,363 and 378,776 µm²
+     - 348,443 and 385,643 µm²
+     - size table
+   * - utilization of the slice at global placement, before the spares
+     - 64 to 70%
+     - 69.3%
+     - 69.3% (70.1% with the spares)
+     - ``make slice-spare-checks``
+   * - routed utilization of the slice
+     - none
+     - 70.6%
+     - 71.4%
+     - sign-off ``placement``
+   * - setup, slice and top
+     - slack >= 0
+     - +0.857, +1.132 ns
+     - +0.811, +1.096 ns
+     - sign-off ``slack``
+   * - hold, slice and top
+     - slack >= 0
+     - +0.096, +0.095 ns
+     - +0.095, +0.080 ns
+     - sign-off ``slack``
+   * - flat timing with the four slices, func: setup; hold fast
+     - slack >= 0
+     - +0.857; +0.074 ns
+     - +0.811; +0.073 ns
+     - ``make own-checks-spare``
+   * - ``scan_en`` in capture: scan flops, SRAM enables
+     - slack >= 0
+     - +1.281, +1.163 ns
+     - +0.847, +0.718 ns
+     - ``make check-flat-capture``
+   * - power with the four slices, workload, typical
+     - no goal
+     - 203.36 mW (slice 42.47 mW)
+     - 205.37 mW (slice 42.88 mW)
+     - sign-off ``power``
+   * - wire length, slice and top
+     - none
+     - 943,430 and 1,275,685 µm
+     - 946,716 and 1,262,600 µm
+     - sign-off ``routing``
+   * - hold buffers, slice and top
+     - < 10% of cell area
+     - 4.05%, 0.80%
+     - 3.88%, 1.04%
+     - ``make check-hold-share``
+   * - static IR drop, slice and top (worse rail)
+     - 1.5% per level
+     - 0.111%, 0.274%
+     - 0.120%, 0.274%
+     - sign-off ``ir``, ``make check-ir-split``
+   * - scan chains: slice; top's four core chains and AXI chain
+     - every chain shifts
+     - 560 or 561; 3,294 to 3,299 and 169 (13,359 flops)
+     - 570; 3,340 and 171 (13,531 flops)
+     - ``make slice-spare-scan-shift top-spare-scan-shift``
+   * - block interval, sustained workload
+     - at most 263 cycles
+     - 263
+     - 263
+     - sign-off ``bench``
+   * - antenna (sign-off, stricter deck), DRC, LVS, approved cells
+     - clean
+     - clean
+     - clean
+     - sign-off; ``make check-antenna-deck check-approved``
+
+The spare cells count in the cell area, hold share and power like any other. The slice's routed utilization came out
+at the 71.4% that the plan expected, and power rose by 1.0% at the top and the slice alike. ``make handoff-spare``
+builds the bundle with the new chain description and the spare maps, and its standalone SDC files read back within
+0.5 ps of sign-off.
+
+.. include:: size_1_6.rst
+
+Known weaknesses of release 1.6:
+
+- The spare check finds clusters by name and holds a flop's clock to its region's clock port, not to a branch of
+  the tree, so the register file's own ``axi_clk`` branch is not checked as such.
+- The coefficient tables and the slice ports at the top have no cluster of their own, and the slice's port
+  registers have one, since the count follows the regions' cells.
+- A region is held to the box of its registers grown by 10 µm and to 40 µm from the nearest one, which a cluster in
+  a multiplier's array far from any register would fail even though it sits among the region's cells.
+- The stricter deck is not in CI, and DRC density is unchecked, as in release 1.5.

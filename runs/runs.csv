@@ -71,3 +71,5 @@ compact_1,2026-12-24,vpu_slice,placement,0.474,0.000,-0.583,1,,,,compact slice w
 compact_1,2026-12-24,vpu_slice,sign-off and release,0.857,0.000,0.096,0,0,341363,22396,compact slice stacked as release 1.0: 961.44 um die; 70.6% routed; SIGNOFF PASS and --release PASS; see compact_1.rst
 compact_1,2026-12-24,vpu_top,sign-off and release,1.132,0.000,0.095,0,0,378776,14104,compact top 2004.00 x 2358.72 um: antenna stage placed 2 diodes; SIGNOFF PASS and --release PASS; flat +0.857/+0.074 ns; see compact_1.rst
 release_7,2026-12-24,vpu_top,sign-off and release,1.132,0.000,0.095,0,0,378776,14104,make signoff on a clean clone of 3026996: eleven DEFs rebuilt; vpu_slice_compact and vpu_top_compact SIGNOFF PASS and --release PASS; releases 1.0 to 1.4 as release_6; see release_7.rst
+spare_1,2026-12-24,vpu_slice,sign-off and release,0.811,0.000,0.095,0,0,348443,22863,spare base: 37 clusters beside their regions' registers; 71.4% routed; frozen against release 1.5 passed; SIGNOFF PASS and --release PASS; see spare_1.rst
+spare_1,2026-12-24,vpu_top,sign-off and release,1.096,0.000,0.080,0,0,385643,14645,spare base: 24 clusters; chains 13531 flops; frozen against release 1.5 passed; SIGNOFF PASS; flat +0.811/+0.073 ns; see spare_1.rst

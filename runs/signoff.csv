@@ -55,6 +55,20 @@ vpu_slice_eco,setup_slack_ns,0.531949
 vpu_slice_eco,synth_cells,17730
 vpu_slice_eco,timed_endpoints,9530
 vpu_slice_eco,wire_length_um,1.0334e+06
+vpu_slice_spare,bench_block_cycles,263
+vpu_slice_spare,bench_cycles,6105
+vpu_slice_spare,cell_area_um2,348443
+vpu_slice_spare,core_area_um2,895860
+vpu_slice_spare,die_area_um2,924367
+vpu_slice_spare,excepted_endpoints,0
+vpu_slice_spare,exceptions,2
+vpu_slice_spare,hold_slack_ns,0.095337
+vpu_slice_spare,period_ns,7.142
+vpu_slice_spare,power_mw,42.8824
+vpu_slice_spare,setup_slack_ns,0.811229
+vpu_slice_spare,synth_cells,17730
+vpu_slice_spare,timed_endpoints,9604
+vpu_slice_spare,wire_length_um,946716
 vpu_top,bench_block_cycles,263
 vpu_top,bench_cycles,6105
 vpu_top,cell_area_um2,382347
@@ -160,3 +174,18 @@ vpu_top_inject,setup_slack_ns,0.538035
 vpu_top_inject,synth_cells,10161
 vpu_top_inject,timed_endpoints,19008
 vpu_top_inject,wire_length_um,1.32098e+06
+vpu_top_spare,bench_block_cycles,263
+vpu_top_spare,bench_cycles,6105
+vpu_top_spare,cell_area_um2,385643
+vpu_top_spare,core_area_um2,4.30517e+06
+vpu_top_spare,die_area_um2,4.72687e+06
+vpu_top_spare,excepted_endpoints,8
+vpu_top_spare,exceptions,8
+vpu_top_spare,hold_slack_ns,0.080405
+vpu_top_spare,max_delays_ns,7.142
+vpu_top_spare,period_ns,7.142
+vpu_top_spare,power_mw,205.367
+vpu_top_spare,setup_slack_ns,1.09621
+vpu_top_spare,synth_cells,10161
+vpu_top_spare,timed_endpoints,19056
+vpu_top_spare,wire_length_um,1.2626e+06

@@ -14,13 +14,47 @@ is a patch series in [eco/](eco/), and [flow/inject/](flow/inject/) carries it i
 cell moved. Release 1.5 is a compact derivative with release 1.4's function at 140 MHz, laid out afresh at both
 levels in smaller squares: a 961.44 µm slice (924,367 µm², 20% under release 1.0) and a 2,004.00 × 2,358.72 µm top
 (4,726,875 µm², 16% under). It starts at 65.5% utilization by design, where releases 1.0 to 1.4 start at the
-specification's 52%.
+specification's 52%. Release 1.6 lays release 1.5 out again with 37 spare-cell clusters in each slice and 24 at the
+top, within release 1.5's outlines and pins, as the base for metal-only ECOs (see
+[flow/spare/](flow/spare/)).
 
-<img src="doc/images/vpu_top_compact_routed.png" width="320" alt="vpu_top of the compact derivative, routed: four compact slices about the spine">
+<img src="doc/images/vpu_top_spare_routed.png" width="320" alt="vpu_top of the spare base, routed: four slices about the spine, in release 1.5's outline">
 
 ## Status
 
-**Release 1.5**, the compact derivative (`vpu_slice_compact`, `vpu_top_compact`), is commit `3026996` (tag `v1.5`).
+**Release 1.6**, the spare base (`vpu_slice_spare`, `vpu_top_spare`), is the commit tagged `v1.6`. On the working build
+(record [runs/spare_1.rst](runs/spare_1.rst)) both levels gave **SIGNOFF PASS** and `signoff run --release` PASS,
+with nothing pending. Sign-off's frozen comparison against release 1.5's final DEFs passed on ports, pins, pin order
+and outline, and `make lef-compare-spare` found both abstracts equal in shape to release 1.5's, so a chip places
+release 1.6 where it placed release 1.5. The scan chains are longer by 172 spare flops (13,531 at the top), so the
+chip's scan patterns must be generated again. The spare check (`make check-spares`), the own checks
+(`make own-checks-spare`) and the scan shift through every chain of both levels passed. With the spare setting off,
+the compact flow rebuilds release 1.5's DEFs. `make handoff-spare` builds the bundle. Known weaknesses are listed in
+[doc/releases.rst](doc/releases.rst).
+
+| release 1.6 target | limit | release 1.5 | release 1.6 |
+|---|---|---|---|
+| spare clusters, slice and top | one for every 600 placed cells | none | 37 and 24 (15 cells each) |
+| placed cells, slice and top | none | 22,396 and 14,104 | 22,863 and 14,645 |
+| standard-cell area, slice and top | none | 341,363 and 378,776 µm² | 348,443 and 385,643 µm² |
+| slice utilization at global placement (before the spares), routed | 64 to 70% at placement | 69.3%, 70.6% | 69.3%, 71.4% |
+| setup, slice and top | slack >= 0 | +0.857, +1.132 ns | +0.811, +1.096 ns |
+| hold, slice and top | slack >= 0 | +0.096, +0.095 ns | +0.095, +0.080 ns |
+| flat timing with the four slices, setup and hold | slack >= 0 | +0.857, +0.074 ns | +0.811, +0.073 ns |
+| power with the four slices, workload, typical | no goal | 203.36 mW | 205.37 mW |
+| wire length, slice and top | none | 943,430 and 1,275,685 µm | 946,716 and 1,262,600 µm |
+| hold buffers, slice and top | < 10% of cell area | 4.05%, 0.80% | 3.88%, 1.04% |
+| static IR drop, slice and top (worse rail) | 1.5% per level | 0.111%, 0.274% | 0.120%, 0.274% |
+| scan flops on the top's five chains | every chain shifts | 13,359 | 13,531 |
+| outline, pins, pin order, abstract shapes | equal to release 1.5 | | equal |
+| antenna (sign-off, stricter deck), DRC, LVS | clean | clean | clean |
+
+The figures of release 1.6 are those of the working build's sign-off runs recorded in
+[runs/signoff.csv](runs/signoff.csv) and of `make own-checks-spare` on the same layouts.
+
+**Release 1.5**, the compact derivative, came before it.
+
+Release 1.5 (`vpu_slice_compact`, `vpu_top_compact`) is commit `3026996` (tag `v1.5`).
 On a clean clone of that commit (run `release_7`, record [runs/release_7.rst](runs/release_7.rst)), `make signoff`
 rebuilt the nine DEFs of releases 1.0 to 1.4 to their checksums with the verdicts above and below, laid out the
 derivative as on the working build (slice `61bb2fff`, top `dd57d712`, run record [runs/compact_1.rst](runs/compact_1.rst)),
@@ -113,7 +147,7 @@ its goal tables, what is closed and open, and the known weaknesses, is in
 
 | document | contents |
 |---|---|
-| [doc/plan.rst](doc/plan.rst) | the specification: operation, pipeline, verdict, resets, floorplan, clocking, budgets, the 160 MHz grade, per-slice injection and the compact derivative |
+| [doc/plan.rst](doc/plan.rst) | the specification: operation, pipeline, verdict, resets, floorplan, clocking, budgets, the 160 MHz grade, per-slice injection, the compact derivative and the spare base |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, and the outcome wherever requests meet on one resource |
 | [doc/integration.rst](doc/integration.rst) | what the chip must provide, and the hand-off views |
 | [doc/design_review.rst](doc/design_review.rst) | the review table, with the test or run that covers each case |
@@ -126,18 +160,20 @@ its goal tables, what is closed and open, and the known weaknesses, is in
 The project needs the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys,
 Verilator, KLayout, Python 3 with pytest, the four tools named in [tools/](tools/README.rst), and the installed
 sign-off command `signoff`, which judges every level. Built files go to `build/`. CI leaves the stricter antenna
-deck (9 minutes on the top) to `make signoff`. For the grade, CI runs the slice through global placement with its checks and early sign-off run, then routes it for its views and places the top on them for the early run of the grade's top constraints; the grade's routing of the top, its whole sign-off runs, flat timing, SRAM lead, scan shift and hand-off are left to `make signoff`. CI does the same for the compact derivative, with the derivative's floorplan check on the placed slice and its cases (release 1.0's slice must fail on utilization), and a check of the compact top's channels, slice orientation and pin edges after placement.
+deck (9 minutes on the top) to `make signoff`. For the grade, CI runs the slice through global placement with its checks and early sign-off run, then routes it for its views and places the top on them for the early run of the grade's top constraints; the grade's routing of the top, its whole sign-off runs, flat timing, SRAM lead, scan shift and hand-off are left to `make signoff`. CI does the same for the compact derivative, with the derivative's floorplan check on the placed slice and its cases (release 1.0's slice must fail on utilization), and a check of the compact top's channels, slice orientation and pin edges after placement. For the spare base, CI places the spare slice with its clusters, runs the floorplan check on its global placement from before the spares, the spare check and the early run, routes it for its views, and places the spare top with its clusters for the spare check and early run; the spare check must fail on each of its cases.
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks of every landing (the test command): bench and mutants at both levels, the patched bench of release 1.4 at both clocks, the slice through global placement with its checks, the equivalence proof and the early sign-off run, the top on the slice's views, and the same for the grade and the compact derivative |
+| `make ci` | the checks of every landing (the test command): bench and mutants at both levels, the patched bench of release 1.4 at both clocks, the slice through global placement with its checks, the equivalence proof and the early sign-off run, the top on the slice's views, and the same for the grade, the compact derivative and the spare base |
 | `make bench` | the testbench on the RTL, at both levels |
 | `make reset-x` | the four-state test that no control output is unknown after reset |
 | `make bench-rules` | the bench's twelve runs on the RTL with the internal rules bound |
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
-| `make signoff` | every level from a clean checkout to GDS: release 1.0, its ECO (1.1), the top's antenna stage (1.2), the 160 MHz grade (1.3), the injection ECO on the tops of 1.2 and 1.3 (1.4) and the compact derivative (1.5), the grade's and the derivative's sides beside the others once release 1.0's layouts are built; the sign-off command on the eleven configurations (`signoff/vpu_slice.toml`, `vpu_top.toml`, `vpu_slice_eco.toml`, `vpu_top_eco.toml`, `vpu_top_eco2.toml`, `vpu_slice_160.toml`, `vpu_top_160.toml`, `vpu_top_inject.toml`, `vpu_top_160_inject.toml`, `vpu_slice_compact.toml`, `vpu_top_compact.toml`), the hand-off bundles of releases 1.2 to 1.5, the scan shift simulation and the own checks of each release, the stricter antenna deck with them, and the release bars on the grade, its ECO and the derivative; `RECORD=--record` writes `runs/signoff.csv` |
+| `make signoff` | every level from a clean checkout to GDS: release 1.0, its ECO (1.1), the top's antenna stage (1.2), the 160 MHz grade (1.3), the injection ECO on the tops of 1.2 and 1.3 (1.4), the compact derivative (1.5) and its spare base (1.6), the grade's and the derivative's sides beside the others once release 1.0's layouts are built, the spare base after the derivative on its side; the sign-off command on the thirteen configurations (`signoff/vpu_slice.toml`, `vpu_top.toml`, `vpu_slice_eco.toml`, `vpu_top_eco.toml`, `vpu_top_eco2.toml`, `vpu_slice_160.toml`, `vpu_top_160.toml`, `vpu_top_inject.toml`, `vpu_top_160_inject.toml`, `vpu_slice_compact.toml`, `vpu_top_compact.toml`, `vpu_slice_spare.toml`, `vpu_top_spare.toml`), the hand-off bundles of releases 1.2 to 1.6, the scan shift simulation and the own checks of each release, the stricter antenna deck with them, and the release bars on the grade, its ECO, the derivative and the spare base; `RECORD=--record` writes `runs/signoff.csv` |
 | `make slice-compact-<stage>`, `make top-compact-<stage>` | the compact derivative's layout stage by stage (`floorplan`, `place`, `cts`, `route`, `final`, `gds`, the slice's `abstract`, and the top's `routed` before its antenna stage) in `build/vpu_slice_compact/` and `build/vpu_top_compact/`; `make slice-compact-compare` gives the figures of a placed slice for the choice of macro arrangement |
 | `make own-checks-compact`, `make slice-compact-scan-shift top-compact-scan-shift`, `make handoff-compact`, `make top-compact-sdc-readback` | the derivative's own checks (those of release 1.4 with its own floorplan check, `make check-floorplan-compact`), the scan shift of both levels, its hand-off bundle in `build/vpu_top_compact/handoff/`, and its standalone SDC read back against its sign-off |
+| `make slice-spare-<stage>`, `make top-spare-<stage>` | the spare base: the compact derivative's stages with the spare setting on (`SLICEC_SPARES=on`, `TOPC_SPARES=on`), in `build/vpu_slice_spare/` and `build/vpu_top_spare/`; global placement runs without stitching, and `flow/spare/spares.tcl` then places the clusters and stitches the chains |
+| `make check-spares`, `make check-spares-cases`, `make spare-map`, `make own-checks-spare`, `make slice-spare-scan-shift top-spare-scan-shift`, `make handoff-spare`, `make top-spare-sdc-readback`, `make lef-compare-spare` | the spare check on both routed levels and on its cases, the generated spare maps `doc/spare_map_*.rst`, the release's own checks and scan shift, its hand-off bundle in `build/vpu_top_spare/handoff/`, its SDC read-back, and its abstracts against release 1.5's |
 | `make eco-src`, `make inject-synth`, `make inject-gds`, `make inject_160-gds` | release 1.4: the patch series applied to a copy in `build/eco/src`, the patched top synthesized, and the ECO stage (`patch`, `edit`, `repair`, `route`, `final`, `gds`, each also as `inject-<step>`) on release 1.2's and 1.3's routed tops, in `build/vpu_top/inject/` and `build/vpu_top_160/inject/` |
 | `make own-checks-inject`, `make own-checks-inject-160`, `make top-scan-shift-inject top160-scan-shift-inject`, `make handoff-inject handoff-160-inject` | release 1.4's own checks, scan shift and hand-off bundles on both ECO'd tops |
 | `make slice160-<stage>`, `make top160-<stage>` | the 160 MHz grade's layout stage by stage (`floorplan`, `place`, `cts`, `route`, `final`, `gds`, and the slice's `abstract`) from release 1.0's netlists, in `build/vpu_slice_160/` and `build/vpu_top_160/`; its sign-off configurations are `signoff/vpu_slice_160.toml` and `vpu_top_160.toml` |
