@@ -755,7 +755,10 @@ grid, and the compact flow with its spare setting on lays them out in ``build/vp
 shared out among the regions by their cells, and each cluster sits beside its region's registers. With the setting
 off, the compact flow rebuilds release 1.5's DEFs (``61bb2fff`` and ``dd57d712``).
 
-Release 1.6 is the commit tagged ``v1.6``. The layout was developed and judged on the working build (record `Spare base <../runs/spare_1.rst>`__), where both levels gave SIGNOFF PASS and ``signoff run --release`` PASS with nothing pending. Sign-off's
+Release 1.6 is commit ``1d80751`` (tag ``v1.6``). The layout was developed and judged on the working build (record `Spare base <../runs/spare_1.rst>`__), where both levels gave SIGNOFF PASS and ``signoff run --release`` PASS with nothing pending, and released from a
+clean clone of the release commit itself, where ``make signoff`` rebuilt the eleven DEFs of releases 1.0 to 1.5 to
+their checksums and the spare base's two to the working build's, with the same verdicts (record `Release 1.6 from a
+clean clone <../runs/release_8.rst>`__). Sign-off's
 frozen comparison against release 1.5's final DEFs passed on the ports, pins, pin order and outline at both levels,
 and ``make lef-compare-spare`` found both abstracts equal in their shapes to release 1.5's.
 
@@ -863,4 +866,9 @@ Known weaknesses of release 1.6:
   registers have one, since the count follows the regions' cells.
 - A region is held to the box of its registers grown by 10 µm and to 40 µm from the nearest one, which a cluster in
   a multiplier's array far from any register would fail even though it sits among the region's cells.
+- A register whose name matches the patterns of two regions goes to the first in the spare script and may count
+  for both in the spare check, and Tcl's pattern match reads a bracket as a character class where the check does
+  not. Neither occurs with the regions files as they stand.
+- The spare check reads a scan mux or lockup latch in a chain as logic and fails on it, and it does not check the
+  polarity of the ties or the inversions along a scan hop.
 - The stricter deck is not in CI, and DRC density is unchecked, as in release 1.5.

@@ -22,9 +22,11 @@ top, within release 1.5's outlines and pins, as the base for metal-only ECOs (se
 
 ## Status
 
-**Release 1.6**, the spare base (`vpu_slice_spare`, `vpu_top_spare`), is the commit tagged `v1.6`. On the working build
-(record [runs/spare_1.rst](runs/spare_1.rst)) both levels gave **SIGNOFF PASS** and `signoff run --release` PASS,
-with nothing pending. Sign-off's frozen comparison against release 1.5's final DEFs passed on ports, pins, pin order
+**Release 1.6**, the spare base (`vpu_slice_spare`, `vpu_top_spare`), is commit `1d80751` (tag `v1.6`). On a clean clone of that commit
+(run `release_8`, record [runs/release_8.rst](runs/release_8.rst)), `make signoff` rebuilt the eleven DEFs of
+releases 1.0 to 1.5 to their checksums with their verdicts, laid out the spare base as on the working build (slice
+`3dd55a7f`, top `3c984a99`, record [runs/spare_1.rst](runs/spare_1.rst)), and gave **SIGNOFF PASS** and
+`signoff run --release` PASS at both spare levels, with nothing pending. Sign-off's frozen comparison against release 1.5's final DEFs passed on ports, pins, pin order
 and outline, and `make lef-compare-spare` found both abstracts equal in shape to release 1.5's, so a chip places
 release 1.6 where it placed release 1.5. The scan chains are longer by 172 spare flops (13,531 at the top), so the
 chip's scan patterns must be generated again. The spare check (`make check-spares`), the own checks
@@ -49,8 +51,9 @@ the compact flow rebuilds release 1.5's DEFs. `make handoff-spare` builds the bu
 | outline, pins, pin order, abstract shapes | equal to release 1.5 | | equal |
 | antenna (sign-off, stricter deck), DRC, LVS | clean | clean | clean |
 
-The figures of release 1.6 are those of the working build's sign-off runs recorded in
-[runs/signoff.csv](runs/signoff.csv) and of `make own-checks-spare` on the same layouts.
+The figures of release 1.6 are those of `release_8`, which equal the working build's record in
+[runs/signoff.csv](runs/signoff.csv), and of `make own-checks-spare` on the same layouts. CI was rehearsed on a
+clean clone of `1d80751` (59 passed, 0 failed).
 
 **Release 1.5**, the compact derivative, came before it.
 
