@@ -141,6 +141,11 @@ specification*, section RTL freeze). ``make handoff`` builds the bundle for chip
      - 4
      - 2
      -
+   * - antenna diodes
+     - from the checks
+     -
+     - 1,165
+     -
    * - power, sustained workload, typical corner
      -
      - 43.1 mW
@@ -150,6 +155,11 @@ specification*, section RTL freeze). ``make handoff`` builds the bundle for chip
 The whole block has 80,739 synthesized instances with 18 SRAMs, and 105,785 placed in release 1.0 and 97,532 in
 release 1.1. Synthesis met the estimate of 85,000; the layout adds repair and hold buffers, tie cells, clock trees
 and antenna diodes, and section Size of *regen-vpu specification* gives the counts of both releases by level and unit.
+
+``make slice-place`` and ``make top-place`` take a level through placement, and ``make signoff`` takes both to GDS and
+judges them by ``signoff/vpu_slice.toml`` and ``signoff/vpu_top.toml``. ``make top-ir-ends`` gives the top's drop fed
+at the strap ends, ``make top-crossing-slack`` the slack between its two clocks, and ``make top-sdc-readback`` reads
+each corner's standalone SDC back against sign-off.
 
 Release 1.1
 ===========
@@ -244,6 +254,10 @@ record `Whole sign-off with the timing-view check <../runs/signoff_4.rst>`__) re
 views; ``signoff run --release`` on the ECO configurations then failed on the open goals (and, at the top, ``levels``),
 with every other item passed. Later commits change comments and documents only.
 
+``make slice-eco`` and ``make top-eco`` run the ECO of a level on its released routed layout (``flow/eco/``), with its
+database, DEF, netlist and GDS in ``build/LEVEL/eco/``, and ``signoff/vpu_slice_eco.toml`` and
+``signoff/vpu_top_eco.toml`` judge them.
+
 Release 1.2
 ===========
 
@@ -261,7 +275,9 @@ releases 1.1 and 1.2, each on its pending goals alone, with every figure within 
 `runs/signoff.csv <../runs/signoff.csv>`__. The scan shift simulation passed on every chain and the own checks of all three
 releases passed, the stricter deck with them. ``make handoff`` builds the bundle from release 1.2, and its standalone
 SDC files read back within 0.4 ps of sign-off. ``signoff run --release`` on release 1.2 fails on ``levels`` and the power
-goal and passes every other item, DRC, LVS and antenna included. The figures below come from ``release_4``.
+goal and passes every other item, DRC, LVS and antenna included. The figures below come from ``release_4``. The
+slice is release 1.1's, so the slice's figures are release 1.1's (setup +0.532 ns, hold +0.037 ns at the 7.142 ns
+clock).
 
 .. list-table::
    :header-rows: 1
@@ -311,11 +327,25 @@ goal and passes every other item, DRC, LVS and antenna included. The figures bel
      - nothing; ratio up to 220
      - pass; no marker
      - met
+   * - outline, port budgets, block interval, static IR drop, hold buffers, DRC (kit deck with extra rules) and LVS
+     - met
+     - as release 1.0
+     - outline equal (frozen check), 263 cycles, the others met
+     - met
 
 The top's power goal is missed by 2.3 mW: the diodes saved 0.01 mW, and the ECO of release 1.1 found no more
 within its permitted changes. Its ``levels`` item stays open while release 1.1's slice run is open on its own power
 goal. Both are pending rows in `signoff/pending <../signoff/pending>`__, so the top of release 1.2 is SIGNOFF OPEN, not
 signed off.
+
+``make slice-antenna-views`` writes release 1.1's slice views with the antenna abstract, and ``make top-eco2`` runs
+the top's antenna stage (``flow/antenna/``) in ``build/vpu_top/eco2/``, judged by ``signoff/vpu_top_eco2.toml``.
+``make check-antenna-deck`` runs the stricter antenna deck on a merged GDS, and ``make antenna-pin-case`` the small
+case of what each antenna check reads at a block's pin. ``make handoff`` builds the bundle from release 1.2's layout
+and its sign-off run in ``build/vpu_top/handoff/``, with its manifest and checksums. The ``TOP_HANDOFF_*`` variables
+point it at another layout and folder (see ``flow/vpu_top/rules.mk``). ``make lef-compare`` compares the abstracts of
+releases 1.1 and 1.2 with release 1.0's, shapes and antenna figures apart, and ``make size-table`` counts the
+instances of all three.
 
 Release 1.3
 ===========
@@ -450,6 +480,17 @@ not tried. The SRAM lead was first measured with the platform's nominal extracti
 0.147 ns fast). It is now timed with the sign-off run's parasitics of each corner, which carry 1.12 and 0.88 of the
 nominal capacitance.
 
+``make slice160-<stage>`` and ``make top160-<stage>`` run the grade's layout stage by stage (``floorplan``,
+``place``, ``cts``, ``route``, ``final``, ``gds``, and the slice's ``abstract``). ``make own-checks-160`` runs the own
+checks of release 1.2 with release 1.0's floorplan (``make check-floorplan-160``), the SRAM clock lead (``make
+check-sram-lead``), the sample buffer's port flops (``make check-port-flops``) and ``scan_en`` in the capture cycle
+(``make check-flat-capture``). ``make slice160-scan-shift top160-scan-shift`` simulates the scan shift of the routed
+netlists, ``make handoff-160`` builds the bundle in ``build/vpu_top_160/handoff/``, and ``make top160-sdc-readback``
+reads its standalone SDC back against the grade's sign-off. CI takes the grade's slice through global placement with
+its checks and the early sign-off run, routes it for its views, and places the grade's top on them for the early run
+of its constraints. The routing of the top, the whole sign-off runs, flat timing, the SRAM lead, the scan shift and
+the hand-off are left to ``make signoff``.
+
 Release 1.4
 ===========
 
@@ -461,6 +502,12 @@ and ``flow/inject`` carries the resynthesized change into release 1.2's routed t
 release 1.3's (160 MHz, ``vpu_top_160_inject``). The slices are those of each release. The ECO was developed on the
 working build (record `Per-slice injection: the ECO on the routed tops <../runs/inject_1.rst>`__) and released from
 a clean clone (record `Release 1.4 from a clean clone <../runs/release_6.rst>`__).
+
+Release 1.4 is commit ``4732c6b`` (tag ``v1.4``). On a clean clone (run ``release_6``), ``make signoff`` rebuilt the
+seven DEFs of releases 1.0 to 1.3 to their checksums with their verdicts and built both patched tops as on the working
+build (``dbe2e601`` at 140 MHz, ``9bb6f3a5`` at 160 MHz). ``vpu_top_160_inject`` gave **SIGNOFF PASS** and passed
+``signoff run --release``. ``vpu_top_inject`` passed every item but ``levels`` (see below). Both tops passed their
+release's own checks and the scan shift with the 9 new flops.
 
 .. list-table::
    :header-rows: 1
@@ -550,6 +597,14 @@ a clean clone (record `Release 1.4 from a clean clone <../runs/release_6.rst>`__
 release 1.2's slices, those of release 1.1, whose run stays open on its power goal (row
 ``vpu_top_inject:levels:vpu_slice`` in ``signoff/pending``).
 
+``make eco-src`` applies the patch series to a copy in ``build/eco/src``, ``make inject-synth`` synthesizes the
+patched top, and ``make inject-gds`` and ``make inject_160-gds`` run the ECO stage (``patch``, ``edit``, ``repair``,
+``route``, ``final``, ``gds``, each also as ``inject-<step>``) on release 1.2's and release 1.3's routed tops, in
+``build/vpu_top/inject/`` and ``build/vpu_top_160/inject/``. ``signoff/vpu_top_inject.toml`` and
+``signoff/vpu_top_160_inject.toml`` judge them. ``make own-checks-inject``, ``make own-checks-inject-160``, ``make
+top-scan-shift-inject top160-scan-shift-inject`` and ``make handoff-inject handoff-160-inject`` run the own checks,
+the scan shift and the hand-off bundles of both tops. CI runs the patched testbench at both clocks.
+
 Known weaknesses of release 1.4:
 
 - The patch finds the changed registers and the nets it may reuse by simulating both netlists on 1,024 random values
@@ -572,15 +627,18 @@ synthesized netlist and the top from release 1.4's patched netlist, by the relea
 macro arrangement as settings, in ``build/vpu_slice_compact/`` and ``build/vpu_top_compact/``. Releases 1.0 to 1.4
 keep their outlines and rebuild to their checksums. The derivative starts at 65.5% utilization by design, against
 the specification's 52% that releases 1.0 to 1.4 keep, and its floorplan check holds it to its own figure (design
-review, R18).
+review, R18). The slice is 20% smaller in area than release 1.0's and the top 16% smaller.
 
 Release 1.5 is commit ``3026996`` (tag ``v1.5``). The layout was developed and judged on the working build (record
 `Compact derivative: floorplan and layout <../runs/compact_1.rst>`__) and released from a clean clone of the release
 commit itself, where ``make signoff`` rebuilt the nine DEFs of releases 1.0 to 1.4 to their checksums and the
-derivative's two to the working build's (record `Release 1.5 from a clean clone <../runs/release_7.rst>`__). The slice keeps release 1.0's stacked macro arrangement: the checkpoint banks side by
+derivative's two to the working build's, slice ``61bb2fff`` and top ``dd57d712`` (run ``release_7``, record `Release
+1.5 from a clean clone <../runs/release_7.rst>`__). CI was rehearsed on a clean clone of ``3026996`` (50 passed, 0
+failed). The slice keeps release 1.0's stacked macro arrangement: the checkpoint banks side by
 side across the middle gave 5% more wire, an overflowing gcell edge and lane A's checkpoint nets 76% longer at
 placement. The top needed an antenna stage after routing, where sign-off's check in OpenROAD found two slice inputs
-over the ratio that the router's own check passed; it placed 2 diodes.
+over the ratio that the router's own check passed; it placed 2 diodes. Release 1.4's slices in the table below are
+release 1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -588,85 +646,102 @@ over the ratio that the router's own check passed; it placed 2 diodes.
    * - target
      - limit
      - release 1.0
+     - release 1.4, 140 MHz
      - release 1.5
      - from
    * - slice die area
      - at most 925,000 µm²
      - 1,157,088 µm² (1,075.68 µm square)
+     - the same as release 1.0
      - 924,367 µm² (961.44 µm square)
      - sign-off ``goals``
    * - top die area
      - at most 4,750,000 µm²
      - 5,662,428 µm² (2,232.48 × 2,536.38 µm)
+     - the same as release 1.0
      - 4,726,875 µm² (2,004.00 × 2,358.72 µm)
      - sign-off ``goals``
    * - starting utilization of the slice, planned and at global placement
      - the derivative's own, 64 to 70% at global placement
      - 52%, 55.2%
+     - 52%
      - 65.5%, 69.3%
      - ``make slice-compact-checks``
    * - routed utilization of the slice
      - none
      - 56.5%
+     - 55.2%
      - 70.6%
      - sign-off ``placement``
    * - channel between the slice columns
      - at most 40 µm
      - 39.84 µm
      - 39.84 µm
+     - 39.84 µm
      - ``make check-channels``
    * - setup, slice and top
      - slack >= 0
      - +0.806, +0.925 ns
+     - +0.532, +0.538 ns
      - +0.857, +1.132 ns
      - sign-off ``slack``
    * - hold, slice and top
      - slack >= 0
      - +0.070, +0.102 ns
+     - +0.037, +0.069 ns
      - +0.096, +0.095 ns
      - sign-off ``slack``
    * - flat timing with the four slices, func: setup; hold fast
      - slack >= 0
      - +0.759; +0.070 ns
+     - +0.531; +0.038 ns
      - +0.857; +0.074 ns
      - ``make own-checks-compact``
    * - ``scan_en`` in capture: scan flops, SRAM enables
      - slack >= 0
      -
+     - +0.670, +0.854 ns
      - +1.281, +1.163 ns
      - ``make check-flat-capture``
    * - scan shift through every chain
      - every chain
+     - passed
      - passed
      - 4 slice chains, 5 top chains (13,359 flops) passed
      - ``make slice-compact-scan-shift top-compact-scan-shift``
    * - hold buffers, slice and top
      - < 10% of cell area
      - 4.14%, 0.77%
+     - 2.73%, 0.49%
      - 4.05%, 0.80%
      - ``make check-hold-share``
    * - static IR drop, slice and top (worse rail)
      - 1.5% per level
      - 0.083%, 0.267%
+     - 0.083%, 0.265%
      - 0.111%, 0.274%
      - sign-off ``ir``, ``make check-ir-split``
    * - placed instances, whole block
      - none
      - 105,785
+     - 96,455
      - 103,688
      - size table
    * - wire length, slice and top
      - none
      - 1,021,900 and 1,286,630 µm
+     - 1,033,400 and 1,320,980 µm
      - 943,430 and 1,275,685 µm
      - sign-off ``routing``
    * - power with the four slices, workload, typical
      - no goal
-     - 206.08 mW (release 1.4: 205.34 mW)
+     - 206.08 mW
+     - 205.34 mW
      - 203.36 mW
      - sign-off ``power``
    * - block interval, sustained workload
      - at most 263 cycles
+     - 263
      - 263
      - 263
      - sign-off ``bench``
@@ -674,15 +749,28 @@ over the ratio that the router's own check passed; it placed 2 diodes.
      - clean
      - clean
      - clean, 0 markers
+     - clean, 0 markers
      - sign-off ``antenna``, ``make check-antenna-deck``
    * - DRC (kit deck with extra rules), LVS, approved cells
+     - clean
      - clean
      - clean
      - clean
      - sign-off ``drc``, ``lvs``; ``make check-approved``
 
 Both configurations passed sign-off and ``signoff run --release``, and nothing is pending. ``make handoff-compact``
-builds the bundle, and its standalone SDC files read back within 0.4 ps of sign-off.
+builds the bundle in ``build/vpu_top_compact/handoff/``, and its standalone SDC files read back within 0.4 ps of
+sign-off (``make top-compact-sdc-readback``). The integration notes give the new outline and pin positions.
+
+``make slice-compact-<stage>`` and ``make top-compact-<stage>`` run the derivative's layout stage by stage
+(``floorplan``, ``place``, ``cts``, ``route``, ``final``, ``gds``, the slice's ``abstract``, and the top's ``routed``
+before its antenna stage) in ``build/vpu_slice_compact/`` and ``build/vpu_top_compact/``, and
+``signoff/vpu_slice_compact.toml`` and ``signoff/vpu_top_compact.toml`` judge them. ``make slice-compact-compare``
+gives the figures of a placed slice for the choice of macro arrangement. ``make own-checks-compact`` runs the own
+checks of release 1.4 with the derivative's floorplan check (``make check-floorplan-compact``), and ``make
+slice-compact-scan-shift top-compact-scan-shift`` the scan shift of both levels. CI runs the derivative as it runs
+the grade, with the derivative's floorplan check on the placed slice and its cases (release 1.0's slice must fail on
+utilization), and a check of the compact top's channels, slice orientation and pin edges after placement.
 
 Known weaknesses of release 1.5:
 
@@ -753,14 +841,17 @@ can be made in the metal and via layers alone (*regen-vpu specification*, sectio
 grid, and the compact flow with its spare setting on lays them out in ``build/vpu_slice_spare/`` and
 ``build/vpu_top_spare/``. Each slice has 37 clusters and the top 24, one for every 600 placed cells of release 1.5,
 shared out among the regions by their cells, and each cluster sits beside its region's registers. With the setting
-off, the compact flow rebuilds release 1.5's DEFs (``61bb2fff`` and ``dd57d712``).
+off, the compact flow rebuilds release 1.5's DEFs (``61bb2fff`` and ``dd57d712``). A cluster holds 15 cells.
 
 Release 1.6 is commit ``1d80751`` (tag ``v1.6``). The layout was developed and judged on the working build (record `Spare base <../runs/spare_1.rst>`__), where both levels gave SIGNOFF PASS and ``signoff run --release`` PASS with nothing pending, and released from a
-clean clone of the release commit itself, where ``make signoff`` rebuilt the eleven DEFs of releases 1.0 to 1.5 to
-their checksums and the spare base's two to the working build's, with the same verdicts (record `Release 1.6 from a
+clean clone of the release commit itself (run ``release_8``), where ``make signoff`` rebuilt the eleven DEFs of
+releases 1.0 to 1.5 to their checksums and the spare base's two to the working build's (slice ``3dd55a7f``, top
+``3c984a99``), with the same verdicts (record `Release 1.6 from a
 clean clone <../runs/release_8.rst>`__). Sign-off's
 frozen comparison against release 1.5's final DEFs passed on the ports, pins, pin order and outline at both levels,
-and ``make lef-compare-spare`` found both abstracts equal in their shapes to release 1.5's.
+and ``make lef-compare-spare`` found both abstracts equal in their shapes to release 1.5's. The scan chains are
+longer by 172 spare flops, so the chip's scan patterns must be generated again. CI was rehearsed on a clean clone of
+``1d80751`` (59 passed, 0 failed).
 
 .. list-table::
    :header-rows: 1
@@ -855,6 +946,18 @@ The spare cells count in the cell area, hold share and power like any other. The
 at the 71.4% that the plan expected, and power rose by 1.0% at the top and the slice alike. ``make handoff-spare``
 builds the bundle with the new chain description and the spare maps, and its standalone SDC files read back within
 0.5 ps of sign-off.
+
+``make slice-spare-<stage>`` and ``make top-spare-<stage>`` run the compact derivative's stages with the spare
+setting on (``SLICEC_SPARES=on``, ``TOPC_SPARES=on``) in ``build/vpu_slice_spare/`` and ``build/vpu_top_spare/``.
+Global placement runs without stitching, and ``flow/spare/spares.tcl`` then places the clusters and stitches the
+chains. ``signoff/vpu_slice_spare.toml`` and ``signoff/vpu_top_spare.toml`` judge the levels. ``make check-spares``
+runs the spare check on both routed levels and ``make check-spares-cases`` on its cases, ``make spare-map`` writes
+the spare maps (``doc/spare_map_*.rst``), and ``make own-checks-spare``, ``make slice-spare-scan-shift
+top-spare-scan-shift``, ``make handoff-spare`` (bundle in ``build/vpu_top_spare/handoff/``) and ``make
+top-spare-sdc-readback`` run the release's own checks, scan shift, hand-off and SDC read-back. CI places the spare
+slice with its clusters, runs the floorplan check on its global placement from before the spares, the spare check
+and the early run, routes it for its views, and places the spare top with its clusters for the spare check and the
+early run. The spare check must fail on each of its cases.
 
 .. include:: size_1_6.rst
 
