@@ -177,7 +177,7 @@ column gives the clock that a port is timed against at the block boundary.
      - out
      - 1
      - axi_clk
-     - OR of (``FAULT`` and ``IRQ_EN``), bit by bit
+     - interrupt, see `Fault outputs and the interrupt`_
    * - ``scan_en``
      - in
      - 1
@@ -302,7 +302,8 @@ ignore writes. "Core" registers are reset by ``rst_n`` and "AXI" registers by
      - RW
      - 0
      - AXI
-     - [0] mismatch, [1] fatal
+     - [0] mismatch, [1] fatal. From release 1.7 bit 1 is still written and
+       read back but has no effect
    * - 0x010
      - ``RETRY_LIMIT``
      - RW
@@ -338,9 +339,10 @@ ignore writes. "Core" registers are reset by ``rst_n`` and "AXI" registers by
    * - 0x024
      - ``INFO``
      - RO
-     - NUM_ACC
+     - 0x12
      - none
-     - [3:0] ``NUM_ACC`` (2 in this design)
+     - [3:0] ``NUM_ACC`` (2 in this design), [7:4] ``METAL_REV`` (from
+       release 1.7, reads 1)
    * - 0x400 to 0x7FC
      - ``COEF[n]``
      - RW
@@ -455,6 +457,27 @@ max(``RETRY_LIMIT``, 1). With the reset value of 3, the third failure of one
 block sets ``FATAL``. While ``FATAL`` is set no sample is accepted. The failing
 block has been restored and ``sb_replay`` has pulsed, so after software clears
 ``FATAL`` the sample buffer resends the oldest unreleased block.
+
+Fault outputs and the interrupt
+-------------------------------
+
+``fault_mismatch`` and ``fault_fatal`` are registered copies of
+``FAULT.MISMATCH`` and ``FAULT.FATAL``. From release 1.7 the interrupt is
+
+   ``fault_irq`` = ``FAULT.FATAL`` OR (``FAULT.MISMATCH`` AND ``IRQ_EN[0]``)
+
+so a fatal fault cannot be masked. ``IRQ_EN[1]`` keeps its reset value of 0
+and reads back what was written, but it no longer affects ``fault_irq``. With
+``FATAL`` clear and ``MISMATCH`` set, for example, ``IRQ_EN`` = 0b10 gives
+``fault_irq`` = 0 and 0b01 gives 1. While ``FATAL`` is set the line can only
+be dropped by clearing ``FATAL``, which also lets samples in again, so
+software that must keep the block stopped clears ``RUN`` first. The line falls
+a few ``axi_clk`` cycles after the clearing write.
+
+Releases 1.0 to 1.6 give ``fault_irq`` = (``FAULT.MISMATCH`` AND
+``IRQ_EN[0]``) OR (``FAULT.FATAL`` AND ``IRQ_EN[1]``). Software tells the
+releases apart by ``INFO[7:4]``, which reads 0 on releases 1.0 to 1.6 and 1 on
+release 1.7. ``INFO`` then reads 0x0000_0002 and 0x0000_0012.
 
 Latencies
 =========
@@ -596,18 +619,21 @@ Minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4 ``axi_clk`` cycles for
        ``sb_ready`` low, and ``sb_ready`` rises only later. The sample buffer
        rewinds
    * - AXI reset, during it
-     - all AXI ready and valid outputs and the ``fault_*`` outputs low. The
-       engine sees ``RUN`` clear, finishes the blocks that it has started and
-       stops
+     - all AXI ready and valid outputs low. The ``fault_*`` outputs are low
+       from the third ``axi_clk`` edge after ``axi_aresetn`` falls,
+       ``fault_irq`` whatever ``FAULT`` holds. The engine sees ``RUN`` clear,
+       finishes the blocks that it has started and stops
    * - AXI reset in mid-traffic
      - a transfer that the reset cut gets no response. Its write has acted
        once or not at all, and does not act after the reset
    * - first cycle after ``axi_aresetn`` rises
      - no handshake is accepted in that cycle or the next. The first access
        after that completes normally and reads reset values of ``CTRL``,
-       ``IRQ_EN`` and ``RETRY_LIMIT``. ``fault_mismatch`` and ``fault_fatal``
-       show the core's state again, and ``fault_irq`` stays low until
-       ``IRQ_EN`` is written
+       ``IRQ_EN`` and ``RETRY_LIMIT``. The ``fault_*`` outputs show the core's
+       state again from the third ``axi_clk`` rising edge after
+       ``axi_aresetn`` rises. From release 1.7 ``fault_irq`` rises at that
+       edge when ``FATAL`` is still set in the core. Releases 1.0 to 1.6 keep
+       it low until ``IRQ_EN[1]`` is written
    * - either reset in any cycle of a write between the clocks
      - the write acts once or not at all, and not after the reset that cut it.
        A response, where one is sent, tells which: OKAY means the write acted

@@ -1,0 +1,2 @@
+rtl.patch
+testbench.patch
