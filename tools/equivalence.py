@@ -13,6 +13,30 @@ SYNTH_EXE = os.environ.get("SYNTH_EXE", "/usr/local/bin/gatesyn")
 EQUIV_EXE = os.environ.get("EQUIV_EXE", "/usr/local/bin/eqcheck")
 
 
+def drop_registers(text, patterns, source):
+    """The netlist without the registers that only the layout has (spare flops), each output tied low.
+
+    Such a register is read only by scan data inputs, which the held scan enable never selects, so in functional
+    mode its output is free and eqcheck would find no partner for it."""
+    for pattern in patterns:
+        instance_name = re.escape(pattern).replace(r"\*", r"[\w$]*")
+        instances = list(re.finditer(rf"^\s*(\w+)\s+({instance_name})\s*\(", text, re.M))
+        if not instances:
+            sys.exit(f"error: no register {pattern} in {source}")
+        tied = []
+        for instance in reversed(instances):
+            body_end = connection_end(text, instance.end())
+            output = re.compile(r"\.Q\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)").search(text, instance.end(), body_end)
+            if not output:
+                sys.exit(f"error: {instance.group(2)} has no Q connection in {source}")
+            tied.append(output.group(1).strip())
+            statement_end = text.index(";", body_end) + 1
+            text = text[:instance.start()] + text[statement_end:]
+        end = text.rindex("endmodule")
+        text = text[:end] + "".join(f" assign {net} = 1'b0;\n" for net in tied) + text[end:]
+    return text
+
+
 def strip_ports(netlist, top, ports):
     """The netlist with the named outputs turned into inner wires, as the reference lacks them."""
     text = netlist.read_text()
@@ -105,6 +129,9 @@ def main():
     parser.add_argument("--layout-pin", action="append", default=[],
                         help="INSTANCE/PIN of a macro input that only the layout drives (scan inputs of a hardened "
                              "block); tied low on both sides, so it is not compared. * is allowed in INSTANCE")
+    parser.add_argument("--layout-register", action="append", default=[],
+                        help="a register that only the layout has (spare flops, * allowed), read only by scan data "
+                             "inputs; taken out of the netlist with its output tied low")
     parser.add_argument("--threads", type=int, default=6)
     parser.add_argument("--wall", type=int, default=1800, help="time budget in seconds")
     args = parser.parse_args()
@@ -130,8 +157,8 @@ def main():
         reference.write_text(tie_pins(reference.read_text(), args.layout_pin, libs, reference))
 
     candidate = inputs / "netlist.v"
-    candidate.write_text(tie_pins(strip_ports(args.netlist, args.top, args.layout_port), args.layout_pin, libs,
-                                  args.netlist))
+    candidate_text = tie_pins(strip_ports(args.netlist, args.top, args.layout_port), args.layout_pin, libs, args.netlist)
+    candidate.write_text(drop_registers(candidate_text, args.layout_register, args.netlist))
 
     hints = []
     if args.stages:
