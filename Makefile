@@ -24,6 +24,9 @@ include flow/vpu_top_compact/antenna.mk
 include flow/vpu_top_compact/handoff.mk
 include flow/spare/rules.mk
 include flow/spare/handoff.mk
+include flow/metal/rules.mk
+include flow/metal/bench.mk
+include flow/metal/handoff.mk
 include flow/antenna/pin_case.mk
 include scripts/antenna.mk
 include scripts/scan.mk
@@ -37,6 +40,7 @@ include scripts/checks_inject.mk
 include scripts/checks_compact.mk
 include scripts/checks_spare.mk
 include scripts/spare_cases.mk
+include scripts/checks_metal.mk
 
 .PHONY: help bench bench-rules mutants model model-test ci signoff handoff reset-x layout-table size-table \
         size-table-cases lef-compare lef-compare-cases
@@ -136,7 +140,9 @@ SIGNOFF_STEPS_160 := signoff-layout-slice-160 signoff-layout-top-160 signoff-run
 SIGNOFF_STEPS_COMPACT := signoff-layout-slice-compact signoff-layout-top-compact signoff-run-slice-compact \
     signoff-run-top-compact signoff-handoff-compact signoff-scan-compact signoff-checks-compact signoff-release-compact \
     signoff-layout-slice-spare signoff-layout-top-spare signoff-run-slice-spare signoff-run-top-spare \
-    signoff-handoff-spare signoff-scan-spare signoff-checks-spare signoff-release-spare
+    signoff-handoff-spare signoff-scan-spare signoff-checks-spare signoff-release-spare \
+    signoff-layout-top-metal signoff-run-top-metal signoff-handoff-metal signoff-scan-metal signoff-checks-metal \
+    signoff-release-metal
 .PHONY: signoff-prepare signoff-steps signoff-steps-160 signoff-steps-compact $(SIGNOFF_STEPS) $(SIGNOFF_STEPS_160) \
     $(SIGNOFF_STEPS_COMPACT)
 
@@ -339,6 +345,28 @@ signoff-release-spare: signoff-run-top-spare
 	signoff run signoff/vpu_slice_spare.toml --release -j $(JOBS) --out $(BUILD)/vpu_slice_spare/signoff_release || status=1; \
 	signoff run signoff/vpu_top_spare.toml --release -j $(JOBS) --out $(BUILD)/vpu_top_spare/signoff_release || status=1; \
 	exit $$status
+
+# release 1.7, the metal-only ECO on the spare base's routed top, after release 1.6 on the same side, since it starts
+# from that layout and compares with it
+signoff-layout-top-metal: signoff-layout-top-spare
+	$(STEP_MAKE) --stop metal-synth metal-gds
+
+signoff-run-top-metal: signoff-layout-top-metal signoff-run-top-spare
+	signoff run signoff/vpu_top_metal.toml -j $(JOBS) $(RECORD) --out $(BUILD)/vpu_top_metal/signoff
+
+signoff-handoff-metal: signoff-run-top-metal signoff-handoff-spare
+	$(STEP_MAKE) --stop handoff-metal
+	$(STEP_MAKE) --stop top-metal-sdc-readback
+	$(STEP_MAKE) --stop lef-compare-metal chains-compare-metal metal-masks
+
+signoff-scan-metal: signoff-handoff-metal
+	$(STEP_MAKE) metal-scan-shift
+
+signoff-checks-metal: signoff-run-top-metal
+	$(STEP_MAKE) own-checks-metal metal-bench-base metal-mutants
+
+signoff-release-metal: signoff-run-top-metal
+	signoff run signoff/vpu_top_metal.toml --release -j $(JOBS) --out $(BUILD)/vpu_top_metal/signoff_release
 
 # everything that chip integration takes, in one folder with its manifest and checksums
 handoff: $(TOP_HANDOFF)/MANIFEST.txt

@@ -1,0 +1,34 @@
+# Hand-off bundle of release 1.7, from the released hand-off rules
+
+# The bundle takes the changed top's database and release 1.6's spare slice. The spare map with its use, the list of
+# changed masks and the edit log go with the integration notes.
+TOPM_HANDOFF_SIGNOFF ?= build/vpu_top_metal/signoff
+TOPM_HANDOFF_DOCS := doc/integration.rst doc/integration_ports_compact.rst doc/integration_layout_compact.rst \
+    doc/spare_map_slice.rst doc/spare_map_top_metal.rst doc/changed_masks_1_7.rst doc/metal_edit_log.rst
+TOPM_HANDOFF_VARIABLES = TOP_HANDOFF=build/vpu_top_metal/handoff TOP_HANDOFF_LAYOUT=build/vpu_top_metal/final \
+    TOP_HANDOFF_DB=build/vpu_top_metal/orfs/results/ihp-sg13g2/vpu_top/metal/6_final.odb \
+    TOP_HANDOFF_SLICE_VIEWS=build/vpu_slice_spare/views TOP_HANDOFF_SLICE_LEF=build/vpu_slice_spare/views/vpu_slice.lef \
+    TOP_HANDOFF_SLICE_LAYOUT=build/vpu_slice_spare/final \
+    TOP_HANDOFF_SLICE_DB=build/vpu_slice_spare/orfs/results/ihp-sg13g2/vpu_slice/base/6_final.odb \
+    TOP_HANDOFF_SIGNOFF=$(TOPM_HANDOFF_SIGNOFF) TOP_HANDOFF_FLOW_SDC=constraints/vpu_top.sdc \
+    TOP_HANDOFF_MODE_SDC=constraints/vpu_top_ TOP_HANDOFF_DOCS="$(TOPM_HANDOFF_DOCS)"
+
+.PHONY: handoff-metal top-metal-sdc-readback lef-compare-metal chains-compare-metal
+
+handoff-metal:
+	@test -s $(TOPM_HANDOFF_SIGNOFF)/report.json || { echo "no sign-off run in $(TOPM_HANDOFF_SIGNOFF): run sign-off \
+	    on vpu_top_metal first, or name a run of the same DEF with TOPM_HANDOFF_SIGNOFF=FOLDER"; exit 1; }
+	$(MAKE) --no-print-directory handoff $(TOPM_HANDOFF_VARIABLES)
+
+top-metal-sdc-readback:
+	$(MAKE) --no-print-directory top-sdc-readback $(TOPM_HANDOFF_VARIABLES)
+
+# abstract of release 1.7 against release 1.6's, equal in shapes
+lef-compare-metal:
+	python3 scripts/lef_compare.py --labels 1.6 1.7 build/vpu_top_spare/handoff/vpu_top.lef \
+	    build/vpu_top_metal/handoff/vpu_top.lef
+
+# The chains are release 1.6's, so the traced chain description must equal it line for line.
+chains-compare-metal:
+	cmp build/vpu_top_spare/handoff/vpu_top_scan_chains.txt build/vpu_top_metal/handoff/vpu_top_scan_chains.txt
+	@echo "chain description equal to release 1.6's"
