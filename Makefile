@@ -41,6 +41,7 @@ include scripts/checks_compact.mk
 include scripts/checks_spare.mk
 include scripts/spare_cases.mk
 include scripts/checks_metal.mk
+include scripts/mask_diff.mk
 
 .PHONY: help bench bench-rules mutants model model-test ci signoff handoff reset-x layout-table size-table \
         size-table-cases lef-compare lef-compare-cases
@@ -357,7 +358,7 @@ signoff-run-top-metal: signoff-layout-top-metal signoff-run-top-spare
 signoff-handoff-metal: signoff-run-top-metal signoff-handoff-spare
 	$(STEP_MAKE) --stop handoff-metal
 	$(STEP_MAKE) --stop top-metal-sdc-readback
-	$(STEP_MAKE) --stop lef-compare-metal chains-compare-metal metal-masks
+	$(STEP_MAKE) --stop lef-compare-metal chains-compare-metal changed-masks
 
 signoff-scan-metal: signoff-handoff-metal
 	$(STEP_MAKE) metal-scan-shift

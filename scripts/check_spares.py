@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Spare-cell clusters of a routed DEF held to their region, mix, ties, clock and chain, and the spare map."""
+"""Spare-cell clusters of a routed DEF held to their region, mix, ties, clock and chain, and to the edit log of a
+metal-only change on them; and the spare map."""
 
 import argparse
 import math
@@ -11,6 +12,9 @@ from pathlib import Path
 TIE_CELLS = {"tielo": ("sg13g2_tielo", "L_LO"), "tiehi": ("sg13g2_tiehi", "L_HI")}
 FLOP_PINS = ("D", "SCD", "SCE", "RESET_B", "CLK", "Q")
 TIE_FANOUT = 8
+NET_FANOUT = 8
+EDIT_LOG_HEADER = ("cell", "pin", "old_net", "new_net")
+NO_NET = "-"
 CLOCK_REACH_UM = 50.0
 REGION_REACH_UM = 40.0
 # A cluster spans about 20 um of a row, so its centroid may lie up to half of that outside the box of its region's
@@ -126,6 +130,46 @@ def read_regions(path):
     if total is not None and planned != total:
         raise Fault(f"{path}: the regions plan {planned} clusters, the total line {total}")
     return regions
+
+
+class EditLog:
+    """The reconnected pins of a metal-only change, {(instance, pin): (old net, new net)} with None for no net."""
+
+    def __init__(self, path, release):
+        self.path = path
+        self.release = release
+        self.rows = []
+        self.pins = {}
+        self.used = {}
+
+    def logged(self, instance):
+        return sorted(pin for other, pin in self.pins if other == instance)
+
+
+def read_edit_log(path, release):
+    log = EditLog(path, release)
+    header = None
+    seen = {}
+    for number, line in enumerate(read_text(path, "edit log").splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.rstrip("\r").split("\t")
+        if header is None:
+            if tuple(fields) != EDIT_LOG_HEADER:
+                raise Fault(f"{path}:{number}: expected the header line {' '.join(EDIT_LOG_HEADER)} "
+                            f"separated by tabs, read {snippet(line)}")
+            header = number
+            continue
+        if len(fields) != len(EDIT_LOG_HEADER) or not all(field.strip() == field and field for field in fields):
+            raise Fault(f"{path}:{number}: expected four fields separated by tabs, read {snippet(line)}")
+        cell, pin, old, new = fields
+        if (cell, pin) in seen:
+            raise Fault(f"{path}:{number}: {cell} {pin} given again after line {seen[(cell, pin)]}")
+        seen[(cell, pin)] = number
+        log.rows.append((number, cell, pin, None if old == NO_NET else old, None if new == NO_NET else new))
+    if header is None:
+        raise Fault(f"{path}: no header line")
+    return log
 
 
 # LEF
@@ -548,7 +592,7 @@ def tie_source(design, net, ties):
 
 def check_cluster(prefix, region, members, roles, design, context, report):
     """Rules on one cluster; return the map's row, or None where the cluster cannot be placed on the map."""
-    approved, registers, halo_boxes, channels, cache = context
+    approved, registers, halo_boxes, channels, cache, log = context
     check_mix(prefix, members, roles, design, report)
     ties = {instance: tie_of(role) for role, instance in members.items() if tie_of(role)}
     gates = {role: instance for role, instance in members.items() if role in roles and role != "flop"}
@@ -557,23 +601,33 @@ def check_cluster(prefix, region, members, roles, design, context, report):
         if design.cells[instance] not in approved:
             report.fail(instance, "approved", f"{design.cells[instance]} is not on the approved list")
 
-    # gate inputs tied, outputs unloaded
+    # gate inputs tied, outputs unloaded, except the pins that the edit log reconnects
+    off_rules = defaultdict(list)
     for role, instance in sorted(gates.items()):
         macro = design.macro(instance)
         for pin in sorted(macro.inputs()):
+            if log is not None and (instance, pin) in log.pins:
+                check_edited_pin(instance, pin, ties, design, log, report)
+                continue
             net = design.pin_net.get((instance, pin))
             if net is None:
                 report.fail(instance, "tied inputs", f"floating input {pin}, on no net")
+                off_rules[instance].append(pin)
                 continue
             source, reason = tie_source(design, net, ties)
             if source is None:
                 report.fail(instance, "tied inputs", f"floating input {pin}, {reason}, not by a tie of {prefix}")
+                off_rules[instance].append(pin)
         for pin in sorted(macro.outputs()):
+            if log is not None and (instance, pin) in log.pins:
+                check_edited_pin(instance, pin, ties, design, log, report)
+                continue
             net = design.pin_net.get((instance, pin))
             if net is not None and len(design.nets[net]) > 1:
                 others = [f"{other} {other_pin}" for other, other_pin in design.nets[net] if other != instance]
                 report.fail(instance, "unloaded outputs", f"output {pin} loaded on net {net} by "
                             f"{', '.join(others[:3])}")
+                off_rules[instance].append(pin)
 
     # tie fanout and tie nets
     tie_nets = []
@@ -587,7 +641,8 @@ def check_cluster(prefix, region, members, roles, design, context, report):
         if len(loads) > TIE_FANOUT:
             report.fail(instance, "tie fanout", f"drives {len(loads)} pins on net {net}, the fanout limit is "
                         f"{TIE_FANOUT}")
-        strangers = [f"{other} {pin}" for other, pin in loads if other not in members.values()]
+        strangers = [f"{other} {pin}" for other, pin in loads if other not in members.values()
+                     and not (log is not None and log.pins.get((other, pin), (None, None))[1] == net)]
         if strangers:
             report.fail(instance, "tie fanout", f"net {net} reaches outside {prefix}: {', '.join(strangers[:3])}")
 
@@ -595,7 +650,20 @@ def check_cluster(prefix, region, members, roles, design, context, report):
     flop = members.get("flop")
     row = None
     if flop is not None and design.cells[flop] == roles["flop"]:
-        row = check_flop(prefix, region, flop, ties, design, registers, cache, report)
+        logged = set(log.logged(flop)) if log is not None else set()
+        for pin in sorted(logged):
+            check_edited_pin(flop, pin, ties, design, log, report)
+        row = check_flop(prefix, region, flop, ties, design, registers, cache, report, logged, off_rules)
+
+    # spares off the base rules, which must be the edit log's used spares, with every such pin logged
+    if log is not None:
+        for instance, pins in sorted(off_rules.items()):
+            if instance not in log.used:
+                report.fail(instance, "edit log", f"used spare missing from the log: {', '.join(pins)} off the "
+                            "base rules")
+            else:
+                report.fail(instance, "edit log", f"used spare with {', '.join(pins)} off the base rules and not "
+                            "in the log")
 
     # region, keep-outs and channels
     placed = [instance for instance in members.values() if instance in design.places]
@@ -635,6 +703,8 @@ def check_cluster(prefix, region, members, roles, design, context, report):
             report.fail(prefix, "region", f"in a channel: {len(inside)} cells in the channel ({corners}), "
                         f"{inside[0]} first")
     if row is not None:
+        row["use"] = [(role, log.logged(instance)) for role, instance in sorted(members.items())
+                      if log is not None and instance in log.used]
         row["tie nets"] = sorted(tie_nets)
         row["cells"] = Counter(design.cells[instance] for instance in members.values())
     return row
@@ -644,7 +714,24 @@ def overlaps(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
-def check_flop(prefix, region, flop, ties, design, registers, cache, report):
+def check_edited_pin(instance, pin, ties, design, log, report):
+    """A pin that the edit log reconnects must be on the log's new net."""
+    old, new = log.pins[(instance, pin)]
+    net = design.pin_net.get((instance, pin))
+    is_input = design.macro(instance).pins.get(pin) == "INPUT"
+    named = (lambda value: f"net {value}" if value else "no net")
+    if net != new:
+        if is_input and net is not None and tie_source(design, net, ties)[0] is not None:
+            report.fail(instance, "edit log", f"input {pin} still on its tie net {net}, the log moves it to "
+                        f"{named(new)}")
+        else:
+            report.fail(instance, "edit log", f"{pin} is on {named(net)}, the log moves it from {named(old)} to "
+                        f"{named(new)}")
+    elif is_input and new is None:
+        report.fail(instance, "edit log", f"input {pin} left on no net by the log")
+
+
+def check_flop(prefix, region, flop, ties, design, registers, cache, report, logged=(), off_rules=None):
     macro = design.macro(flop)
     missing = [pin for pin in FLOP_PINS if pin not in macro.pins]
     if missing:
@@ -658,12 +745,14 @@ def check_flop(prefix, region, flop, ties, design, registers, cache, report):
 
     # tied pins
     for pin, kind in (("D", "tielo"), ("RESET_B", "tiehi")):
-        if nets[pin] is None:
+        if nets[pin] is None or pin in logged:
             continue
         source, reason = tie_source(design, nets[pin], ties)
         if source is None or ties[source] != kind:
             report.fail(flop, "flop", f"{pin} not tied by a {kind} of {prefix}" + (f", {reason}" if reason else ""))
             sound = False
+            if off_rules is not None:
+                off_rules[flop].append(pin)
 
     # clock
     root = None
@@ -708,13 +797,15 @@ def check_flop(prefix, region, flop, ties, design, registers, cache, report):
             sound = False
 
     # output, and the chain on to its end
-    if nets["Q"] is not None:
+    if nets["Q"] is not None and "Q" not in logged:
         sinks = trace_forward(design, nets["Q"])
         if len(sinks) != 1 or chain_link(design, sinks[0]) is None:
             named = ", ".join(f"{instance} {pin}" for instance, pin in sinks[:4]) or "nothing"
             report.fail(flop, "flop", f"Q drives logic: reaches {len(sinks)} sinks ({named}), "
                         "not the one next scan input")
             sound = False
+            if off_rules is not None:
+                off_rules[flop].append("Q")
     chain = None
     if sound:
         try:
@@ -756,6 +847,7 @@ def check(arguments):
     approved = read_approved(arguments.approved)
     roles = read_cluster(arguments.cluster)
     regions = read_regions(arguments.regions)
+    log = read_edit_log(arguments.edit_log, arguments.edit_release) if arguments.edit_log else None
     design = read_def(arguments.def_path, read_lefs(arguments.lef))
 
     # unparsed input stops the check, since every rule after it would read a partial netlist
@@ -789,17 +881,96 @@ def check(arguments):
         if len(owners) > 1:
             report.fail(f"c{number}", "count", f"cluster number used in {', '.join(sorted(owners))}")
 
+    spares = {instance for cluster in clusters.values() for instance in cluster.values()}
+    if log is not None:
+        resolve_edit_log(log, design, spares, report)
+
     halo_boxes, channels = keep_outs(design, arguments.halo)
     cache = {}
     rows = []
     for (region, number), cluster in sorted(clusters.items(), key=lambda item: (item[0][1], item[0][0])):
         prefix = f"spare_{region}_c{number}"
-        context = (approved, members[region], halo_boxes, channels, cache)
+        context = (approved, members[region], halo_boxes, channels, cache, log)
         row = check_cluster(prefix, region, cluster, roles, design, context, report)
         if row is not None:
             rows.append(row)
+    if log is not None:
+        check_edit_log(log, design, spares, report)
+        check_edit_targets(log, clusters, arguments.edit_region, arguments.keep_free, report)
     summary = {region: (entry["planned"], placed[region]) for region, entry in regions.items()}
-    return report, (design, rows, roles), summary
+    return report, (design, rows, roles, log), summary
+
+
+# edit log of a metal-only change
+
+def resolve_edit_log(log, design, spares, report):
+    """Log rows to DEF instances and nets; the log may give a name with or without the DEF's escapes."""
+    by_plain = {plain(instance): instance for instance in design.cells}
+    nets = {plain(net): net for net in design.nets}
+    for number, cell, pin, old, new in log.rows:
+        old, new = (nets.get(plain(net), net) if net else None for net in (old, new))
+        instance = cell if cell in design.cells else by_plain.get(plain(cell))
+        if instance is None:
+            report.fail(log.path, "edit log", f"line {number}: no component {cell} in the DEF")
+            continue
+        macro = design.macros.get(design.cells[instance])
+        if macro is None or pin not in macro.pins:
+            report.fail(log.path, "edit log", f"line {number}: {cell} ({design.cells[instance]}) has no pin {pin}")
+            continue
+        if (instance, pin) in log.pins:
+            report.fail(log.path, "edit log", f"line {number}: {cell} {pin} given twice")
+            continue
+        log.pins[(instance, pin)] = (old, new)
+        if instance in spares:
+            log.used.setdefault(instance, []).append(pin)
+
+
+def check_edit_log(log, design, spares, report):
+    """Functional pins on their new nets, and every net that the log joins within the fanout limit."""
+    for (instance, pin) in sorted(log.pins):
+        if instance not in spares:
+            check_edited_pin(instance, pin, {}, design, log, report)
+
+    tie_masters = {cell for cell, _ in TIE_CELLS.values()}
+    most = (0, None)
+    for net in sorted({new for _, new in log.pins.values() if new is not None}):
+        if net not in design.nets:
+            report.fail(net, "edit log", "named as a new net by the log but not in the DEF")
+            continue
+        drivers = design.drivers(net)
+        if any(instance != "PIN" and design.cells[instance] in tie_masters for instance, _ in drivers):
+            continue
+        if len(drivers) != 1:
+            report.fail(net, "edit log", f"{len(drivers)} drivers after the edit")
+        loads = design.sinks(net)
+        most = max(most, (len(loads), net))
+        if len(loads) > NET_FANOUT:
+            named = ", ".join(f"{instance} {pin}" for instance, pin in loads[:3])
+            report.fail(net, "fanout", f"{len(loads)} loads after the edit ({named}, ...), the fanout limit is "
+                        f"{NET_FANOUT}")
+    cells = len({instance for instance, _ in log.pins})
+    print(f"edit log {log.path}: {plural(len(log.pins), 'pin')} on {plural(cells, 'cell')}, "
+          f"{plural(len(log.used), 'spare')} used. Every net that the log joins must keep to the fanout limit of "
+          f"{NET_FANOUT} loads, since no buffer can be added" + (f" (most: {most[0]} on {most[1]})" if most[1] else ""))
+
+
+def check_edit_targets(log, clusters, region, keep_free, report):
+    """Used spares only from the allowed region, and spare roles that must stay free there."""
+    used_region = {}
+    for (owner, _), cluster in clusters.items():
+        for role, instance in cluster.items():
+            if instance in log.used:
+                used_region[instance] = owner
+                if region and owner != region:
+                    report.fail(instance, "edit log", f"used spare of region {owner}, where only {region} may serve")
+    for role in keep_free:
+        free = [instance for (owner, _), cluster in clusters.items() if not region or owner == region
+                for name, instance in cluster.items() if name.split("_")[0] == role and instance not in log.used]
+        if not free:
+            report.fail(region or "spares", "edit log", f"no {role} left free")
+    if region or keep_free:
+        print(f"edit log targets: used spares from {region or 'any region'}, "
+              f"free {', '.join(keep_free) or 'nothing required'}")
 
 
 # map
@@ -824,7 +995,13 @@ def table(headers, widths, rows):
     return lines
 
 
-def write_map(path, def_path, run, design, rows, roles, summary):
+def use_of(row, log):
+    if not row["use"]:
+        return "free"
+    return f"{log.release}: " + ", ".join(f"{role} {' '.join(pins)}" for role, pins in row["use"])
+
+
+def write_map(path, def_path, run, design, rows, roles, summary, log):
     body = []
     for row in rows:
         end, hops = row["chain"]
@@ -832,14 +1009,20 @@ def write_map(path, def_path, run, design, rows, roles, summary):
         body.append([literal(row["cluster"]), row["region"], f"{um(row['place'][0])}, {um(row['place'][1])}",
                      cell_list(row["cells"], roles), ", ".join(literal(net) for net in row["tie nets"]),
                      f"{literal(clock_net)} from {literal(root)}",
-                     f"{literal(end)}, {plural(hops, 'hop')}"])
+                     f"{literal(end)}, {plural(hops, 'hop')}"] + ([use_of(row, log)] if log else []))
     title = f"Spare cells of {design.name}"
     lines = [title, "-" * len(title), "",
              f"This map is generated by scripts/check_spares.py from {def_path} ({run}).", "",
              "Places are the lower left corner of each cluster's flop in um. The chain column gives the port or "
              "block pin where the flop's chain leaves the level and the flop's distance from it in scan hops.", ""]
-    lines += table(["cluster", "region", "place", "cells", "tie nets", "clock", "chain"],
-                   [14, 10, 10, 28, 14, 12, 12], body)
+    headers = ["cluster", "region", "place", "cells", "tie nets", "clock", "chain"]
+    widths = [14, 10, 10, 28, 14, 12, 12]
+    if log:
+        lines += [f"The use column names the spares that {log.release} reconnects, by role, with the pins that its "
+                  f"edit log ({log.path}) moves. Every other spare is free and still tied as placed.", ""]
+        headers.append("use")
+        widths.append(16)
+    lines += table(headers, widths, body)
     lines += ["", "Clusters per region:", ""]
     lines += table(["region", "planned", "placed"], [30, 10, 10],
                    [[region, str(planned), str(count)] for region, (planned, count) in summary.items()])
@@ -856,9 +1039,17 @@ def main():
     parser.add_argument("--halo", type=float, default=10.0, help="keep-out around each block, um")
     parser.add_argument("--map", help="spare map to write if the check passes")
     parser.add_argument("--run", help="the run that made the DEF, for the map")
+    parser.add_argument("--edit-log", help="edit log of a metal-only change on the spares (TSV: cell, pin, old_net, "
+                        "new_net)")
+    parser.add_argument("--edit-release", help="the release that the edit log makes, for the map's use column")
+    parser.add_argument("--edit-region", help="the only region whose spares the edit log may use")
+    parser.add_argument("--keep-free", default="", type=lambda text: [item for item in text.split(",") if item],
+                        help="roles (by the part before any _N) of which one spare must stay free, comma-separated")
     arguments = parser.parse_args()
     if arguments.map and not arguments.run:
         parser.error("--map needs --run")
+    if arguments.map and arguments.edit_log and not arguments.edit_release:
+        parser.error("--map with --edit-log needs --edit-release")
 
     try:
         report, result, summary = check(arguments)
@@ -868,14 +1059,16 @@ def main():
     clusters = sum(count for _, count in summary.values()) if summary else 0
     regions = sum(1 for _, count in summary.values() if count) if summary else 0
     found = f"{plural(clusters, 'cluster')} in {plural(regions, 'region')}"
+    if result is not None and result[3] is not None:
+        found += f", {plural(len(result[3].used), 'spare')} used by the edit log"
     if report.faults:
         print(f"FAIL spares: {plural(report.faults, 'fault')}" + (f", {found}" if summary else ""))
         return 1
 
-    design, rows, roles = result
+    design, rows, roles, log = result
     if arguments.map:
         try:
-            write_map(arguments.map, arguments.def_path, arguments.run, design, rows, roles, summary)
+            write_map(arguments.map, arguments.def_path, arguments.run, design, rows, roles, summary, log)
         except (Fault, OSError) as error:
             print(f"FAIL spares: the map cannot be written: {error}")
             return 1

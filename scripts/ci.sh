@@ -95,6 +95,13 @@ step "release 1.4, 140 MHz: design and patched bench" \
 step "release 1.4, 160 MHz: design and patched bench" \
   signoff run signoff/vpu_top_160_inject.toml --only lock,design,bench -j "$jobs" --out build/ci/inject_160_bench
 
+# release 1.7: its series applied after release 1.4's, the patched bench on the patched RTL, and the three tests of
+# what it changes failing on release 1.6's RTL while the two of what it keeps pass there
+step "release 1.7: patch series applies" make metal-src
+step "release 1.7: design and patched bench" \
+  signoff run signoff/vpu_top_metal.toml --only lock,design,bench -j "$jobs" --out build/ci/metal_bench
+step "release 1.7: new tests fail on release 1.6's RTL" make metal-bench-base
+
 # the project's own checks, each on a bad input
 step "cell-list check fails on a bad netlist" fails python3 scripts/check_approved.py \
   --approved build/vpu_slice/cells/approved.txt tests/cases/unapproved_cells.v
@@ -113,6 +120,9 @@ step "floorplan comparison on its cases" make check-floorplan-cases
 step "compact floorplan checks on their cases, release 1.0's slice failing on utilization" make check-floorplan-compact-cases
 step "ECO exceptions check on its case" make check-inject-except-cases
 step "spare check on its cases" make check-spares-cases
+step "mask comparison on its cases" make check-mask-diff-cases
+step "edit log table fails on an empty log" fails python3 flow/metal/edit_log_table.py --log /dev/null --run case \
+  --out build/ci/bad_edit_log.rst
 step "scan shift with an ECO's added flops on its cases" make scan-shift-inject-case
 step "flat timing judge fails on hold missed at the slow corner" fails python3 scripts/flat_timing.py judge \
   --work tests/cases/flat_hold_slow

@@ -8,10 +8,10 @@ SPARE_CASES_OUT := build/spare_cases
 SPARE_CASES_CHECK = python3 scripts/check_spares.py $(foreach lef,$(SPARE_CASES_LEFS),--lef $(lef)) \
     --approved $(SPARE_CASES_STEM)_approved.txt --cluster flow/spare/cluster.txt
 
-.PHONY: check-spares-cases
+.PHONY: check-spares-cases check-metal-cases
 
 # The good case must pass and write its map, and each bad case must fail with its own message and write no map.
-check-spares-cases:
+check-spares-cases: check-metal-cases
 	@mkdir -p $(SPARE_CASES_OUT); rm -f $(SPARE_CASES_OUT)/*.rst; \
 	failed=""; \
 	expect() { status=$$1; name=$$2; message=$$3; shift 3; echo "=== $$name, exit $$status expected"; \
@@ -41,3 +41,34 @@ check-spares-cases:
 	    --regions $(SPARE_CASES_STEM)_missing.regions; \
 	if [ -n "$$failed" ]; then echo "spare check cases that ended otherwise:$$failed"; exit 1; fi; \
 	echo "every spare check case ended as expected"
+
+# The spare check with the edit log of a metal-only change: the change's DEF and log must pass and mark the used mux in
+# the map, and each bad pair must fail with its own message and write no map. The last two use the good pair with
+# targets that it misses: spares from another region only, and a mux left free.
+METAL_CASES_STEM := tests/cases/metal
+METAL_CASES_OUT := $(SPARE_CASES_OUT)/metal
+
+check-metal-cases:
+	@mkdir -p $(METAL_CASES_OUT); rm -f $(METAL_CASES_OUT)/*.rst; \
+	failed=""; \
+	check_case() { name=$$1; def=$$2; log=$$3; status=$$4; message=$$5; shift 5; \
+	    echo "=== $$name, exit $$status expected"; \
+	    output=$$($(SPARE_CASES_CHECK) --regions $(SPARE_CASES_STEM)_cases.regions \
+	        --def $(METAL_CASES_STEM)_$$def.def --edit-log $(METAL_CASES_STEM)_$$log.tsv --edit-release "release 1.7" \
+	        --map $(METAL_CASES_OUT)/$$name.rst --run "case $$name" "$$@" 2>&1); \
+	    result=$$?; echo "$$output"; \
+	    if [ $$result -ne $$status ]; then failed="$$failed $$name"; \
+	    elif ! printf '%s\n' "$$output" | grep -qF -- "$$message"; then failed="$$failed $$name(message)"; \
+	    elif [ $$status -eq 0 ] && ! grep -qF 'release 1.7: mux2 A0 A1 S X' $(METAL_CASES_OUT)/$$name.rst; then \
+	        failed="$$failed $$name(map)"; \
+	    elif [ $$status -ne 0 ] && [ -e $(METAL_CASES_OUT)/$$name.rst ]; then failed="$$failed $$name(map)"; fi; }; \
+	check_case good good good 0 "PASS spares: 1 cluster in 1 region, 1 spare used by the edit log"; \
+	check_case unlogged good unlogged 1 "used spare missing from the log"; \
+	check_case still_tied still_tied good 1 "input A0 still on its tie net spare_lane_c00_low_1"; \
+	check_case ninth_load ninth_load ninth_load 1 "9 loads after the edit"; \
+	check_case unparsed good unparsed 1 "expected four fields"; \
+	check_case targets good good 0 "used spares from lane, free buf, inv" --edit-region lane --keep-free buf,inv; \
+	check_case region good good 1 "used spare of region lane, where only regfile may serve" --edit-region regfile; \
+	check_case kept_free good good 1 "no mux2 left free" --keep-free mux2; \
+	if [ -n "$$failed" ]; then echo "edit log cases that ended otherwise:$$failed"; exit 1; fi; \
+	echo "every edit log case ended as expected"

@@ -32,3 +32,22 @@ lef-compare-metal:
 chains-compare-metal:
 	cmp build/vpu_top_spare/handoff/vpu_top_scan_chains.txt build/vpu_top_metal/handoff/vpu_top_scan_chains.txt
 	@echo "chain description equal to release 1.6's"
+
+# spare check of the changed top, which reads the edit log: the used spares exactly as logged, every other spare
+# still to the base's rules, and every net that the log joins within the fanout limit
+METAL_SPARE_CHECK = $(call spare_check,build/vpu_top_metal/final/vpu_top.def,$(SPARE_REGIONS_TOP),build/vpu_slice_spare/views/vpu_slice.lef) \
+    --edit-log build/vpu_top_metal/eco/edit_log.tsv --edit-release "release 1.7" --edit-region $(METAL_REGION) \
+    --keep-free buf,inv
+
+.PHONY: check-spares-metal metal-docs
+
+check-spares-metal:
+	$(METAL_SPARE_CHECK)
+
+# generated tables of the integration notes, from the checkout's build: the spare map with its use, the edit log
+# and the changed masks
+metal-docs: changed-masks
+	$(METAL_SPARE_CHECK) --map doc/spare_map_top_metal.rst --run "$(DOC_RUN)"
+	python3 flow/metal/edit_log_table.py --log build/vpu_top_metal/eco/edit_log.tsv --run "$(DOC_RUN)" \
+	    --out doc/metal_edit_log.rst
+	cp $(MASK_DIFF_OUT) doc/changed_masks_1_7.rst
