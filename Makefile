@@ -364,7 +364,7 @@ signoff-scan-metal: signoff-handoff-metal
 	$(STEP_MAKE) metal-scan-shift
 
 signoff-checks-metal: signoff-run-top-metal
-	$(STEP_MAKE) own-checks-metal metal-bench-base metal-mutants
+	$(STEP_MAKE) own-checks-metal metal-routed-timing check-spares-metal metal-bench-base metal-mutants
 
 signoff-release-metal: signoff-run-top-metal
 	signoff run signoff/vpu_top_metal.toml --release -j $(JOBS) --out $(BUILD)/vpu_top_metal/signoff_release

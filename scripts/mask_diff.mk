@@ -8,7 +8,7 @@ MASK_DIFF = $(MASK_DIFF_PYTHON) scripts/mask_diff.py --layers $(MASK_DIFF_LAYERS
 # release 1.7 on release 1.6: the upper metals and their vias are held, and so is every base layer
 MASK_DIFF_OLD ?= build/vpu_top_spare/final/vpu_top.gds
 MASK_DIFF_NEW ?= build/vpu_top_metal/final/vpu_top.gds
-MASK_DIFF_OUT ?= build/vpu_top_metal/handoff/changed_masks.rst
+MASK_DIFF_OUT ?= build/vpu_top_metal/masks/changed_masks.rst
 MASK_DIFF_HELD ?= Metal5,TopMetal1,TopMetal2,Via4,TopVia1,TopVia2
 MASK_DIFF_TITLE ?= Changed masks of release 1.7 against release 1.6
 

@@ -28,10 +28,13 @@ lef-compare-metal:
 	python3 scripts/lef_compare.py --labels 1.6 1.7 build/vpu_top_spare/handoff/vpu_top.lef \
 	    build/vpu_top_metal/handoff/vpu_top.lef
 
-# The chains are release 1.6's, so the traced chain description must equal it line for line.
+# The chains are release 1.6's, so the traced chain description must equal it line for line, its comment lines
+# aside, which name the database it was traced from.
 chains-compare-metal:
-	cmp build/vpu_top_spare/handoff/vpu_top_scan_chains.txt build/vpu_top_metal/handoff/vpu_top_scan_chains.txt
-	@echo "chain description equal to release 1.6's"
+	@test -s build/vpu_top_spare/handoff/vpu_top_scan_chains.txt && test -s build/vpu_top_metal/handoff/vpu_top_scan_chains.txt
+	bash -c "cmp <(grep -v '^#' build/vpu_top_spare/handoff/vpu_top_scan_chains.txt) \
+	    <(grep -v '^#' build/vpu_top_metal/handoff/vpu_top_scan_chains.txt)"
+	@echo "chain description equal to release 1.6's: $$(grep -vc '^#' build/vpu_top_metal/handoff/vpu_top_scan_chains.txt) lines"
 
 # spare check of the changed top, which reads the edit log: the used spares exactly as logged, every other spare
 # still to the base's rules, and every net that the log joins within the fanout limit
@@ -51,3 +54,19 @@ metal-docs: changed-masks
 	python3 flow/metal/edit_log_table.py --log build/vpu_top_metal/eco/edit_log.tsv --run "$(DOC_RUN)" \
 	    --out doc/metal_edit_log.rst
 	cp $(MASK_DIFF_OUT) doc/changed_masks_1_7.rst
+
+# pictures of the changed top: whole, and the window in um around the register file's cells where the branches run,
+# with what release 1.7 drew in green and what it took away in red
+METAL_PICTURE := doc/images/vpu_top_metal_routed.png
+METAL_PICTURE_CLOSE := doc/images/vpu_top_metal_change.png
+METAL_PICTURE_WINDOW ?= 880,1060,960,1210
+
+.PHONY: metal-pictures
+
+metal-pictures: build/vpu_top_metal/final/vpu_top.def
+	mkdir -p doc/images
+	klayout -zz -rd def_file=$< -rd lefs="$(METAL_LEF_FILES)" -rd png=$(abspath $(METAL_PICTURE)) -rd width=900 \
+	    -r $(TOP_FLOW)/picture.py
+	klayout -zz -rd old=build/vpu_top_spare/final/vpu_top.gds -rd new=build/vpu_top_metal/final/vpu_top.gds \
+	    -rd png=$(abspath $(METAL_PICTURE_CLOSE)) -rd width=500 -rd window=$(METAL_PICTURE_WINDOW) \
+	    -r flow/metal/change_picture.py

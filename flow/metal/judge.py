@@ -34,15 +34,19 @@ def main():
     parser.add_argument("--fanout", required=True, type=int)
     parser.add_argument("--edit-log", required=True)
     parser.add_argument("--edit-report", required=True)
+    parser.add_argument("--stage", choices=["before routing", "after routing"], default="before routing")
     parser.add_argument("--setup-floor", type=float, default=1.0, help="ns of setup slack that a changed path keeps")
     arguments = parser.parse_args()
     faults = []
 
-    equiv = (arguments.folder / "equiv.log").read_text()
-    verdict = [line for line in equiv.splitlines() if "equivalence of" in line]
-    if not verdict or not verdict[-1].startswith("PASS"):
-        faults.append("equivalence not proved")
-    print(verdict[-1] if verdict else "equivalence: no verdict")
+    if arguments.stage == "before routing":
+        equiv = (arguments.folder / "equiv.log").read_text()
+        verdict = [line for line in equiv.splitlines() if "equivalence of" in line]
+        if not verdict or not verdict[-1].startswith("PASS"):
+            faults.append("equivalence not proved")
+        print(verdict[-1] if verdict else "equivalence: no verdict")
+    else:
+        print("equivalence of the routed netlist: sign-off's equiv and rtl items, not judged here")
 
     print("register\tcorner\tsetup 1.6\tsetup 1.7\thold 1.6\thold 1.7")
     for corner in ("slow", "fast"):
@@ -75,7 +79,7 @@ def main():
 
     for fault in faults:
         print("FAIL", fault)
-    print("judged before routing:", "pass" if not faults else f"{len(faults)} faults")
+    print(f"judged {arguments.stage}:", "pass" if not faults else f"{len(faults)} faults")
     return 1 if faults else 0
 
 

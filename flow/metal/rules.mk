@@ -164,3 +164,29 @@ $(METAL_FINAL)/vpu_top.def: $(METAL_ECO)/eco.def
 $(METAL_FINAL)/vpu_top.gds: $(METAL_FINAL)/vpu_top.def
 	$(METAL_ORFS) do-gds > $(METAL_ECO)/gds.log 2>&1 || (tail -20 $(METAL_ECO)/gds.log; exit 1)
 	cp $(METAL_RESULTS)/6_final.gds $@
+
+# the changed paths after routing, on sign-off's parasitics of each corner, beside release 1.6's on its own
+METAL_CORNER_NAME_slow := slow_1p08V_125C
+METAL_CORNER_NAME_fast := fast_1p32V_m40C
+
+.PHONY: metal-routed-timing
+
+metal-routed-timing: $(METAL_FINAL)/vpu_top.def
+	rm -rf $(METAL_TOP)/routed_timing
+	mkdir -p $(METAL_TOP)/routed_timing
+	through=$$(awk -F'\t' '!/^#/ && $$1 != "cell" {print $$1 "/" $$2}' $(METAL_ECO)/edit_log.tsv); \
+	for corner in slow fast; do \
+	  for layout in base:$(METAL_BASE_DEF):$(SPARE_TOP_BUILD)/signoff eco:$<:$(METAL_TOP)/signoff; do \
+	    name=$${layout%%:*}; rest=$${layout#*:}; def=$${rest%%:*}; signoff=$${rest#*:}; \
+	    spef=$$signoff/parasitics/$$(case $$corner in slow) echo $(METAL_CORNER_NAME_slow);; *) echo $(METAL_CORNER_NAME_fast);; esac).spef; \
+	    test -s $$spef || { echo "no sign-off parasitics $$spef"; exit 1; }; \
+	    $(METAL_JUDGE_ENV) METAL_CORNER=$$corner METAL_JUDGE_DEF=$$def METAL_JUDGE_SPEF=$$spef \
+	        METAL_JUDGE_OUT=$(METAL_TOP)/routed_timing/$${name}_$$corner.tsv \
+	        METAL_JUDGE_THROUGH="$$(if [ $$name = eco ]; then echo $$through; fi)" $(LAYOUT_CMD) flow/metal/judge.tcl \
+	        > $(METAL_TOP)/routed_timing/$${name}_$$corner.log 2>&1 || { tail -20 $(METAL_TOP)/routed_timing/$${name}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	python3 flow/metal/judge.py --stage "after routing" --folder $(METAL_TOP)/routed_timing --fanout $(METAL_FANOUT_LIMIT) \
+	    --edit-log $(METAL_ECO)/edit_log.tsv --edit-report $(METAL_ECO)/edit.log > $(METAL_TOP)/routed_timing/summary.txt \
+	    || (cat $(METAL_TOP)/routed_timing/summary.txt; exit 1)
+	cat $(METAL_TOP)/routed_timing/summary.txt

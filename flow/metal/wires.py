@@ -543,13 +543,21 @@ def splice(arguments):
         elements, _, _ = parse_routing(statement)
         if not elements:
             sys.exit(f"net {name}: the router left it unrouted")
+        old = blocks[name].group(0)
+        old_elements, head, tail = parse_routing(old)
+        # The router often lands a branch on the kept pin by the same via that its old wiring has there. A second
+        # copy of a cut would read as a cut short, so such elements are left out.
+        existing = {element.render() for element in old_elements}
+        repeated = [element for element in elements if element.render() in existing]
+        elements = [element for element in elements if element.render() not in existing]
+        if repeated:
+            print(f"net {name}: {len(repeated)} elements that its wiring already has left out "
+                  f"({'; '.join(element.render() for element in repeated)})")
         for element in elements:
             layers = [element.layer] + ([element.via] if element.via else [])
             if any(layer in held or layer.startswith(tuple(held)) for layer in layers):
                 sys.exit(f"net {name}: a new branch uses a held layer ({element.render()})")
             report.write(f"{name}\t{element.render()}\n")
-        old = blocks[name].group(0)
-        old_elements, head, tail = parse_routing(old)
         if old_elements:
             added = "".join(f"\n      NEW {element.render()}" for element in elements)
             new = old.rstrip().rstrip(";").rstrip() + added + " ;"
