@@ -8,7 +8,8 @@ concrete cases through the plan and reported only faults that they could show,
 and findings reported by more than one pass are merged. A second review of the
 corrected plan added the last three rows. The plan's section on the spare base
 was reviewed in one further pass, given only the requirements and the plan,
-which added rows R21 to R24. Each fix below is part of *regen-vpu
+which added rows R21 to R24, and its section on the metal-only ECO in one more
+pass of the same kind, which added rows R25 to R28. Each fix below is part of *regen-vpu
 specification*, and each row names the testbench run, model or layout run that
 covers it.
 
@@ -327,3 +328,57 @@ three findings follow, and the section was corrected for each.
        centre, and their flops take ``axi_clk`` beside its AXI-domain
        registers.
      - the region rule of ``make check-spares`` and the spare map
+   * - R25
+     - Rerouting a whole touched net would change the held layers. The
+       ``IRQ_EN[1]`` net, the read-mux term and the decode nets stay loaded by
+       other cells, and at the spine's centre the top routes signals up to
+       TopMetal1, so a net rerouted whole would lose its Metal5 or TopMetal1
+       shapes, and the mask list would gain Metal5. A branch rerouted wholly
+       in Metal2 to Metal4 onto a spare's small gate could also break the
+       antenna rule, and a diode would be a new cell.
+     - serious
+     - A touched net keeps its release 1.6 wiring, only the segments to moved
+       pins are cut, and only new branches are routed, on Metal2 to Metal4 with
+       every other wire fixed. A cut or branch that needs a held layer stops
+       the flow. Branches are kept short, and both antenna checks run on the
+       result.
+     - sign-off's frozen comparison with the held layers and its antenna
+       check, the stricter deck in ``make own-checks-metal``, and the
+       changed-mask list of ``make metal-masks``
+   * - R26
+     - The spare ties drive up to 8 inputs, so moving the pin that read
+       ``IRQ_EN[1]`` onto a full tie net gives 9 loads, and a tap on a decode
+       net or a repair-tree leaf that already carries 8 loads fails the same
+       way. No buffer can be added.
+     - serious
+     - A tap only on a net with at most 7 loads in release 1.6, or one that
+       the change relieves. A pin moved to a tie takes a tie of the cluster
+       whose inputs the change frees. Spare buffers stay free for a split.
+       The edit step stops on a touched net over 8 loads.
+     - sign-off's fanout check, and the spare check with the edit log, seen
+       to fail on a case with a ninth load (``make check-spares-cases``)
+   * - R27
+     - A full decode of the ``INFO`` offset qualified as the existing read is
+       an AND of about 13 literals, 12 two-input gates and the OR, which would
+       use every gate of the region's three clusters and leave nothing for a
+       hold fix. The mix has no OR2.
+     - serious
+     - The change reuses the partial decodes already on nets. The decode that
+       serves ``INFO``'s bit 1 goes onto a spare mux's select, with a tie-low
+       on one data input, so the change takes one mux.
+     - ``make metal-plan`` (each change checked over all its cone's inputs),
+       the edit log against the spare map, and sign-off's equivalence with
+       the resynthesized patched netlist
+   * - R28
+     - Two of the five new tests cannot fail on release 1.6: ``IRQ_EN[1]``
+       already reads back, and ``MISMATCH`` masked by ``IRQ_EN[0]`` is
+       unchanged. A masking test that writes ``IRQ_EN`` = 0 with ``FATAL`` set
+       sees no masking, so a mutant that swaps the enable bits survives it.
+     - serious
+     - The three tests of what changes must fail on release 1.6's RTL, the
+       other two are regression tests, and the masking test runs with
+       ``FATAL`` clear and ``MISMATCH`` set, ``IRQ_EN`` = 0b10 giving 0 and
+       0b01 giving 1.
+     - ``make metal-bench-base`` (the three fail on release 1.6's RTL, run
+       record metal_tests), ``make metal-mutants`` and sign-off's bench on
+       ``vpu_top_metal``

@@ -11,6 +11,52 @@ and computed again from the same samples. The ports and registers are specified
 in *regen-vpu ports and registers*, and the design in *regen-vpu
 specification*.
 
+Metal revision 1 (release 1.7)
+==============================
+
+Release 1.7 is release 1.6 changed in the metal and via layers alone. Every
+cell, place, fill cell, clock-tree cell and base layer, the outline, the pins,
+the abstract and the scan chains equal release 1.6's, and the slice is release
+1.6's spare slice. ``make handoff-metal`` builds the bundle into
+``build/vpu_top_metal/handoff``, with the files of section Hand-off views, the
+spare map with the spares' use, the list of changed masks and the edit log.
+
+What software sees:
+
+- ``fault_irq`` = ``FAULT.FATAL`` OR (``FAULT.MISMATCH`` AND ``IRQ_EN[0]``), so
+  a fatal fault raises the interrupt whatever ``IRQ_EN`` holds. ``IRQ_EN[1]``
+  stays read-write and reads back, with no effect. Software that wrote
+  ``IRQ_EN[1]`` = 0 to poll ``FATAL`` now gets the interrupt.
+- ``INFO`` reads 0x0000_0012. Its field [7:4] ``METAL_REV`` reads 1 on release
+  1.7 and 0 on releases 1.0 to 1.6, so software reads ``INFO`` once at start
+  and knows from ``METAL_REV`` whether ``IRQ_EN[1]`` masks ``FATAL``.
+- After an AXI reset alone with ``FATAL`` still set in the core, the line rises
+  as soon as the AXI domain is out of reset (the cycle count is in *regen-vpu
+  ports and registers*, section Fault outputs and the interrupt). Release 1.6
+  kept it low until software set ``IRQ_EN[1]``.
+
+The only way to drop ``fault_irq`` while ``FATAL`` is set is to clear
+``FATAL`` through ``FAULT``, which also lets samples in again. Software that
+must keep the block stopped clears ``RUN`` first and then ``FATAL``. The line
+falls a few ``axi_clk`` cycles after the clearing write, so a handler reads
+``FAULT`` back before it returns, or it can see the same interrupt again.
+
+What the chip must change:
+
+- The masks of the layers that the list below marks as changed. Every base
+  layer and Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and TopVia2 are
+  unchanged, so a chip on release 1.6 reorders only the listed masks.
+- The chip's scan patterns must be generated again. The chains and the chain
+  description are unchanged, but the combinational logic in the register file
+  differs, so release 1.6's patterns would expect the wrong captures.
+- The timing views and the netlist, which are those of the changed layout.
+
+.. include:: changed_masks_1_7.rst
+
+.. include:: metal_edit_log.rst
+
+.. include:: spare_map_top_metal.rst
+
 Spare base (release 1.6)
 ========================
 

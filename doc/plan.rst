@@ -1812,3 +1812,178 @@ shapes, the function, clocks, modes and budgets equal release 1.5's. Sign-off's
 frozen comparison holds the ports, pins, pin order and outline against release
 1.5's final DEF at each level, and ``make lef-compare-spare`` holds the
 abstracts. The scan chains, the cell count and power change.
+
+Metal-only ECO on the spare base (release 1.7)
+==============================================
+
+Release 1.6 is the base that a chip tapes out. Release 1.7 is the first change
+made on it in the metal and via layers alone. Every cell, every place, the fill,
+the clock tree and every base layer stay as in release 1.6, and so do the slice
+and its views. Two small functional changes at the top are built from the
+register file's spare cells.
+
+The change
+----------
+
+A fatal fault can no longer be masked. ``fault_irq`` becomes ``FAULT.FATAL``
+OR (``FAULT.MISMATCH`` AND ``IRQ_EN[0]``). While ``FATAL`` is set no sample is
+accepted and the block stops, so the interrupt line must carry it whatever
+software has written. ``IRQ_EN[1]`` stays a read-write bit, reset to 0, and
+reads back what was written, but it no longer affects ``fault_irq``.
+``fault_mismatch`` and ``fault_fatal`` are unchanged.
+
+``INFO`` gains the field [7:4] ``METAL_REV``, which reads 1, so ``INFO`` reads
+0x0000_0012. Releases 1.0 to 1.6 read 0 there. The interface section gives the
+register map, the reset behaviour and how software tells the releases apart.
+
+The RTL change is the patch series in ``eco/metal/``, applied after release
+1.4's series to a copy (``make metal-src``). The patched RTL is synthesized
+again with release 1.0's script, constraints, approved list and slice views
+(``make metal-synth``), and that netlist is the reference of sign-off's
+equivalence check.
+
+Finding the cones
+-----------------
+
+``flow/metal/plan.py`` simulates release 1.6's routed netlist and the
+resynthesized patched netlist side by side on 2^18 random patterns, with the
+registers, macros and ports as common inputs. Of 4,387 registers exactly two
+differ in their next state: ``u_regfile.fault_irq`` and
+``u_regfile.axi_rdata[4]``. For each one the script then looks for the smallest
+change inside the routed cone that makes it equal to the patched cone: first a
+gate input moved to a tie, then a spare 2:1 mux in front of one gate input, with
+a tie on one data input and a decode on its select. The decode is a net that
+already exists, or one spare NAND2 or NOR2 of two existing nets of the register
+file's cones with at most 7 loads. A candidate found on random patterns is only
+taken once it holds over every value of its cone's inputs (2^6 for
+``fault_irq``, 2^25 for ``axi_rdata[4]``).
+
+``fault_irq``: in release 1.6 the cone is ``a21o(MISMATCH, IRQ_EN[0],
+and2(FATAL, IRQ_EN[1]))``. The AND2's input that reads ``IRQ_EN[1]`` (the
+flop's true output) moves to a tie-high, which leaves ``FATAL`` alone on the
+OR input. No gate is used.
+
+``axi_rdata[4]``: the register loads, on an answered register read, the AND of
+the read qualifier (idle, aligned, out of reset) with the OR of three decoded
+terms, which the netlist forms as a NOR of an AND3 of three NAND2 terms. The
+register window decode of ``INFO`` is already on a net: the select that
+feeds ``INFO``'s bit 1, which is low exactly for byte offset 0x024 (address
+bits 11:2 = 0x009, bit 2 and bit 5 high). A spare mux goes in front of the
+AND3's first input, with that select on S, the old term on A1 and a tie-low on
+A0, so the AND3 sees 0 and bit 4 reads 1 whenever ``INFO`` is read. The
+alignment, read strobe and state stay in the existing qualifier, so bit 4
+follows the existing ``INFO`` read in every case. The change takes one gate.
+
+Spares, ties and fanout
+-----------------------
+
+The gates come only from the register file's three clusters, found by name and
+master in the database, and the mux is the free one nearest the nets it joins.
+Every gate of the cluster mix may serve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - spare cell
+     - pin
+     - release 1.7
+   * - ``spare_regfile_c06_mux2``
+     - S
+     - the ``INFO`` select (net ``_01929_``, 1 load in release 1.6)
+   * - ``spare_regfile_c06_mux2``
+     - A1
+     - the old AND3 term (net ``_01924_``, whose AND3 load moves to the mux)
+   * - ``spare_regfile_c06_mux2``
+     - A0
+     - stays on its tie-low
+   * - ``spare_regfile_c06_mux2``
+     - X
+     - new net to the AND3's first input
+   * - ``spare_regfile_c06_tiehi_0``
+     - L_HI
+     - the AND2 input that read ``IRQ_EN[1]``
+
+So one of the 45 spare gates and ties of the region is used, and every buffer
+and inverter of the three clusters stays free for a hold or fanout fix. The
+fanout limit of 8 binds every net and no buffer can be added (design review,
+R26). A tap is taken only on a net with at most 7 loads in release 1.6, or one
+that the change relieves. The ECO's edit step fails if a touched net ends with
+more than 8 loads, and the spare check states the rule again on the edit log.
+The touched nets end with 1 to 6 loads: ``_01929_`` goes from 1 to 2,
+``_01924_`` keeps 2, ``IRQ_EN[1]`` goes from 4 to 3, the mux's tie-low from 8
+to 6.
+
+The tie for the ``fault_irq`` change is the high tie of the cluster whose
+inputs the change frees. The spare base gives the high ties no spare gate
+input (each drives only its cluster's flop reset), so no high tie's load can
+be lowered by the change. Its load goes from 1 to 2, far under the limit, and
+this is the one point where the change does not lower the tie it takes.
+
+Routing and held layers
+-----------------------
+
+A touched net keeps its release 1.6 wiring. Only the segments that led to a
+pin that moved are cut, up to the first junction or kept pin, and only new
+branches are routed (design review, R25). The wiring is changed on DEF text by
+``flow/metal/wires.py``: ``cut`` removes those segments and refuses any that
+reaches a held layer, and writes a scratch DEF for the router in which the
+nets that gain pins carry only their new pins and the nearest pin that keeps
+its wiring, and all other wiring within 20 µm of those pins is fixed shapes of
+one special net. The router then lays the branches on Metal2 to Metal4
+(``flow/metal/route.tcl``), and ``splice`` adds them to their nets, refusing a
+branch on a held layer or one with a router marker. Metal5, TopMetal1 and
+TopMetal2 with Via4, TopVia1 and TopVia2 are held for every net, so only
+Metal1 to Metal4 and Via1 to Via3 can change. The layers of each touched net are read from release
+1.6's DEF at the cut, and a branch that would need a held layer stops the flow
+there rather than being taken. None of the touched nets needed one.
+
+No diode can be added, so the branches are kept short (16 µm for each tap, 43
+µm for the tie and 97 µm for the mux output, which runs from the cluster to
+the AND3 at the north end of the read mux) and both antenna checks run on the
+result: the layout tool's check in the final step and the stricter deck in the
+own checks.
+
+The scripts write the edit log (cell, pin, old net, new net), which the spare
+map and the spare check read. The steps are ``make metal-plan``, ``metal-edit``,
+``metal-route``, ``metal-final`` and ``metal-gds``, each on the output of the
+one before, from release 1.6's routed top as its own rules rebuild it.
+
+Budgets of the changed paths
+----------------------------
+
+The changed paths end at AXI registers (``fault_irq``, ``axi_rdata[4]``) and
+start at AXI registers (``IRQ_EN``, the address and state) and at core
+registers (``FATAL``, ``MISMATCH``). A core register launched on the ``clk``
+edge between two ``axi_clk`` edges gets 7.142 ns less 0.215 ns of uncertainty,
+and hold is checked on the shared edge. Those paths exist in release 1.6 with
+the same endpoints. The change adds one mux and wires of tens of micrometres,
+so setup keeps more than a nanosecond and hold keeps its margin.
+
+The ECO's own targets in sign-off's configuration are no cell added, removed,
+moved or resized, at most 60 nets rerouted, and the frozen comparison of base
+layers, clock tree, ports, pins, pin order and outline with the held layers.
+Power, hold share, IR drop and the slices stay as in release 1.6 within the
+noise of extraction.
+
+Test
+----
+
+The scan chains and the chain description are release 1.6's, since no spare
+flop is used. The combinational logic changes, so the chip's scan patterns
+must be generated again. Three tests check what the change alters (``FATAL``
+raising ``fault_irq`` with ``IRQ_EN`` = 0, ``INFO`` reading 0x12, and
+``fault_irq`` during and after an AXI reset alone with ``FATAL`` set), and each
+fails on release 1.6's RTL (``make metal-bench-base``). Two regression tests
+check what stays and pass on both: ``IRQ_EN[1]`` reads back, and with
+``FATAL`` clear and ``MISMATCH`` set, ``IRQ_EN`` = 0b10 gives ``fault_irq`` = 0
+and 0b01 gives 1 (design review, R28). ``make metal-mutants`` applies fourteen
+mutants to the changed lines and the bench kills each.
+
+What stays and what changes
+---------------------------
+
+The cells, places, fill, clock tree, outline, pins, abstract, chains, clocks,
+modes and budgets equal release 1.6's. The netlist changes in five pin
+connections and one new net, and the masks of Metal1 to Metal4 and Via1 to
+Via3 may change, as the changed-mask list in the hand-off shows.

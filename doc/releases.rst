@@ -8,7 +8,9 @@ levels, and release 1.2 changes only the top's antenna protection. Release 1.3 i
 6.250 ns) of the same RTL, laid out again from release 1.0's synthesized netlists. Release 1.4 adds per-slice fault injection as a functional ECO
 on the routed tops of releases 1.2 and 1.3. Release 1.5 is a compact derivative with release 1.4's function at
 140 MHz, laid out afresh at both levels in smaller outlines. Release 1.6 lays release 1.5 out again with spare-cell
-clusters at both levels, as a base for metal-only ECOs that a chip places where it placed release 1.5. The design is specified in
+clusters at both levels, as a base for metal-only ECOs that a chip places where it placed release 1.5. Release 1.7 is
+the first such ECO, two changes of the register file made on release 1.6's routed top in Metal1 to Metal4 and Via1
+to Via3 alone. The design is specified in
 *regen-vpu specification*, and what the chip must provide in *regen-vpu integration notes*.
 
 Release 1.0
@@ -831,6 +833,115 @@ Open and known weaknesses of releases 1.0 to 1.2
 - The release runs leave the kit's extra DRC rules out, as the sign-off command does above 10,000 cells; the whole
   runs of ``make signoff`` ran them and passed.
 - The protocol models are scaled down (see *regen-vpu specification*, section Protocol models).
+
+Release 1.7
+===========
+
+Release 1.7 is release 1.6's top changed in the metal layers alone (*regen-vpu specification*, section Metal-only
+ECO on the spare base). ``FATAL`` raises ``fault_irq`` whatever ``IRQ_EN`` holds, and ``INFO[7:4]``
+(``METAL_REV``) reads 1, so ``INFO`` reads 0x0000_0012. The slice is release 1.6's spare slice. The change takes one
+spare mux and one high tie of the register file's cluster ``spare_regfile_c06``, and moves five pins. No cell is
+added, removed, moved or resized, and every base layer, the clock tree and Metal5, TopMetal1, TopMetal2, Via4,
+TopVia1 and TopVia2 equal release 1.6's. ``vpu_top_metal`` judges it against release 1.6's final DEF.
+
+RELEASE_LINE
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 1.6
+     - release 1.7
+     - from
+   * - cells added, removed, moved, resized
+     - 0 each
+     - 
+     - 0, 0, 0, 0
+     - sign-off ``frozen``, ``goals``
+   * - nets rerouted
+     - at most 60
+     - 
+     - 6
+     - sign-off ``frozen``
+   * - base layers, clock tree, held layers
+     - unchanged
+     - 
+     - 0 changes
+     - sign-off ``frozen``
+   * - spares used
+     - the register file's three clusters; a buffer and an inverter left free
+     - 
+     - 1 mux, 1 high tie (``spare_regfile_c06``)
+     - ``make check-spares-metal``
+   * - masks changed
+     - none of the held or base layers
+     - 
+     - Metal2, Metal3, Metal4, Via1, Via2, Via3
+     - ``make changed-masks``
+   * - setup, hold (sign-off)
+     - slack >= 0
+     - +1.096, +0.080 ns
+     - +1.096, +0.080 ns
+     - sign-off ``slack``
+   * - flat timing with the four slices: setup slow; hold fast; hold slow
+     - slack >= 0
+     - +0.811; +0.073; +0.286 ns
+     - +0.811; +0.073; +0.286 ns
+     - ``make own-checks-metal``
+   * - ``fault_irq`` and ``axi_rdata[4]``: setup slow; hold fast
+     - setup > 1 ns, hold >= 0
+     - +5.285, +4.410; +0.313, +0.315 ns
+     - +5.283, +4.376; +0.314, +0.316 ns
+     - ``make metal-routed-timing``
+   * - power with the four slices, workload, typical
+     - no goal
+     - 205.37 mW
+     - 205.37 mW
+     - sign-off ``power``
+   * - static IR drop, worse rail; hold buffers
+     - 1.5%; < 10%
+     - 0.274%; 1.04%
+     - 0.274%; 1.04%
+     - sign-off ``ir``; ``make check-hold-share``
+   * - scan chains
+     - release 1.6's
+     - 13,531 flops
+     - 13,531 flops, description equal
+     - ``make metal-scan-shift chains-compare-metal``
+   * - antenna (sign-off, stricter deck), DRC, LVS, approved cells
+     - clean
+     - clean
+     - clean
+     - sign-off; ``make own-checks-metal``
+
+The figures are those of run ``metal_1`` (record `Metal-only ECO on the spare base <../runs/metal_1.rst>`__) on the
+working build. The new tests and their failing run on release 1.6's RTL are in the record `Tests of the metal
+revision <../runs/metal_tests.rst>`__.
+
+``make metal-src`` applies the series of ``eco/metal/`` after release 1.4's, and ``make metal-synth`` synthesizes
+the patched RTL. ``make metal-plan``, ``metal-edit``, ``metal-judge``, ``metal-route``, ``metal-final`` and
+``metal-gds`` run the ECO from release 1.6's routed top into ``build/vpu_top_metal/``, with its settings in
+``flow/metal/settings.mk``. ``signoff/vpu_top_metal.toml`` judges it. ``make own-checks-metal``,
+``metal-routed-timing``, ``check-spares-metal``, ``metal-scan-shift``, ``metal-bench-base`` and ``metal-mutants``
+run the release's own checks and tests, ``make handoff-metal`` (bundle in ``build/vpu_top_metal/handoff/``),
+``top-metal-sdc-readback``, ``lef-compare-metal``, ``chains-compare-metal`` and ``changed-masks`` the hand-off,
+and ``make metal-docs`` writes the generated tables of the integration notes. CI applies the series, runs the
+patched bench through the sign-off command, runs ``make metal-bench-base``, and runs the spare check's edit-log
+cases, the changed-mask cases and the edit log table's case. It leaves the ECO's layout, its sign-off run, the
+own checks, the scan shift, the hand-off and ``make metal-mutants`` to ``make signoff``.
+
+Known weaknesses of release 1.7:
+
+- The spare base ties no spare input high, so the high tie that the ``fault_irq`` change takes goes from 1 to 2
+  loads instead of falling, unlike the rule for ties in the specification. It stays far under the limit of 8.
+- A branch that would need a held layer stops the ECO flow at the cut or the splice. The plan does not then look
+  for another tap.
+- The plan screens candidates on random patterns and checks the one it takes over every value of its cone's
+  inputs, which it can do for cones of up to 26 inputs. A larger cone would stop the plan.
+- The scratch routing session fixes the other wiring within 20 µm of the new pins only, and leaves a touched net's
+  own old wiring out, so a branch may run over its own net.
+- DRC density is unchecked, and the stricter deck is not in CI, as in release 1.6.
 
 Release 1.6
 ===========

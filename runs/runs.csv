@@ -74,3 +74,4 @@ release_7,2026-12-24,vpu_top,sign-off and release,1.132,0.000,0.095,0,0,378776,1
 spare_1,2026-12-24,vpu_slice,sign-off and release,0.811,0.000,0.095,0,0,348443,22863,spare base: 37 clusters beside their regions' registers; 71.4% routed; frozen against release 1.5 passed; SIGNOFF PASS and --release PASS; see spare_1.rst
 spare_1,2026-12-24,vpu_top,sign-off and release,1.096,0.000,0.080,0,0,385643,14645,spare base: 24 clusters; chains 13531 flops; frozen against release 1.5 passed; SIGNOFF PASS; flat +0.811/+0.073 ns; see spare_1.rst
 release_8,2026-12-25,vpu_top,sign-off and release,1.096,0.000,0.080,0,0,385643,14645,make signoff on a clean clone of 1d80751: thirteen DEFs rebuilt; vpu_slice_spare and vpu_top_spare SIGNOFF PASS and --release PASS; releases 1.0 to 1.5 as release_7; see release_8.rst
+metal_1,2026-12-25,vpu_top,sign-off and release,1.096,0.000,0.080,0,0,385643,14645,metal-only ECO on release 1.6's top: 1 spare mux and 1 tie; 0 cells added/removed/moved/resized; 6 nets rerouted; frozen base layers/clock tree/held layers passed; SIGNOFF PASS and --release PASS; see metal_1.rst

@@ -174,6 +174,21 @@ vpu_top_inject,setup_slack_ns,0.538035
 vpu_top_inject,synth_cells,10161
 vpu_top_inject,timed_endpoints,19008
 vpu_top_inject,wire_length_um,1.32098e+06
+vpu_top_metal,bench_block_cycles,263
+vpu_top_metal,bench_cycles,6105
+vpu_top_metal,cell_area_um2,385643
+vpu_top_metal,core_area_um2,4.30517e+06
+vpu_top_metal,die_area_um2,4.72687e+06
+vpu_top_metal,excepted_endpoints,8
+vpu_top_metal,exceptions,8
+vpu_top_metal,hold_slack_ns,0.080405
+vpu_top_metal,max_delays_ns,7.142
+vpu_top_metal,period_ns,7.142
+vpu_top_metal,power_mw,205.367
+vpu_top_metal,setup_slack_ns,1.09621
+vpu_top_metal,synth_cells,9773
+vpu_top_metal,timed_endpoints,19056
+vpu_top_metal,wire_length_um,1.26276e+06
 vpu_top_spare,bench_block_cycles,263
 vpu_top_spare,bench_cycles,6105
 vpu_top_spare,cell_area_um2,385643

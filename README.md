@@ -10,50 +10,51 @@ result FIFO and an AXI4-Lite register file, with 18 SRAMs in all (four per slice
 
 Releases 1.0 to 1.2 are the block at 140 MHz, release 1.3 is a 160 MHz grade of the same RTL, and release 1.4 adds
 per-slice fault injection (`INJECT.SKIP`) as a functional ECO on the routed tops (see [eco/](eco/) and
-[flow/inject/](flow/inject/)). Release 1.5 is a compact derivative in smaller squares, and release 1.6 lays it out
-again with spare-cell clusters in each level as the base for metal-only ECOs (see [flow/spare/](flow/spare/)).
+[flow/inject/](flow/inject/)). Release 1.5 is a compact derivative in smaller squares, release 1.6 lays it out again
+with spare-cell clusters as the base that a chip tapes out (see [flow/spare/](flow/spare/)), and release 1.7 changes
+that base's top in the metal layers alone (see [flow/metal/](flow/metal/)).
 
-<img src="doc/images/vpu_top_spare_routed.png" width="320" alt="vpu_top of the spare base, routed: four slices about the spine, in release 1.5's outline">
+<img src="doc/images/vpu_top_metal_routed.png" width="320" alt="vpu_top of release 1.7, routed: four slices about the spine, in release 1.5's outline">
+<img src="doc/images/vpu_top_metal_change.png" width="110" alt="the wires that release 1.7 drew (green) and took away (red) beside the register file">
 
 ## Status
 
-**Release 1.6**, the spare base (`vpu_slice_spare`, `vpu_top_spare`), is commit `1d80751` (tag `v1.6`). On a clean
-clone of that commit (run `release_8`, record [runs/release_8.rst](runs/release_8.rst)), `make signoff` rebuilt the
-eleven DEFs of releases 1.0 to 1.5 to their checksums with their verdicts, laid out the spare base as on the working
-build (record [runs/spare_1.rst](runs/spare_1.rst)), and gave **SIGNOFF PASS** and `signoff run --release` PASS at
-both spare levels, with nothing pending. Sign-off's frozen comparison against release 1.5's final DEFs passed on
-ports, pins, pin order and outline, and `make lef-compare-spare` found both abstracts equal in shape to release 1.5's,
-so a chip places release 1.6 where it placed release 1.5. The scan chains are longer by 172 spare flops, so the
-chip's scan patterns must be generated again. The spare check, the own checks and the scan shift through every chain
-of both levels passed. `make handoff-spare` builds the bundle.
+**Release 1.7**, metal revision 1 (`vpu_top_metal`), was laid out from release 1.6's routed top on the working build and gave **SIGNOFF PASS** and
+`signoff run --release` PASS, with nothing pending. A fatal fault now raises `fault_irq`
+whatever `IRQ_EN` holds, and `INFO[7:4]` (`METAL_REV`) reads 1. The change takes one spare mux and one tie of the
+register file's clusters and moves five pins. Sign-off's frozen comparison against release 1.6's final DEF found no
+cell added, removed, moved or resized and no change in the base layers, the clock tree, Metal5, TopMetal1, TopMetal2
+or their vias, so only the masks of Metal2 to Metal4 and Via1 to Via3 change. The chains are release 1.6's, but the
+chip's scan patterns must be generated again. `make handoff-metal` builds the bundle with the changed-mask list and
+the edit log.
 
-| target | limit | release 1.6 |
+| target | limit | release 1.7 |
 |---|---|---|
-| die area, slice and top | at most 925,000 and 4,750,000 µm² | 924,367 and 4,726,875 µm² (release 1.5's outlines) |
-| starting utilization of the slice, planned (at global placement, before the spares) | the derivative's own 65.5% (64 to 70%) | 65.5% (69.3%) |
-| spare clusters, slice and top | one for every 600 placed cells | 37 and 24 (15 cells each) |
-| setup at `clk` 7.142 ns, slice and top | slack >= 0 | +0.811, +1.096 ns |
-| hold, slice and top | slack >= 0 | +0.095, +0.080 ns |
-| flat timing with the four slices, setup and hold | slack >= 0 | +0.811, +0.073 ns |
+| cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 |
+| nets rerouted | at most 60 | 6 |
+| base layers, clock tree, Metal5 and above with their vias | unchanged | unchanged |
+| spares used | the register file's clusters only, a buffer and an inverter left free | 1 mux, 1 tie |
+| setup at `clk` 7.142 ns, hold | slack >= 0 | +1.096, +0.080 ns |
+| flat timing with the four slices, setup slow, hold fast | slack >= 0 | +0.811, +0.073 ns |
+| changed registers `fault_irq`, `axi_rdata[4]`: setup slow, hold fast | setup > 1 ns, hold >= 0 | +5.283, +4.376 ns; +0.314, +0.316 ns |
 | block interval, sustained workload | <= 263 cycles | 263 |
-| hold buffers, slice and top | < 10% of cell area | 3.88%, 1.04% |
-| static IR drop, slice and top (worse rail) | 1.5% per level | 0.120%, 0.274% |
-| scan flops on the top's five chains | every chain shifts | 13,531 |
-| outline, pins, pin order, abstract shapes | equal to release 1.5 | equal |
+| hold buffers | < 10% of cell area | 1.04% |
+| static IR drop (worse rail) | 1.5% | 0.274% |
+| scan flops on the top's five chains | every chain shifts, chains as release 1.6 | 13,531, equal |
+| die area | at most 4,750,000 µm² | 4,726,875 µm² |
 | power with the four slices, workload, typical | no goal | 205.37 mW |
 | antenna (sign-off, stricter deck), DRC, LVS | clean | clean |
 
-The figures are those of `release_8`, which equal the working build's record in
-[runs/signoff.csv](runs/signoff.csv), and of `make own-checks-spare` on the same layouts. Releases 1.0, 1.3 and 1.5
-are signed off as well. Releases 1.1 and 1.2, and release 1.4's 140 MHz top, are **SIGNOFF OPEN** on the goals in
-[signoff/pending](signoff/pending). Every release's commit, run, figures and known weaknesses are in
-[doc/releases.rst](doc/releases.rst).
+The figures are those of the working build's run `metal_1` ([runs/metal_1.rst](runs/metal_1.rst)), which equal the
+record in [runs/signoff.csv](runs/signoff.csv). Releases 1.0, 1.3, 1.5 and 1.6 are signed off as well. Releases 1.1
+and 1.2, and release 1.4's 140 MHz top, are **SIGNOFF OPEN** on the goals in [signoff/pending](signoff/pending).
+Every release's commit, run, figures and known weaknesses are in [doc/releases.rst](doc/releases.rst).
 
 ## Documents
 
 | document | contents |
 |---|---|
-| [doc/plan.rst](doc/plan.rst) | the specification: operation, pipeline, verdict, resets, floorplan, clocking, budgets, the 160 MHz grade, per-slice injection, the compact derivative and the spare base |
+| [doc/plan.rst](doc/plan.rst) | the specification: operation, pipeline, verdict, resets, floorplan, clocking, budgets, the 160 MHz grade, per-slice injection, the compact derivative, the spare base and the metal-only ECO |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, and the outcome wherever requests meet on one resource |
 | [doc/integration.rst](doc/integration.rst) | what the chip must provide, and the hand-off views |
 | [doc/design_review.rst](doc/design_review.rst) | the review table, with the test or run that covers each case |
@@ -69,15 +70,16 @@ sign-off command `signoff`, which judges every level. Built files go to `build/`
 
 | command | what it does |
 |---|---|
-| `make ci` | the checks of every landing (the test command): bench and mutants at both levels, the patched bench of release 1.4 at both clocks, the slice through global placement with its checks, the equivalence proof and the early sign-off run, the top on the slice's views, and the same for the grade, the compact derivative and the spare base |
+| `make ci` | the checks of every landing (the test command): bench and mutants at both levels, the patched benches of releases 1.4 and 1.7, release 1.7's new tests failing on release 1.6's RTL, the slice through global placement with its checks, the equivalence proof and the early sign-off run, the top on the slice's views, and the same for the grade, the compact derivative and the spare base |
 | `make bench` | the testbench on the RTL, at both levels |
 | `make reset-x` | the four-state test that no control output is unknown after reset |
 | `make bench-rules` | the bench's twelve runs on the RTL with the internal rules bound |
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
-| `make signoff` | every level of releases 1.0 to 1.6 from a clean checkout to GDS, the sign-off command on the thirteen configurations in `signoff/`, the hand-off bundles of releases 1.2 to 1.6, the scan shift and own checks of each release, the stricter antenna deck, and the release bars; `RECORD=--record` writes `runs/signoff.csv` |
+| `make signoff` | every level of releases 1.0 to 1.6 from a clean checkout to GDS and release 1.7's ECO on release 1.6's top, the sign-off command on the fourteen configurations in `signoff/`, the hand-off bundles of releases 1.2 to 1.7, the scan shift and own checks of each release, the stricter antenna deck, and the release bars; `RECORD=--record` writes `runs/signoff.csv` |
 
-CI places each top on its slice's views and leaves the routing of the tops, the whole sign-off runs, flat timing,
-the scan shift, the hand-off and the stricter antenna deck (9 minutes on the top) to `make signoff`. The layout targets,
+CI places each top on its slice's views and leaves the routing of the tops, release 1.7's ECO and its mutants, the
+whole sign-off runs, flat timing, the scan shift, the hand-off and the stricter antenna deck (9 minutes on the top)
+to `make signoff`. The layout targets,
 own checks and hand-off of each release are listed under its entry in [doc/releases.rst](doc/releases.rst), and the
 files of the hand-off bundle in the integration notes' section Hand-off views.
 
@@ -91,5 +93,5 @@ files of the hand-off bundle in the integration notes' section Hand-off views.
 - DRC density is unchecked, because the block is delivered without metal fill, and the IR figures assume ideal
   supplies at the top's TopMetal2 straps.
 - The stricter antenna deck is not in CI.
-- No metal-only fix has been tried on the spare base yet, and the spare check's weaknesses are listed under release
-  1.6.
+- The tie that release 1.7's `fault_irq` change takes rises from 1 to 2 loads, because the spare base ties no spare
+  input high, and its other weaknesses are listed under release 1.7.
