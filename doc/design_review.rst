@@ -344,7 +344,7 @@ three findings follow, and the section was corrected for each.
        result.
      - sign-off's frozen comparison with the held layers and its antenna
        check, the stricter deck in ``make own-checks-metal``, and the
-       changed-mask list of ``make metal-masks``
+       changed-mask list of ``make changed-masks``
    * - R26
      - The spare ties drive up to 8 inputs, so moving the pin that read
        ``IRQ_EN[1]`` onto a full tie net gives 9 loads, and a tap on a decode
