@@ -90,16 +90,29 @@ step "top: design, bench, coverage, mutants" \
 # release 1.4: the patch series applied to a copy of the frozen sources, and the patched testbench on the patched
 # RTL at both clocks
 step "release 1.4: patch series applies" make eco-src
-step "release 1.4, 140 MHz: design and patched bench" \
-  signoff run signoff/vpu_top_inject.toml --only lock,design,bench -j "$jobs" --out build/ci/inject_bench
-step "release 1.4, 160 MHz: design and patched bench" \
-  signoff run signoff/vpu_top_160_inject.toml --only lock,design,bench -j "$jobs" --out build/ci/inject_160_bench
-
-# release 1.7: its series applied after release 1.4's, the patched bench on the patched RTL, and the three tests of
-# what it changes failing on release 1.6's RTL while the two of what it keeps pass there
 step "release 1.7: patch series applies" make metal-src
-step "release 1.7: design and patched bench" \
-  signoff run signoff/vpu_top_metal.toml --only lock,design,bench -j "$jobs" --out build/ci/metal_bench
+
+# The three patched benches run side by side, since each spends most of its time waiting for its longest run.
+bench_names=("release 1.4, 140 MHz: design and patched bench" "release 1.4, 160 MHz: design and patched bench"
+             "release 1.7: design and patched bench")
+bench_configs=(vpu_top_inject vpu_top_160_inject vpu_top_metal)
+bench_outs=(inject_bench inject_160_bench metal_bench)
+mkdir -p build/ci
+bench_start=$SECONDS
+for index in 0 1 2; do
+  signoff run "signoff/${bench_configs[$index]}.toml" --only lock,design,bench -j "$jobs" \
+    --out "build/ci/${bench_outs[$index]}" > "build/ci/${bench_outs[$index]}.log" 2>&1 &
+  bench_pids[$index]=$!
+done
+for index in 0 1 2; do
+  wait "${bench_pids[$index]}"
+  bench_status=$?
+  step "${bench_names[$index]} (side by side, $((SECONDS - bench_start)) s for the three)" \
+    bash -c "cat 'build/ci/${bench_outs[$index]}.log'; exit $bench_status"
+done
+
+# release 1.7: the three tests of what it changes failing on release 1.6's RTL while the two of what it keeps pass
+# there
 step "release 1.7: new tests fail on release 1.6's RTL" make metal-bench-base
 
 # the project's own checks, each on a bad input
