@@ -1904,8 +1904,9 @@ Every gate of the cluster mix may serve.
      - L_HI
      - the AND2 input that read ``IRQ_EN[1]``
 
-So one of the 45 spare gates and ties of the region is used, and every buffer
-and inverter of the three clusters stays free for a hold or fanout fix. The
+So the change uses one gate and one tie of the region's 45 spare cells, and
+every buffer and inverter of the three clusters stays free for a hold or fanout
+fix. The
 fanout limit of 8 binds every net and no buffer can be added (design review,
 R26). A tap is taken only on a net with at most 7 loads in release 1.6, or one
 that the change relieves. The ECO's edit step fails if a touched net ends with

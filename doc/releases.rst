@@ -844,7 +844,13 @@ spare mux and one high tie of the register file's cluster ``spare_regfile_c06``,
 added, removed, moved or resized, and every base layer, the clock tree and Metal5, TopMetal1, TopMetal2, Via4,
 TopVia1 and TopVia2 equal release 1.6's. ``vpu_top_metal`` judges it against release 1.6's final DEF.
 
-RELEASE_LINE
+Release 1.7 is commit ``588b745`` (tag ``v1.7``). The ECO was developed and judged on the working build (record
+`Metal-only ECO on the spare base <../runs/metal_1.rst>`__), where ``vpu_top_metal`` gave SIGNOFF PASS and
+``signoff run --release`` PASS with nothing pending, and released from a clean clone of the release commit itself
+(run ``release_9``), where ``make signoff`` rebuilt the thirteen DEFs of releases 1.0 to 1.6 to their checksums and
+the ECO's DEF to the working build's (``c272c39f``), with the same verdicts (record `Release 1.7 from a clean clone
+<../runs/release_9.rst>`__). CI was rehearsed on clean clones of ``588b745`` (64 passed, 0 failed, 18 min 14 s)
+and of ``5959a4a`` (64 passed, 0 failed, 16 min 58 s), both under the load of the release run.
 
 .. list-table::
    :header-rows: 1
@@ -915,8 +921,7 @@ RELEASE_LINE
      - clean
      - sign-off; ``make own-checks-metal``
 
-The figures are those of run ``metal_1`` (record `Metal-only ECO on the spare base <../runs/metal_1.rst>`__) on the
-working build. The new tests and their failing run on release 1.6's RTL are in the record `Tests of the metal
+The figures are those of ``release_9``, equal to run ``metal_1`` on the working build. The new tests and their failing run on release 1.6's RTL are in the record `Tests of the metal
 revision <../runs/metal_tests.rst>`__.
 
 ``make metal-src`` applies the series of ``eco/metal/`` after release 1.4's, and ``make metal-synth`` synthesizes

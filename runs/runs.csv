@@ -75,3 +75,4 @@ spare_1,2026-12-24,vpu_slice,sign-off and release,0.811,0.000,0.095,0,0,348443,2
 spare_1,2026-12-24,vpu_top,sign-off and release,1.096,0.000,0.080,0,0,385643,14645,spare base: 24 clusters; chains 13531 flops; frozen against release 1.5 passed; SIGNOFF PASS; flat +0.811/+0.073 ns; see spare_1.rst
 release_8,2026-12-25,vpu_top,sign-off and release,1.096,0.000,0.080,0,0,385643,14645,make signoff on a clean clone of 1d80751: thirteen DEFs rebuilt; vpu_slice_spare and vpu_top_spare SIGNOFF PASS and --release PASS; releases 1.0 to 1.5 as release_7; see release_8.rst
 metal_1,2026-12-25,vpu_top,sign-off and release,1.096,0.000,0.080,0,0,385643,14645,metal-only ECO on release 1.6's top: 1 spare mux and 1 tie; 0 cells added/removed/moved/resized; 6 nets rerouted; frozen base layers/clock tree/held layers passed; SIGNOFF PASS and --release PASS; see metal_1.rst
+release_9,2026-12-25,vpu_top,sign-off and release,1.096,0.000,0.080,0,0,385643,14645,make signoff on a clean clone of 588b745: fourteen DEFs rebuilt; vpu_top_metal SIGNOFF PASS and --release PASS (c272c39f as on the working build); releases 1.0 to 1.6 as release_8; see release_9.rst

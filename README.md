@@ -19,8 +19,11 @@ that base's top in the metal layers alone (see [flow/metal/](flow/metal/)).
 
 ## Status
 
-**Release 1.7**, metal revision 1 (`vpu_top_metal`), was laid out from release 1.6's routed top on the working build and gave **SIGNOFF PASS** and
-`signoff run --release` PASS, with nothing pending. A fatal fault now raises `fault_irq`
+**Release 1.7**, metal revision 1 (`vpu_top_metal`), is commit `588b745` (tag `v1.7`). On a clean clone of that
+commit (run `release_9`, record [runs/release_9.rst](runs/release_9.rst)), `make signoff` rebuilt the thirteen DEFs
+of releases 1.0 to 1.6 to their checksums with their verdicts, made the ECO on release 1.6's top as on the working
+build (DEF `c272c39f`, record [runs/metal_1.rst](runs/metal_1.rst)), and gave **SIGNOFF PASS** and
+`signoff run --release` PASS on `vpu_top_metal`, with nothing pending. A fatal fault now raises `fault_irq`
 whatever `IRQ_EN` holds, and `INFO[7:4]` (`METAL_REV`) reads 1. The change takes one spare mux and one tie of the
 register file's clusters and moves five pins. Sign-off's frozen comparison against release 1.6's final DEF found no
 cell added, removed, moved or resized and no change in the base layers, the clock tree, Metal5, TopMetal1, TopMetal2
@@ -45,8 +48,8 @@ the edit log.
 | power with the four slices, workload, typical | no goal | 205.37 mW |
 | antenna (sign-off, stricter deck), DRC, LVS | clean | clean |
 
-The figures are those of the working build's run `metal_1` ([runs/metal_1.rst](runs/metal_1.rst)), which equal the
-record in [runs/signoff.csv](runs/signoff.csv). Releases 1.0, 1.3, 1.5 and 1.6 are signed off as well. Releases 1.1
+The figures are those of `release_9`, which equal the working build's run `metal_1` and the record in
+[runs/signoff.csv](runs/signoff.csv). Releases 1.0, 1.3, 1.5 and 1.6 are signed off as well. Releases 1.1
 and 1.2, and release 1.4's 140 MHz top, are **SIGNOFF OPEN** on the goals in [signoff/pending](signoff/pending).
 Every release's commit, run, figures and known weaknesses are in [doc/releases.rst](doc/releases.rst).
 
