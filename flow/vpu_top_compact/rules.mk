@@ -12,6 +12,7 @@ TOPC_FINAL := $(TOPC_BUILD)/final
 TOPC_ROUTED := $(TOPC_BUILD)/routed
 TOPC_SDC := constraints/vpu_top.sdc
 TOPC_SIGNOFF ?= signoff/vpu_top_compact.toml
+TOPC_NETLIST ?= $(INJECT_NETLIST)
 
 # spare cells, as for the slice (flow/vpu_slice_compact/rules.mk)
 TOPC_SPARES ?= off
@@ -32,7 +33,7 @@ TOPC_LEFS := $(subst $(TOP_SLICE_VIEWS)/,$(TOPC_SLICE_VIEWS)/,$(TOP_LEFS))
 
 TOPC_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOPC_FLOW)/config.mk) \
               WORK_HOME=$(TOPC_BUILD)/orfs TOP_BUILD=$(TOPC_BUILD) SLICE_VIEWS=$(TOPC_SLICE_VIEWS) \
-              SLICE_GDS=$(TOPC_SLICE_GDS) SYNTH_NETLIST_FILES=$(INJECT_NETLIST) \
+              SLICE_GDS=$(TOPC_SLICE_GDS) SYNTH_NETLIST_FILES=$(TOPC_NETLIST) \
               TOP_SLICE_INSERTION="$(foreach corner,slow fast,$(corner) $(shell cat $(TOPC_SLICE_VIEWS)/insertion_$(corner).txt 2>/dev/null))"
 
 .PHONY: top-compact-floorplan top-compact-place top-compact-def top-compact-timing top-compact-early top-compact-cts top-compact-grt top-compact-route \
@@ -46,13 +47,13 @@ $(TOPC_BUILD)/cells/approved.mk: $(TOP_BUILD)/cells/approved.mk
 # floorplan from release 1.4's patched netlist
 top-compact-floorplan: $(TOPC_RESULTS)/2_floorplan.odb
 
-$(TOPC_STAMPS)/floorplan: FORCE | $(INJECT_NETLIST) $(TOPC_BUILD)/cells/approved.mk $(TOPC_SLICE_FILES)
-	@$(call top_stamp,$(INJECT_NETLIST) $(TOPC_BUILD)/cells/approved.mk $(TOP_FLOORPLAN_INPUTS) $(TOPC_FLOW)/config.mk \
+$(TOPC_STAMPS)/floorplan: FORCE | $(TOPC_NETLIST) $(TOPC_BUILD)/cells/approved.mk $(TOPC_SLICE_FILES)
+	@$(call top_stamp,$(TOPC_NETLIST) $(TOPC_BUILD)/cells/approved.mk $(TOP_FLOORPLAN_INPUTS) $(TOPC_FLOW)/config.mk \
 	    $(TOPC_SDC) $(TOPC_SLICE_FILES) $(LAYOUT_EXE))
 
 $(TOPC_RESULTS)/2_floorplan.odb: $(TOPC_STAMPS)/floorplan
 	mkdir -p $(TOPC_RESULTS)
-	cp $(INJECT_NETLIST) $(TOPC_RESULTS)/1_2_yosys.v
+	cp $(TOPC_NETLIST) $(TOPC_RESULTS)/1_2_yosys.v
 	cp $(TOPC_SDC) $(TOPC_RESULTS)/1_2_yosys.sdc
 	$(TOPC_ORFS) do-1_synth do-floorplan
 
