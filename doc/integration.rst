@@ -36,10 +36,10 @@ What software sees:
   kept it low until software set ``IRQ_EN[1]``.
 
 The only way to drop ``fault_irq`` while ``FATAL`` is set is to clear
-``FATAL`` through ``FAULT``, which also lets samples in again. Software that
-must keep the block stopped clears ``RUN`` first and then ``FATAL``. The line
-falls a few ``axi_clk`` cycles after the clearing write, so a handler reads
-``FAULT`` back before it returns, or it can see the same interrupt again.
+``FATAL`` through ``FAULT``, which also lets samples in again. What that clear
+resends even with ``RUN`` clear, how to keep the block stopped and when the
+line falls are given in *regen-vpu ports and registers*, section Fault outputs
+and the interrupt.
 
 What the chip must change:
 

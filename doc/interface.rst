@@ -315,9 +315,10 @@ ignore writes. "Core" registers are reset by ``rst_n`` and "AXI" registers by
      - RW
      - 0
      - core
-     - [0] ``LANE`` (0 A, 1 B), [15:8] ``SLOT``, [23:16] ``COUNT`` (reads the
-       attempts still to be injected), [27:24] ``SKIP`` (from release 1.4, a 1
-       in bit 24 + k leaves slice k out of every injected attempt)
+     - [0] ``LANE`` (0 A, 1 B), [15:8] ``SLOT``, [23:16] ``COUNT`` (attempts to
+       be injected whose verdict has not come, started or not), [27:24]
+       ``SKIP`` (from release 1.4, a 1 in bit 24 + k leaves slice k out of
+       every injected attempt)
    * - 0x018
      - ``MISMATCH_COUNT``
      - RO
@@ -361,8 +362,10 @@ CMAC block.
 Writes
 ------
 
-Byte strobes are honoured on all RW registers, and a write acts on the value
-after the strobed bytes are merged. A write is answered as follows.
+Byte strobes are honoured on all RW and RW1C registers. A write to an RW
+register acts on the value after the strobed bytes are merged. A ``FAULT``
+flag in a byte that is not strobed is not cleared. A write is answered as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -407,10 +410,11 @@ has acted, in the core for ``FAULT``, ``INJECT`` and ``COEF`` and in the AXI
 domain for the configuration registers (whose values reach the core one ``clk``
 cycle later, before the response can be seen).
 
-The register file serves one transaction at a time. It can take one more write
-address, write data and read address into holding registers while a transaction
-is served, and holds the matching ready low until they are free. When a read
-and a write are both waiting, the read is served first.
+The register file serves one transaction at a time. It holds one write
+address, one write data and one read address, each from its handshake until its
+transaction's response is accepted, and a channel's ready is low while its
+register is taken. When a read and a write are both waiting, the read is served
+first.
 
 Reads
 -----
@@ -462,7 +466,9 @@ Fault outputs and the interrupt
 -------------------------------
 
 ``fault_mismatch`` and ``fault_fatal`` are registered copies of
-``FAULT.MISMATCH`` and ``FAULT.FATAL``. From release 1.7 the interrupt is
+``FAULT.MISMATCH`` and ``FAULT.FATAL``. A ``fault_*`` output that a write to
+``FAULT`` clears falls when the write's response is offered, unless a failed
+verdict sets the flag again. From release 1.7 the interrupt is
 
    ``fault_irq`` = ``FAULT.FATAL`` OR (``FAULT.MISMATCH`` AND ``IRQ_EN[0]``)
 
@@ -470,9 +476,10 @@ so a fatal fault cannot be masked. ``IRQ_EN[1]`` keeps its reset value of 0
 and reads back what was written, but it no longer affects ``fault_irq``. With
 ``FATAL`` clear and ``MISMATCH`` set, for example, ``IRQ_EN`` = 0b10 gives
 ``fault_irq`` = 0 and 0b01 gives 1. While ``FATAL`` is set the line can only
-be dropped by clearing ``FATAL``, which also lets samples in again, so
-software that must keep the block stopped clears ``RUN`` first. The line falls
-a few ``axi_clk`` cycles after the clearing write.
+be dropped by clearing ``FATAL``, which also lets samples in again. With
+``RUN`` clear, clearing ``FATAL`` still resends the unreleased blocks, which
+can fail again, and starts no new block. A core reset with ``RUN`` clear stops
+the block.
 
 Releases 1.0 to 1.6 give ``fault_irq`` = (``FAULT.MISMATCH`` AND
 ``IRQ_EN[0]``) OR (``FAULT.FATAL`` AND ``IRQ_EN[1]``). Software tells the
@@ -498,24 +505,34 @@ given as well, but only the bound is part of the specification.
    * - ``sb_release`` or ``sb_replay`` after the handshake of the block's
        last sample
      - 15 cycles measured, at most 24
-   * - last beat of a block offered after its ``sb_release`` or ``sb_replay``,
-       with ``rs_ready`` high and no earlier beat waiting
-     - at most 4 cycles
+   * - last beat of a block offered, with ``rs_ready`` high and no earlier
+       beat waiting
+     - in the cycle of its ``sb_release`` or ``sb_replay`` or at most 4
+       cycles later, never before
    * - ``sb_ready`` low after ``sb_replay`` (restore)
      - at least 256 and at most 300 cycles, with no fatal state and the
        result stream flowing
    * - ``sb_replay`` after ``rst_n`` rises
-     - 3 cycles measured, at most 8
+     - high after the 3rd edge, so first sampled high at the 4th (measured),
+       at most 8 edges
    * - ``sb_ready`` first high after ``rst_n`` rises, with ``RUN`` set
-     - about 264 cycles measured, at least 256 and at most 320
+     - high after the 264th edge, so first sampled high at the 265th
+       (measured), at least 256 and at most 320 edges
    * - ``axi_bvalid`` after the later of the AW and W handshakes
      - at most 8 ``axi_clk`` cycles
    * - ``axi_rvalid`` after the AR handshake, registers
      - at most 4 ``axi_clk`` cycles
    * - ``axi_rvalid`` after the AR handshake, ``COEF[n]`` while samples flow
      - at most 140 ``axi_clk`` cycles (one block)
+   * - ``axi_rvalid`` after the AR handshake, ``COEF[n]`` while the
+       distributor is stalled or idle
+     - at most 8 ``axi_clk`` cycles
    * - ``fault_*`` after the ``sb_replay`` pulse of the failed verdict
      - at most 4 ``axi_clk`` cycles
+
+For a transaction that waits behind another, the bound counts from the
+handshake of the other's response. After ``rst_n`` rises, cycles are counted
+in ``clk`` rising edges, the first edge after ``rst_n`` rises being the first.
 
 Where requests meet
 ===================
@@ -533,8 +550,8 @@ Where requests meet
      - OKAY, applies to the next block
    * - ``COEF[n]`` read while blocks run or while the result stream stalls
        mid-block
-     - does not delay a block and does not wait on ``rs_ready``. Served at once
-       while the distributor is stalled or idle
+     - does not delay a block and does not wait on ``rs_ready``. The response
+       bounds are in `Latencies`_
    * - read and write of one register, handshaken in the same cycle
      - both complete, the read first, so it returns the old value. This holds
        for ``COEF[n]`` too. A read handshaken while the write is being served
@@ -595,15 +612,17 @@ Minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4 ``axi_clk`` cycles for
      - outcome
    * - core reset, during it
      - ``sb_ready``, ``rs_valid``, ``sb_release`` and ``sb_replay`` low. Core
-       registers read their reset values. Configuration registers work
-       normally
+       registers read their reset values. A read taken while the reset takes
+       effect can return each field from before or after it. Configuration
+       registers work normally
    * - core reset, register access
-     - an access to ``COEF[n]``, ``FAULT`` or ``INJECT`` is judged when its
-       request reaches the core, one ``axi_clk`` cycle and one ``clk`` cycle
-       after its last handshake if no other transaction is waiting. With the
-       register file otherwise idle, one handshaken from the first ``axi_clk``
-       edge after ``rst_n`` falls until one ``axi_clk`` cycle before it rises
-       answers SLVERR with no effect
+     - a read of ``COEF[n]``, or a write to ``COEF[n]``, ``FAULT`` or
+       ``INJECT``, is judged when its request reaches the core, one
+       ``axi_clk`` cycle and one ``clk`` cycle after its last handshake if no
+       other transaction is waiting. With the register file otherwise idle,
+       one handshaken from the first ``axi_clk`` edge after ``rst_n`` falls
+       until one ``axi_clk`` cycle before it rises answers SLVERR with no
+       effect
    * - core reset in mid-traffic
      - the result FIFO is emptied, so the consumer must drop the beats received
        since the last ``rs_last``. Blocks whose last beat had not left are lost,
@@ -619,10 +638,14 @@ Minimum lengths are 8 ``clk`` cycles for ``rst_n`` and 4 ``axi_clk`` cycles for
        ``sb_ready`` low, and ``sb_ready`` rises only later. The sample buffer
        rewinds
    * - AXI reset, during it
-     - all AXI ready and valid outputs low. The ``fault_*`` outputs are low
-       from the third ``axi_clk`` edge after ``axi_aresetn`` falls,
-       ``fault_irq`` whatever ``FAULT`` holds. The engine sees ``RUN`` clear,
-       finishes the blocks that it has started and stops
+     - all AXI ready and valid outputs low. The AXI registers reset at the
+       third ``axi_clk`` edge after ``axi_aresetn`` falls, and the
+       ``fault_*`` outputs are low from that edge, ``fault_irq`` whatever
+       ``FAULT`` holds. The core uses the reset ``CTRL`` and ``RETRY_LIMIT``
+       from the ``clk`` edge after the AXI registers reset, so a block whose
+       first sample is accepted up to two ``clk`` edges after that reset still
+       starts, with the operation set before the reset. The engine finishes
+       the blocks that it has started and stops
    * - AXI reset in mid-traffic
      - a transfer that the reset cut gets no response. Its write has acted
        once or not at all, and does not act after the reset

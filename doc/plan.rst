@@ -90,9 +90,10 @@ NUM_ACC). Slot 255 is always an output slot.
 
 With ``INTEGRATE`` the new word is added with saturation to the word that the
 previous block left at the same address (per 16-bit part for CMUL and CMAC, as
-one 32-bit word for MAGSQ). This is the integration across chirps, and it is
-the state that the checkpoint protects. Without ``INTEGRATE`` the old word is
-still read, because the copy engine rides on that read.
+one signed 32-bit word, saturating at 2³¹ − 1 and −2³¹, for MAGSQ). This is
+the integration across chirps, and it is the state that the checkpoint
+protects. Without ``INTEGRATE`` the old word is still read, because the copy
+engine rides on that read.
 
 Lane A and lane B
 -----------------
