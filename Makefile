@@ -43,13 +43,14 @@ include scripts/spare_cases.mk
 include scripts/checks_metal.mk
 include scripts/mask_diff.mk
 
-.PHONY: help bench bench-rules mutants model model-test ci signoff handoff reset-x layout-table size-table \
-        size-table-cases lef-compare lef-compare-cases
+.PHONY: help bench bench-rules bench-rules-spare2 bench-rules-cases mutants model model-test ci signoff handoff reset-x \
+        layout-table size-table size-table-cases lef-compare lef-compare-cases
 
 help:
 	@echo "make ci        checks that run on every landing"
 	@echo "make bench     testbench on the RTL at both levels"
 	@echo "make bench-rules  the testbench with the internal rules bound, on the RTL"
+	@echo "make bench-rules-cases  each internal rule failing on its own bad input"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
 
@@ -83,20 +84,29 @@ reset-x:
 
 # the bench's twelve runs on the RTL with the internal rules of tb/vpu_rules_*.sv bound into it
 # The sign-off command's bench may not reach inside the design, so the bound rules run here, in the simulator, on
-# the RTL alone. Each run must end with BENCH PASS, and the simulator fails a run on any assertion.
+# the RTL alone. Each run must end with BENCH PASS, and the simulator fails a run on any assertion. RULES_DESIGN
+# names the design whose RTL, bench and runs are taken (make bench-rules-spare2 for release 1.8's patched sources).
 RULES := $(BUILD)/rules
-RULES_BENCH := tb/vpu_tb.sv tb/vpu_rules_pkg.sv tb/vpu_rules_slice.sv tb/vpu_rules_top.sv
+RULES_DESIGN ?= designs/vpu_top.json
+RULES_BENCH := tb/vpu_rules_pkg.sv tb/vpu_rules_slice.sv tb/vpu_rules_top.sv
+
+# file list: kit models, the design's RTL with the path prefix rtl/ replaced by $(1), its bench, then the rules
+define rules_files
+{ echo "-v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v"; \
+  echo "-v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v"; \
+  for model in 1P_256x32_c2_bm_bist 2P_256x32_c2_bm_bist 1P_core_behavioral_bm_bist 2P_core_behavioral_bm_bist_ideal; do \
+    echo "$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_$$model.v"; done; \
+  python3 -c 'import glob, json, sys; design = json.load(open(sys.argv[1])); \
+    [print("-I" + path) for path in design["bench"]["inc"]]; \
+    [print(path.replace("rtl/", sys.argv[2], 1)) for entry in design["files"] for path in sorted(glob.glob(entry))]; \
+    [print(path) for path in design["bench"]["files"]]' $(RULES_DESIGN) $(1); \
+  for file in $(RULES_BENCH); do echo $$file; done; }
+endef
 
 bench-rules:
 	mkdir -p $(RULES)
-	{ echo "-v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v"; \
-	  echo "-v $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v"; \
-	  echo "-Itb"; \
-	  for model in 1P_256x32_c2_bm_bist 2P_256x32_c2_bm_bist 1P_core_behavioral_bm_bist 2P_core_behavioral_bm_bist_ideal; do \
-	    echo "$(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_$$model.v"; done; \
-	  python3 -c 'import glob, json; [print(path) for entry in json.load(open("designs/vpu_top.json"))["files"] for path in sorted(glob.glob(entry))]'; \
-	  for file in $(RULES_BENCH); do echo $$file; done; } > $(RULES)/files.f
-	python3 -c 'import json; [print(run) for run in json.load(open("designs/vpu_top.json"))["bench"]["plusargs"]]' > $(RULES)/runs.txt
+	$(call rules_files,rtl/) > $(RULES)/files.f
+	python3 -c 'import json, sys; [print(run) for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(RULES_DESIGN) > $(RULES)/runs.txt
 	@failed=0; count=0; \
 	while read -r run; do \
 	  count=$$((count + 1)); log=$(RULES)/run_$$count.log; \
@@ -110,6 +120,52 @@ bench-rules:
 	if [ $$count -ne 12 ]; then echo "expected 12 runs, found $$count"; exit 1; fi; \
 	echo "bench with bound rules: $$((count - failed)) of $$count runs pass"; \
 	[ $$failed -eq 0 ]
+
+bench-rules-spare2: $(SPARE2_SRC)/applied
+	$(MAKE) --no-print-directory bench-rules RULES_DESIGN=designs/vpu_top_spare2.json RULES=$(BUILD)/rules_spare2
+
+# the result FIFO, coefficient queue, block limit and slice verdict rules, each on its own bad input
+# A case is a sed script in tests/cases/ that must change exactly one line of a copy of the RTL file named here,
+# and one short run of the bench on that copy, with the rules bound, must print the rule's own error.
+RULES_CASES_DIR := $(BUILD)/rules_cases
+RULES_CASES := fifo_overflow fifo_verdict queue_underflow block_limit slice_verdict
+
+rules_case_file.fifo_overflow := rtl/top/vpu_result_fifo.sv
+rules_case_run.fifo_overflow := +test=backpressure
+rules_case_error.fifo_overflow := result beat written into a full bank
+rules_case_file.fifo_verdict := rtl/top/vpu_result_fifo.sv
+rules_case_run.fifo_verdict := +test=workload
+rules_case_error.fifo_verdict := verdict reached the result FIFO with no block awaiting it
+rules_case_file.queue_underflow := rtl/top/vpu_coef_tables.sv
+rules_case_run.queue_underflow := +test=workload
+rules_case_error.queue_underflow := coefficient queue popped while empty
+rules_case_file.block_limit := rtl/top/vpu_distributor.sv
+rules_case_run.block_limit := +test=rollback
+rules_case_error.block_limit := new block started with two blocks unreleased
+rules_case_file.slice_verdict := rtl/top/vpu_slice_port.sv
+rules_case_run.slice_verdict := +test=rollback
+rules_case_error.slice_verdict := verdict reached the slice while its memories were
+
+bench-rules-cases: $(addprefix $(RULES_CASES_DIR)/,$(addsuffix /verdict,$(RULES_CASES)))
+	@cat $^
+	@fired=$$(cat $^ | grep -c '^fires'); \
+	echo "$$fired of $(words $(RULES_CASES)) rules fire on their bad input"; \
+	[ $$fired -eq $(words $(RULES_CASES)) ]
+
+$(RULES_CASES_DIR)/%/verdict: tests/cases/rules_%.sed FORCE
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	sed -i -f $< $(@D)/$(rules_case_file.$*)
+	changed=$$(diff $(rules_case_file.$*) $(@D)/$(rules_case_file.$*) | grep -c '^>'); \
+	[ $$changed -eq 1 ] || { echo "case $* changed $$changed lines of $(rules_case_file.$*)"; exit 1; }
+	@$(call rules_files,$(@D)/rtl/) > $(@D)/files.f
+	@$(call SIM_RTL,vpu_tb) $(@D)/files.f $(rules_case_run.$*) +period_ns=7.142 > $(@D)/run.log 2>&1; \
+	if grep -q -F "$(rules_case_error.$*)" $(@D)/run.log; then \
+	  echo "fires     $* ($(rules_case_run.$*)): $$(grep -m 1 -F '$(rules_case_error.$*)' $(@D)/run.log)" > $@; \
+	else \
+	  echo "SILENT    $* ($(rules_case_run.$*)): last line '$$(tail -n 1 $(@D)/run.log)'" > $@; \
+	fi
 
 model-test:
 	python3 -m pytest -q tests/test_model.py

@@ -33,6 +33,8 @@ step "locked limits" signoff lock
 step "reference model" python3 -m pytest -q tests/test_model.py
 step "four-state reset test" make reset-x
 step "bench with the internal rules bound" make bench-rules
+step "internal rules, each failing on its own bad input" make bench-rules-cases
+step "bench with the internal rules bound, on release 1.8's RTL" make bench-rules-spare2
 
 # slice through global placement, with its checks, the equivalence proof and the early sign-off run
 step "slice: synthesis" make slice-synth

@@ -1,4 +1,4 @@
-// Rules of the slice's memories and signatures, bound into each lane and copy engine
+// Rules of the slice's memories, signatures and verdicts, bound into each lane, copy engine and slice control
 module vpu_rules_memories (
   input logic       clk,
   input logic       reset_n,
@@ -182,6 +182,47 @@ module vpu_rules_signature (
 
 endmodule
 
+module vpu_rules_verdict (
+  input logic clk,
+  input logic reset_n,
+  input logic axi_reset_n,
+  input logic verdict_valid,
+  input logic verdict_commit,
+  input logic ready
+);
+
+  initial vpu_rules_pkg::slice_rtl = 1'b1;
+
+  // enable once the slice's reset and the AXI reset have acted
+  logic slice_armed = 1'b0;
+  logic axi_armed = 1'b0;
+  logic active;
+
+  always @(posedge clk) begin
+    if (!reset_n) slice_armed <= 1'b1;
+    if (!axi_reset_n) axi_armed <= 1'b1;
+  end
+
+  assign active = slice_armed && axi_armed && reset_n && vpu_rules_pkg::both_levels();
+
+  // memories cleared after a reset or restored after a rollback
+  logic restoring_q;
+
+  always @(posedge clk) begin
+    if (!reset_n) restoring_q <= 1'b0;
+    else if (ready && verdict_valid && !verdict_commit) restoring_q <= 1'b1;
+  end
+
+  // checks
+  always @(posedge clk) begin
+    if (active && verdict_valid && !ready) begin
+      $error("%s verdict reached the slice while its memories were %s", verdict_commit ? "commit" : "rollback",
+             restoring_q ? "restored" : "cleared");
+    end
+  end
+
+endmodule
+
 // copy, clear and restore of each lane
 // The verdict is taken from the slice control beside the lane, by an upward name.
 bind vpu_copy_engine vpu_rules_memories u_memory_rules (
@@ -221,4 +262,15 @@ bind vpu_lane_b vpu_rules_signature u_signature_rules (
   .output_word(output_word_q),
   .scratchpad_word(write_word_inverted),
   .signature(signature)
+);
+
+// no verdict while the memories are cleared or restored
+// The AXI reset is taken from the top's register bridge, by an upward name.
+bind vpu_slice_control vpu_rules_verdict u_verdict_rules (
+  .clk(clk),
+  .reset_n(reset_n),
+  .axi_reset_n(u_bridge.axi_reset_n),
+  .verdict_valid(verdict_valid),
+  .verdict_commit(verdict_commit),
+  .ready(ready)
 );

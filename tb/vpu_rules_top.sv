@@ -1,4 +1,4 @@
-// Rules of the register file's writes and the coefficient tables, bound into the top's core side
+// Rules of the top's core side: register writes, coefficient tables, distributor and result FIFO
 module vpu_rules_register_write (
   input logic        clk,
   input logic        reset_n,
@@ -135,6 +135,102 @@ module vpu_rules_coefficient (
 
 endmodule
 
+module vpu_rules_result_fifo #(
+  parameter int BANK = 15
+) (
+  input logic       clk,
+  input logic       reset_n,
+  input logic       axi_reset_n,
+  input logic       write_valid,
+  input logic       load,
+  input logic [3:0] count,
+  input logic       verdict_valid,
+  input logic       awaiting
+);
+
+  initial vpu_rules_pkg::top_rtl = 1'b1;
+
+  // enable once both resets have acted
+  logic core_armed = 1'b0;
+  logic axi_armed = 1'b0;
+  logic active;
+
+  always @(posedge clk) begin
+    if (!reset_n) core_armed <= 1'b1;
+    if (!axi_reset_n) axi_armed <= 1'b1;
+  end
+
+  assign active = core_armed && axi_armed && reset_n && vpu_rules_pkg::both_levels();
+
+  // checks
+  always @(posedge clk) begin
+    if (active && write_valid && !load && count == 4'(BANK)) begin
+      $error("result beat written into a full bank of %0d beats with none leaving", BANK);
+    end
+    if (active && verdict_valid && !awaiting) $error("verdict reached the result FIFO with no block awaiting it");
+  end
+
+endmodule
+
+module vpu_rules_coefficient_queue (
+  input logic       clk,
+  input logic       reset_n,
+  input logic       axi_reset_n,
+  input logic       pop,
+  input logic [2:0] count
+);
+
+  initial vpu_rules_pkg::top_rtl = 1'b1;
+
+  // enable once both resets have acted
+  logic core_armed = 1'b0;
+  logic axi_armed = 1'b0;
+  logic active;
+
+  always @(posedge clk) begin
+    if (!reset_n) core_armed <= 1'b1;
+    if (!axi_reset_n) axi_armed <= 1'b1;
+  end
+
+  assign active = core_armed && axi_armed && reset_n && vpu_rules_pkg::both_levels();
+
+  // checks
+  always @(posedge clk) begin
+    if (active && pop && count == 3'd0) $error("coefficient queue popped while empty");
+  end
+
+endmodule
+
+module vpu_rules_block_limit (
+  input logic       clk,
+  input logic       reset_n,
+  input logic       axi_reset_n,
+  input logic       start,
+  input logic       replay,
+  input logic [1:0] unreleased
+);
+
+  initial vpu_rules_pkg::top_rtl = 1'b1;
+
+  // enable once both resets have acted
+  logic core_armed = 1'b0;
+  logic axi_armed = 1'b0;
+  logic active;
+
+  always @(posedge clk) begin
+    if (!reset_n) core_armed <= 1'b1;
+    if (!axi_reset_n) axi_armed <= 1'b1;
+  end
+
+  assign active = core_armed && axi_armed && reset_n && vpu_rules_pkg::both_levels();
+
+  // checks
+  always @(posedge clk) begin
+    if (active && start && !replay && unreleased == 2'd2) $error("new block started with two blocks unreleased");
+  end
+
+endmodule
+
 // each write acts once
 bind vpu_reg_bridge vpu_rules_register_write u_write_rules (
   .clk(clk),
@@ -166,4 +262,36 @@ bind vpu_distributor vpu_rules_coefficient u_coefficient_rules (
   .verdict_valid(verdict_valid),
   .verdict_commit(verdict_commit),
   .table_write(u_coef.enable_q & u_coef.write_q)
+);
+
+// bank count and verdicts of the result FIFO
+// The AXI reset is taken from the register bridge beside the FIFO, by an upward name.
+bind vpu_result_fifo vpu_rules_result_fifo #(.BANK(BANK)) u_fifo_rules (
+  .clk(clk),
+  .reset_n(reset_n),
+  .axi_reset_n(u_bridge.axi_reset_n),
+  .write_valid(write_valid),
+  .load(load),
+  .count(count_q),
+  .verdict_valid(verdict_valid),
+  .awaiting(awaiting_q)
+);
+
+// no pop from an empty coefficient queue
+bind vpu_coef_tables vpu_rules_coefficient_queue u_queue_rules (
+  .clk(clk),
+  .reset_n(reset_n),
+  .axi_reset_n(u_bridge.axi_reset_n),
+  .pop(pop),
+  .count(count_q)
+);
+
+// at most two blocks unreleased
+bind vpu_distributor vpu_rules_block_limit u_block_rules (
+  .clk(clk),
+  .reset_n(reset_n),
+  .axi_reset_n(u_bridge.axi_reset_n),
+  .start(start),
+  .replay(replay),
+  .unreleased(unreleased_q)
 );

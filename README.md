@@ -77,6 +77,8 @@ sign-off command `signoff`, which judges every level. Built files go to `build/`
 | `make bench` | the testbench on the RTL, at both levels |
 | `make reset-x` | the four-state test that no control output is unknown after reset |
 | `make bench-rules` | the bench's twelve runs on the RTL with the internal rules bound |
+| `make bench-rules-spare2` | the same twelve runs on release 1.8's patched RTL and bench |
+| `make bench-rules-cases` | each of the result FIFO, coefficient queue, block limit and slice verdict rules failing on a broken copy of the RTL |
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
 | `make signoff` | every level of releases 1.0 to 1.6 from a clean checkout to GDS and release 1.7's ECO on release 1.6's top, the sign-off command on the fourteen configurations in `signoff/`, the hand-off bundles of releases 1.2 to 1.7, the scan shift and own checks of each release, the stricter antenna deck, and the release bars; `RECORD=--record` writes `runs/signoff.csv` |
 
