@@ -28,6 +28,7 @@ include flow/metal/rules.mk
 include flow/metal/bench.mk
 include flow/metal/handoff.mk
 include flow/spare2/rules.mk
+include flow/spare2/bench.mk
 include flow/antenna/pin_case.mk
 include scripts/antenna.mk
 include scripts/scan.mk

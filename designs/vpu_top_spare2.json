@@ -32,7 +32,7 @@
       "+test=axi +then=inject_fields,info_revision,irq_enable_readback,irq_mask",
       "+test=reset_core +then=inject_reset_core",
       "+test=reset_axi +then=inject_reset_axi,reset_axi_irq",
-      "+test=reset_both",
+      "+test=reset_both +then=discarded_start",
       "+test=reset_sweep",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -1,1 +1,2 @@
 rtl.patch
+testbench.patch
