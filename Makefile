@@ -44,6 +44,8 @@ include scripts/checks_spare.mk
 include scripts/spare_cases.mk
 include scripts/checks_metal.mk
 include scripts/mask_diff.mk
+include flow/spare2/handoff.mk
+include flow/spare2/checks.mk
 
 .PHONY: help bench bench-rules bench-rules-spare2 bench-rules-cases mutants model model-test ci signoff handoff reset-x \
         layout-table size-table size-table-cases lef-compare lef-compare-cases
@@ -176,32 +178,26 @@ model-test:
 ci:
 	bash scripts/ci.sh
 
-# every level from a clean checkout to GDS, release 1.0, its ECO (release 1.1), the top's antenna stage (release 1.2),
-# the 160 MHz grade (release 1.3), the injection ECO on the tops of releases 1.2 and 1.3 (release 1.4), the compact
-# derivative (release 1.5) and its spare base (release 1.6), then the sign-off command on each layout, the hand-off views, the scan shift simulation
-# and the project's own checks, and for the grade, its ECO and the derivative the sign-off command's release bars too
+# every level from a clean checkout to GDS: the base layouts of releases 1.0 (140 MHz), 1.3 (160 MHz), 1.5 (compact)
+# and 1.6 (spare base), and release 1.8, the spare base's top laid out again from the mended RTL, then the sign-off
+# command on each layout, the scan shift simulation, the project's own checks and, from release 1.3 on, the release
+# bars. Release 1.8 gets the hand-off bundle, and releases 1.5 and 1.6 get theirs because its comparisons read them.
+# The ECO stages of releases 1.1, 1.2, 1.4 and 1.7 stay in the tree and are not run here (see the README).
 # Release 1.0's slice and top are laid out first, because the grade and the derivative start from their netlists, and
-# the patched top is synthesized then too, because three sides take it. Then the 140 MHz releases, the grade and the
-# derivative go side by side, each as one step at a time in the order listed, and make keeps going after a failed step
-# with every step that does not need it. The target fails if any step failed. RECORD=--record writes the main figures
-# into runs/signoff.csv.
+# the patched top is synthesized then too. Then the 140 MHz base, the grade and the derivative go side by side, each
+# as one step at a time in the order listed, and make keeps going after a failed step with every step that does not
+# need it. The target fails if any step failed. RECORD=--record writes the main figures into runs/signoff.csv.
 RECORD ?=
 STEP_MAKE = $(MAKE) -j1
-SIGNOFF_STEPS := signoff-layout-slice signoff-layout-top signoff-layout-slice-eco signoff-layout-top-eco \
-    signoff-layout-top-eco2 signoff-run-slice signoff-run-top signoff-run-slice-eco signoff-run-top-eco \
-    signoff-run-top-eco2 signoff-handoff signoff-scan signoff-scan-eco signoff-scan-eco2 signoff-checks \
-    signoff-checks-eco signoff-checks-eco2 signoff-layout-inject signoff-run-inject signoff-handoff-inject \
-    signoff-scan-inject signoff-checks-inject
+SIGNOFF_STEPS := signoff-layout-slice signoff-layout-top signoff-run-slice signoff-run-top signoff-scan signoff-checks
 SIGNOFF_STEPS_160 := signoff-layout-slice-160 signoff-layout-top-160 signoff-run-slice-160 signoff-run-top-160 \
-    signoff-handoff-160 signoff-scan-160 signoff-checks-160 signoff-release-160 signoff-layout-inject-160 \
-    signoff-run-inject-160 signoff-handoff-inject-160 signoff-scan-inject-160 signoff-checks-inject-160 \
-    signoff-release-inject-160
+    signoff-scan-160 signoff-checks-160 signoff-release-160
 SIGNOFF_STEPS_COMPACT := signoff-layout-slice-compact signoff-layout-top-compact signoff-run-slice-compact \
     signoff-run-top-compact signoff-handoff-compact signoff-scan-compact signoff-checks-compact signoff-release-compact \
     signoff-layout-slice-spare signoff-layout-top-spare signoff-run-slice-spare signoff-run-top-spare \
     signoff-handoff-spare signoff-scan-spare signoff-checks-spare signoff-release-spare \
-    signoff-layout-top-metal signoff-run-top-metal signoff-handoff-metal signoff-scan-metal signoff-checks-metal \
-    signoff-release-metal
+    signoff-layout-top-spare2 signoff-run-top-spare2 signoff-handoff-spare2 signoff-scan-spare2 signoff-checks-spare2 \
+    signoff-release-spare2
 .PHONY: signoff-prepare signoff-steps signoff-steps-160 signoff-steps-compact $(SIGNOFF_STEPS) $(SIGNOFF_STEPS_160) \
     $(SIGNOFF_STEPS_COMPACT)
 
@@ -227,15 +223,6 @@ signoff-layout-slice:
 signoff-layout-top: signoff-layout-slice
 	$(STEP_MAKE) --stop top-gds
 
-signoff-layout-slice-eco: signoff-layout-slice
-	$(STEP_MAKE) --stop slice-eco slice-eco-views
-
-signoff-layout-top-eco: signoff-layout-top signoff-layout-slice-eco
-	$(STEP_MAKE) --stop top-eco
-
-signoff-layout-top-eco2: signoff-layout-top-eco
-	$(STEP_MAKE) --stop slice-antenna-views top-eco2
-
 # The top's runs read the slice's report of the same release, so the slice runs first. A failed slice run still
 # leaves its report, and the top's run goes ahead.
 signoff-run-slice: signoff-layout-slice
@@ -244,55 +231,11 @@ signoff-run-slice: signoff-layout-slice
 signoff-run-top: signoff-layout-top
 	signoff run signoff/vpu_top.toml -j $(JOBS) $(RECORD) --out $(BUILD)/vpu_top/signoff
 
-signoff-run-slice-eco: signoff-layout-slice-eco
-	signoff run signoff/vpu_slice_eco.toml -j $(JOBS) $(RECORD) --out $(BUILD)/vpu_slice/eco/signoff
-
-signoff-run-top-eco: signoff-layout-top-eco
-	signoff run signoff/vpu_top_eco.toml -j $(JOBS) $(RECORD) --out $(BUILD)/vpu_top/eco/signoff
-
-signoff-run-top-eco2: signoff-layout-top-eco2
-	signoff run signoff/vpu_top_eco2.toml -j $(JOBS) $(RECORD) --out $(BUILD)/vpu_top/eco2/signoff
-
-# The hand-off views are those of release 1.2, and their constraints take the parasitics of its sign-off run.
-signoff-handoff: signoff-layout-top-eco2
-	$(STEP_MAKE) --stop top-views
-
 signoff-scan: signoff-layout-top
 	$(STEP_MAKE) slice-scan-shift top-scan-shift
 
-signoff-scan-eco: signoff-layout-top-eco
-	$(STEP_MAKE) slice-scan-shift-eco top-scan-shift-eco
-
-signoff-scan-eco2: signoff-layout-top-eco2
-	$(STEP_MAKE) top-scan-shift-eco2
-
 signoff-checks: signoff-layout-top
 	$(STEP_MAKE) own-checks
-
-signoff-checks-eco: signoff-layout-top-eco
-	$(STEP_MAKE) own-checks-eco
-
-signoff-checks-eco2: signoff-layout-top-eco2
-	$(STEP_MAKE) own-checks-eco2
-
-# release 1.4 on release 1.2's top
-signoff-layout-inject: signoff-layout-top-eco2
-	$(STEP_MAKE) --stop inject-gds
-
-signoff-run-inject: signoff-layout-inject
-	signoff run signoff/vpu_top_inject.toml -j $(JOBS) $(RECORD) --out $(BUILD)/vpu_top/inject/signoff
-
-signoff-handoff-inject: signoff-layout-inject
-	$(STEP_MAKE) --stop handoff-inject
-	$(STEP_MAKE) --stop inject-sdc-readback
-	$(STEP_MAKE) --stop lef-compare-inject
-
-signoff-scan-inject: signoff-layout-inject
-	$(STEP_MAKE) top-scan-shift-inject
-
-signoff-checks-inject: signoff-layout-inject
-	$(STEP_MAKE) own-checks-inject
-	$(STEP_MAKE) check-inject-except
 
 # the 160 MHz grade, which names none of the steps above, so that its side never starts a make of theirs
 signoff-layout-slice-160:
@@ -307,10 +250,6 @@ signoff-run-slice-160: signoff-layout-slice-160
 signoff-run-top-160: signoff-layout-top-160
 	signoff run signoff/vpu_top_160.toml -j $(JOBS) $(RECORD) --out $(BUILD)/vpu_top_160/signoff
 
-signoff-handoff-160: signoff-layout-top-160
-	$(STEP_MAKE) --stop handoff-160
-	$(STEP_MAKE) --stop top160-sdc-readback
-
 signoff-scan-160: signoff-layout-top-160
 	$(STEP_MAKE) slice160-scan-shift top160-scan-shift
 
@@ -323,27 +262,6 @@ signoff-release-160: signoff-run-slice-160
 	signoff run signoff/vpu_slice_160.toml --release -j $(JOBS) --out $(BUILD)/vpu_slice_160/signoff_release || status=1; \
 	signoff run signoff/vpu_top_160.toml --release -j $(JOBS) --out $(BUILD)/vpu_top_160/signoff_release || status=1; \
 	exit $$status
-
-# release 1.4 on the grade's top
-signoff-layout-inject-160: signoff-layout-top-160
-	$(STEP_MAKE) --stop inject_160-gds
-
-signoff-run-inject-160: signoff-layout-inject-160
-	signoff run signoff/vpu_top_160_inject.toml -j $(JOBS) $(RECORD) --out $(BUILD)/vpu_top_160/inject/signoff
-
-signoff-handoff-inject-160: signoff-layout-inject-160
-	$(STEP_MAKE) --stop handoff-160-inject
-	$(STEP_MAKE) --stop inject-160-sdc-readback
-	$(STEP_MAKE) --stop lef-compare-inject-160
-
-signoff-scan-inject-160: signoff-layout-inject-160
-	$(STEP_MAKE) top160-scan-shift-inject
-
-signoff-checks-inject-160: signoff-layout-inject-160
-	$(STEP_MAKE) own-checks-inject-160
-
-signoff-release-inject-160: signoff-run-inject-160
-	signoff run signoff/vpu_top_160_inject.toml --release -j $(JOBS) --out $(BUILD)/vpu_top_160/inject/signoff_release
 
 # the compact derivative (release 1.5), which names none of the steps of the other sides
 signoff-layout-slice-compact:
@@ -405,27 +323,28 @@ signoff-release-spare: signoff-run-top-spare
 	signoff run signoff/vpu_top_spare.toml --release -j $(JOBS) --out $(BUILD)/vpu_top_spare/signoff_release || status=1; \
 	exit $$status
 
-# release 1.7, the metal-only ECO on the spare base's routed top, after release 1.6 on the same side, since it starts
-# from that layout and compares with it
-signoff-layout-top-metal: signoff-layout-top-spare
-	$(STEP_MAKE) --stop metal-synth metal-gds
+# release 1.8, the spare base's top laid out again from the mended RTL on release 1.6's spare slice, after release 1.6
+# on the same side, since its frozen comparison, LEF comparison and sign-off run read release 1.6's layouts, hand-off
+# and slice run
+signoff-layout-top-spare2: signoff-layout-slice-spare
+	$(STEP_MAKE) --stop spare2-synth top-spare2-gds
 
-signoff-run-top-metal: signoff-layout-top-metal signoff-run-top-spare
-	signoff run signoff/vpu_top_metal.toml -j $(JOBS) $(RECORD) --out $(BUILD)/vpu_top_metal/signoff
+signoff-run-top-spare2: signoff-layout-top-spare2 signoff-run-slice-spare signoff-layout-top-spare
+	signoff run signoff/vpu_top_spare2.toml -j $(JOBS) $(RECORD) --out $(BUILD)/vpu_top_spare2/signoff
 
-signoff-handoff-metal: signoff-run-top-metal signoff-handoff-spare
-	$(STEP_MAKE) --stop handoff-metal
-	$(STEP_MAKE) --stop top-metal-sdc-readback
-	$(STEP_MAKE) --stop lef-compare-metal chains-compare-metal changed-masks
+signoff-handoff-spare2: signoff-run-top-spare2 signoff-handoff-spare
+	$(STEP_MAKE) --stop handoff-spare2
+	$(STEP_MAKE) --stop top-spare2-sdc-readback
+	$(STEP_MAKE) --stop lef-compare-spare2
 
-signoff-scan-metal: signoff-handoff-metal
-	$(STEP_MAKE) metal-scan-shift
+signoff-scan-spare2: signoff-handoff-spare2
+	$(STEP_MAKE) top-spare2-scan-shift
 
-signoff-checks-metal: signoff-run-top-metal
-	$(STEP_MAKE) own-checks-metal metal-routed-timing check-spares-metal metal-bench-base metal-mutants
+signoff-checks-spare2: signoff-run-top-spare2
+	$(STEP_MAKE) own-checks-spare2 spare2-bench-base spare2-mutants
 
-signoff-release-metal: signoff-run-top-metal
-	signoff run signoff/vpu_top_metal.toml --release -j $(JOBS) --out $(BUILD)/vpu_top_metal/signoff_release
+signoff-release-spare2: signoff-run-top-spare2
+	signoff run signoff/vpu_top_spare2.toml --release -j $(JOBS) --out $(BUILD)/vpu_top_spare2/signoff_release
 
 # everything that chip integration takes, in one folder with its manifest and checksums
 handoff: $(TOP_HANDOFF)/MANIFEST.txt

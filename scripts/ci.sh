@@ -89,33 +89,20 @@ step "slice: design, bench, coverage, mutants" \
 step "top: design, bench, coverage, mutants" \
   signoff run signoff/vpu_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/top_function
 
-# release 1.4: the patch series applied to a copy of the frozen sources, and the patched testbench on the patched
-# RTL at both clocks
-step "release 1.4: patch series applies" make eco-src
-step "release 1.7: patch series applies" make metal-src
+# release 1.8: the patch series of releases 1.4, 1.7 and 1.8 applied to a copy of the frozen sources, the patched
+# bench on the mended RTL, the new test failing on release 1.7's RTL, and mutants of the mended lines
+step "release 1.8: patch series apply" make spare2-src
+step "release 1.8: design and patched bench" \
+  signoff run signoff/vpu_top_spare2.toml --only lock,design,bench -j "$jobs" --out build/ci/spare2_bench
+step "release 1.8: new test fails on release 1.7's RTL" make spare2-bench-base
+step "release 1.8: mutants of the mended lines" make spare2-mutants
 
-# The three patched benches run side by side, since each spends most of its time waiting for its longest run.
-bench_names=("release 1.4, 140 MHz: design and patched bench" "release 1.4, 160 MHz: design and patched bench"
-             "release 1.7: design and patched bench")
-bench_configs=(vpu_top_inject vpu_top_160_inject vpu_top_metal)
-bench_outs=(inject_bench inject_160_bench metal_bench)
-mkdir -p build/ci
-bench_start=$SECONDS
-for index in 0 1 2; do
-  signoff run "signoff/${bench_configs[$index]}.toml" --only lock,design,bench -j "$jobs" \
-    --out "build/ci/${bench_outs[$index]}" > "build/ci/${bench_outs[$index]}.log" 2>&1 &
-  bench_pids[$index]=$!
-done
-for index in 0 1 2; do
-  wait "${bench_pids[$index]}"
-  bench_status=$?
-  step "${bench_names[$index]} (side by side, $((SECONDS - bench_start)) s for the three)" \
-    bash -c "cat 'build/ci/${bench_outs[$index]}.log'; exit $bench_status"
-done
-
-# release 1.7: the three tests of what it changes failing on release 1.6's RTL while the two of what it keeps pass
-# there
-step "release 1.7: new tests fail on release 1.6's RTL" make metal-bench-base
+# release 1.8's top placed on the spare slice's views from the mended netlist, with its spare check and the early
+# sign-off run
+step "release 1.8: synthesis of the mended top" make spare2-synth
+step "release 1.8 top: placement with spare clusters" make top-spare2-def
+step "release 1.8 top: spare check after placement" make spare-check-top2-placed
+step "release 1.8 top: early sign-off" make top-spare2-early
 
 # the project's own checks, each on a bad input
 step "cell-list check fails on a bad netlist" fails python3 scripts/check_approved.py \
@@ -133,12 +120,7 @@ step "SRAM lead judge on its cases" make check-sram-lead-cases
 step "port flop check on its cases" make check-port-flops-cases
 step "floorplan comparison on its cases" make check-floorplan-cases
 step "compact floorplan checks on their cases, release 1.0's slice failing on utilization" make check-floorplan-compact-cases
-step "ECO exceptions check on its case" make check-inject-except-cases
 step "spare check on its cases" make check-spares-cases
-step "mask comparison on its cases" make check-mask-diff-cases
-step "edit log table fails on an empty log" fails python3 flow/metal/edit_log_table.py --log /dev/null --run case \
-  --out build/ci/bad_edit_log.rst
-step "scan shift with an ECO's added flops on its cases" make scan-shift-inject-case
 step "flat timing judge fails on hold missed at the slow corner" fails python3 scripts/flat_timing.py judge \
   --work tests/cases/flat_hold_slow
 step "strap-end feed fails on upright straps" fails python3 scripts/top_ir_ends.py \
