@@ -42,9 +42,14 @@ $(SPARE2_NETLIST): $(SPARE2_BUILD)/stamps/synth
 	grep -E '^(cells|registers|area|worst slack|total negative slack)' $(SPARE2_BUILD)/synth/results.rpt
 
 # layout: top-spare2-X makes the compact derivative's top-compact-X with these settings
+# The signal pins are release 1.6's, taken from its final DEF by flow/spare2/pins.tcl, which the flow runs in place
+# of its I/O placer.
+SPARE2_PIN_DEF := $(SPARE_TOP_BUILD)/final/vpu_top.def
 SPARE2_TOP_SETTINGS := $(SPARE_SLICE_SETTINGS) TOPC_BUILD=$(SPARE2_TOP_BUILD) TOPC_SPARES=on \
     TOPC_NETLIST=$(SPARE2_NETLIST) TOPC_SIGNOFF=signoff/vpu_top_spare2.toml \
-    TOPC_PICTURE=doc/images/vpu_top_spare2_routed.png
+    TOPC_PICTURE=doc/images/vpu_top_spare2_routed.png \
+    TOPC_ORFS_SETTINGS="FOOTPRINT_TCL=$(abspath flow/spare2/pins.tcl) TOP_PIN_DEF=$(SPARE2_PIN_DEF)" \
+    TOPC_SETTING_FILES="flow/spare2/pins.tcl $(SPARE2_PIN_DEF)"
 
 top-spare2-%: FORCE
 	$(MAKE) --no-print-directory top-compact-$* $(SPARE2_TOP_SETTINGS)

@@ -13,6 +13,9 @@ TOPC_ROUTED := $(TOPC_BUILD)/routed
 TOPC_SDC := constraints/vpu_top.sdc
 TOPC_SIGNOFF ?= signoff/vpu_top_compact.toml
 TOPC_NETLIST ?= $(INJECT_NETLIST)
+# more settings of the flow for one layout, with the files that they read
+TOPC_ORFS_SETTINGS ?=
+TOPC_SETTING_FILES ?=
 
 # spare cells, as for the slice (flow/vpu_slice_compact/rules.mk)
 TOPC_SPARES ?= off
@@ -34,7 +37,8 @@ TOPC_LEFS := $(subst $(TOP_SLICE_VIEWS)/,$(TOPC_SLICE_VIEWS)/,$(TOP_LEFS))
 TOPC_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOPC_FLOW)/config.mk) \
               WORK_HOME=$(TOPC_BUILD)/orfs TOP_BUILD=$(TOPC_BUILD) SLICE_VIEWS=$(TOPC_SLICE_VIEWS) \
               SLICE_GDS=$(TOPC_SLICE_GDS) SYNTH_NETLIST_FILES=$(TOPC_NETLIST) \
-              TOP_SLICE_INSERTION="$(foreach corner,slow fast,$(corner) $(shell cat $(TOPC_SLICE_VIEWS)/insertion_$(corner).txt 2>/dev/null))"
+              TOP_SLICE_INSERTION="$(foreach corner,slow fast,$(corner) $(shell cat $(TOPC_SLICE_VIEWS)/insertion_$(corner).txt 2>/dev/null))" \
+              $(TOPC_ORFS_SETTINGS)
 
 .PHONY: top-compact-floorplan top-compact-place top-compact-def top-compact-timing top-compact-early top-compact-cts top-compact-grt top-compact-route \
         top-compact-routed top-compact-final-checks top-compact-final-timing top-compact-routed-picture
@@ -49,7 +53,7 @@ top-compact-floorplan: $(TOPC_RESULTS)/2_floorplan.odb
 
 $(TOPC_STAMPS)/floorplan: FORCE | $(TOPC_NETLIST) $(TOPC_BUILD)/cells/approved.mk $(TOPC_SLICE_FILES)
 	@$(call top_stamp,$(TOPC_NETLIST) $(TOPC_BUILD)/cells/approved.mk $(TOP_FLOORPLAN_INPUTS) $(TOPC_FLOW)/config.mk \
-	    $(TOPC_SDC) $(TOPC_SLICE_FILES) $(LAYOUT_EXE))
+	    $(TOPC_SDC) $(TOPC_SLICE_FILES) $(LAYOUT_EXE) $(TOPC_SETTING_FILES))
 
 $(TOPC_RESULTS)/2_floorplan.odb: $(TOPC_STAMPS)/floorplan
 	mkdir -p $(TOPC_RESULTS)
