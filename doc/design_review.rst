@@ -382,3 +382,20 @@ three findings follow, and the section was corrected for each.
      - ``make metal-bench-base`` (the three fail on release 1.6's RTL, run
        record metal_tests), ``make metal-mutants`` and sign-off's bench on
        ``vpu_top_metal``
+   * - R29
+     - Block N fails, and block N+1's first sample is accepted one or two
+       cycles before the ``sb_replay`` pulse. The top sees that handshake in
+       the cycle of the verdict or in the cycle after it and drops it, and
+       nothing counts N+1 as started. ``STATUS.UNRELEASED`` reads 1, the
+       resend of N+1 is taken as a new block with the operation in force at
+       the resend, and with ``RUN`` cleared meanwhile it is never taken, so a
+       ``COEF[n]`` write goes through while the buffer holds N+1.
+     - serious
+     - A first sample dropped in those two cycles counts its block as
+       unreleased and stores the operation of its handshake, so the resend is
+       a replay. The distributor keeps one flag for the cycle after the
+       verdict.
+     - test ``discarded_start`` in the bench of ``vpu_top_spare2``, at each
+       spacing from 1 to 7 cycles before the pulse, failing on release 1.7's
+       RTL at 1 and 2 (``make spare2-bench-base``), and ``make
+       spare2-mutants``

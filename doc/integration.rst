@@ -11,6 +11,53 @@ and computed again from the same samples. The ports and registers are specified
 in *regen-vpu ports and registers*, and the design in *regen-vpu
 specification*.
 
+Release 1.8
+===========
+
+Release 1.8 carries release 1.7's function with the distributor mended: a
+block whose first sample meets a failed verdict is now resent as a replay
+(*regen-vpu specification*, section Rollback). It is the release that chip
+integration takes. The top is laid out again on release 1.6's spare slice, so
+``make handoff-spare2`` builds its bundle into ``build/vpu_top_spare2/handoff``,
+with the files of section Hand-off views, its chain description, its port
+table and the spare maps.
+
+What equals releases 1.6 and 1.7:
+
+- The outline, every pin with its name, edge, layer, shape and order, the
+  abstract's shapes, the supply straps and layers, the clocks, modes and port
+  budgets, and the slice. Sign-off's frozen comparison holds the ports, pins,
+  pin order and outline against release 1.6's final DEF, and ``make
+  lef-compare-spare2`` holds the abstract to release 1.6's shapes, so a chip
+  places release 1.8 where it placed releases 1.5 to 1.7, and the outline and
+  pin tables of release 1.5 stand for it.
+- The ports, registers and ``INFO`` (0x0000_0012) of release 1.7, and what
+  software sees of ``fault_irq``.
+
+What changes:
+
+- Every mask of the top, because the top is placed and routed again. A chip
+  that has made the base masks of release 1.6 takes release 1.8 as a new
+  mask set, not as a metal change.
+- The scan chains of the top. The five chains hold 13,532 flops, one more
+  than release 1.6's (the distributor's new register), in a new order, so the
+  chip's scan patterns must be generated again from the chain description in
+  the bundle.
+- The timing views, the netlist, and the places of the top's spare clusters
+  (the spare map below).
+
+The sample buffer needs no change. Releases 1.0 to 1.7 lose count of a block
+whose first sample the buffer has accepted one or two ``clk`` cycles before an
+``sb_replay`` pulse: they resend it as a new block with the operation in force
+at the resend, and with ``RUN`` cleared they never take it again, so a buffer
+waiting to drain waits forever. A chip that keeps one of those releases avoids
+this when its sample buffer offers a block's first sample only after it has
+seen the previous block's ``sb_release`` or ``sb_replay``. With the pulse 15
+cycles after the last sample, as simulated, the block interval then grows
+from 263 to 271 cycles.
+
+.. include:: spare_map_top_spare2.rst
+
 Metal revision 1 (release 1.7)
 ==============================
 

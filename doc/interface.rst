@@ -343,7 +343,7 @@ ignore writes. "Core" registers are reset by ``rst_n`` and "AXI" registers by
      - 0x12
      - none
      - [3:0] ``NUM_ACC`` (2 in this design), [7:4] ``METAL_REV`` (from
-       release 1.7, reads 1)
+       release 1.7, reads 1, also on release 1.8)
    * - 0x400 to 0x7FC
      - ``COEF[n]``
      - RW
@@ -484,7 +484,10 @@ the block.
 Releases 1.0 to 1.6 give ``fault_irq`` = (``FAULT.MISMATCH`` AND
 ``IRQ_EN[0]``) OR (``FAULT.FATAL`` AND ``IRQ_EN[1]``). Software tells the
 releases apart by ``INFO[7:4]``, which reads 0 on releases 1.0 to 1.6 and 1 on
-release 1.7. ``INFO`` then reads 0x0000_0002 and 0x0000_0012.
+releases 1.7 and 1.8. ``INFO`` then reads 0x0000_0002 and 0x0000_0012. Release
+1.8 differs from release 1.7 only where the sample buffer's first sample of a
+block meets a failed verdict (*regen-vpu specification*, section Rollback),
+which software needs no register to tell.
 
 Latencies
 =========

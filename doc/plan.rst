@@ -222,6 +222,18 @@ first sample of the oldest unreleased block. After a restore the scratchpad
 holds committed words, and the copy during the replay rewrites the checkpoint
 with identical data.
 
+The top sees a handshake one cycle late, in its west-edge flops. A handshake
+seen in the cycle of the failed verdict or in the cycle after it is dropped
+with the other slots in flight, and the sample buffer sends that sample again
+after the blocks that it rewinds to. When the dropped sample is the first of a
+new block, the distributor still counts the block as unreleased and stores the
+operation with which its handshake was opened, so the resend is a replay. It
+runs with that operation, also when ``RUN`` has been cleared since, and a
+``COEF[n]`` write waits for its release. For example, with block N failing and
+block N+1's first sample accepted one or two cycles before the ``sb_replay``
+pulse, ``STATUS.UNRELEASED`` reads 2 during the restore, and N+1 follows N as
+a replay with the operation in force at that first acceptance.
+
 A block that fails ``RETRY_LIMIT`` times in a row (reset value 3) raises the
 fatal state, and the top then accepts no sample until software clears it or a
 core reset occurs. The restore still runs at that last failed verdict, and a
@@ -1989,3 +2001,40 @@ The cells, places, fill, clock tree, outline, pins, abstract, chains, clocks,
 modes and budgets equal release 1.6's. The netlist changes in five pin
 connections and one new net, and the masks of Metal1 to Metal4 and Via1 to
 Via3 may change, as the changed-mask list in the hand-off shows.
+
+Spare base laid out again (release 1.8)
+=======================================
+
+Release 1.8 is release 1.7's function with the start of a block that a
+rollback drops counted as section Rollback describes. The distributor gains
+one flag for the cycle after a failed verdict, and the next state of the
+unreleased count and of both stored operations takes the dropped start. The
+RTL change is the series in ``eco/distributor/``, applied after those of
+releases 1.4 and 1.7 to a copy (``make spare2-src``), and the patched RTL is
+synthesized with release 1.0's script, constraints, approved list and slice
+views (``make spare2-synth``).
+
+The change is too large for a metal-only change of release 1.7. The metal
+flow plans single gate inputs in cones that it can check over every input
+value, and this one needs a new register and new terms in front of eight
+existing ones, whose written operation also comes from another source in the
+cycle after the verdict. The top is therefore laid out again, as
+``vpu_top_spare2``, by the compact derivative's flow with its spares on, from
+the mended netlist and on release 1.6's spare slice and views
+(``make top-spare2-gds``). The outline, pins, pin order, macro places, grid,
+regions and cluster shares are release 1.6's, and sign-off's frozen comparison
+holds the ports, pins, pin order and outline against release 1.6's final DEF.
+The slice is release 1.6's, unchanged.
+
+Every mask of the top changes, and so do the placement, the spare clusters'
+places, the scan chains and their description, and the timing views. The
+function, registers and ``INFO`` (0x12) are release 1.7's apart from the
+mend. The ECO stages of releases 1.1, 1.2, 1.4 and 1.7 are not needed for
+this layout and are no longer run by ``make signoff``.
+
+The test ``discarded_start`` places the next block's first sample 1 to 7
+cycles before the ``sb_replay`` pulse and, at each spacing, reads ``STATUS``
+during the restore, changes ``OP``, or clears ``RUN`` and writes a
+coefficient (design review, R29). It fails on release 1.7's RTL at 1 and 2
+cycles (``make spare2-bench-base``), and ``make spare2-mutants`` applies
+sixteen mutants to the mended lines, each of which the bench kills.
