@@ -46,6 +46,7 @@ include scripts/checks_metal.mk
 include scripts/mask_diff.mk
 include flow/spare2/handoff.mk
 include flow/spare2/checks.mk
+include flow/vpu_top_160_mended/rules.mk
 
 .PHONY: help bench bench-rules bench-rules-spare2 bench-rules-cases mutants model model-test ci signoff handoff reset-x \
         layout-table size-table size-table-cases lef-compare lef-compare-cases
@@ -179,19 +180,22 @@ ci:
 	bash scripts/ci.sh
 
 # every level from a clean checkout to GDS: the base layouts of releases 1.0 (140 MHz), 1.3 (160 MHz), 1.5 (compact)
-# and 1.6 (spare base), and release 1.8, the spare base's top laid out again from the mended RTL, then the sign-off
-# command on each layout, the scan shift simulation, the project's own checks and, from release 1.3 on, the release
-# bars. Release 1.8 gets the hand-off bundle, and releases 1.5 and 1.6 get theirs because its comparisons read them.
-# The ECO stages of releases 1.1, 1.2, 1.4 and 1.7 stay in the tree and are not run here (see the README).
+# and 1.6 (spare base), and release 1.8's two tops laid out again from the mended RTL, the spare base's at 140 MHz and
+# the grade's at 160 MHz, then the sign-off command on each layout, the scan shift simulation, the project's own
+# checks and, from release 1.3 on, the release bars. Release 1.8 gets its hand-off bundles, and releases 1.3, 1.5 and
+# 1.6 get theirs because its comparisons read them. The ECO stages of releases 1.1, 1.2, 1.4 and 1.7 stay in the tree
+# and are not run here (see the README).
 # Release 1.0's slice and top are laid out first, because the grade and the derivative start from their netlists, and
-# the patched top is synthesized then too. Then the 140 MHz base, the grade and the derivative go side by side, each
-# as one step at a time in the order listed, and make keeps going after a failed step with every step that does not
-# need it. The target fails if any step failed. RECORD=--record writes the main figures into runs/signoff.csv.
+# the patched tops are synthesized then too. Then the 140 MHz base, the grade and the derivative go side by side,
+# each as one step at a time in the order listed, and make keeps going after a failed step with every step that does
+# not need it. The target fails if any step failed. RECORD=--record writes the main figures into runs/signoff.csv.
 RECORD ?=
 STEP_MAKE = $(MAKE) -j1
 SIGNOFF_STEPS := signoff-layout-slice signoff-layout-top signoff-run-slice signoff-run-top signoff-scan signoff-checks
 SIGNOFF_STEPS_160 := signoff-layout-slice-160 signoff-layout-top-160 signoff-run-slice-160 signoff-run-top-160 \
-    signoff-scan-160 signoff-checks-160 signoff-release-160
+    signoff-handoff-160 signoff-scan-160 signoff-checks-160 signoff-release-160 signoff-layout-top-160-mended \
+    signoff-run-top-160-mended signoff-handoff-160-mended signoff-scan-160-mended signoff-checks-160-mended \
+    signoff-release-160-mended
 SIGNOFF_STEPS_COMPACT := signoff-layout-slice-compact signoff-layout-top-compact signoff-run-slice-compact \
     signoff-run-top-compact signoff-handoff-compact signoff-scan-compact signoff-checks-compact signoff-release-compact \
     signoff-layout-slice-spare signoff-layout-top-spare signoff-run-slice-spare signoff-run-top-spare \
@@ -206,9 +210,9 @@ signoff:
 	$(MAKE) -j3 --keep-going signoff-steps signoff-steps-160 signoff-steps-compact
 
 # What the sides read is built before they part: release 1.0's layouts, its placed slice, the stricter antenna deck
-# and the patched top's netlist.
+# and the patched tops' netlists of releases 1.4 and 1.8.
 signoff-prepare: signoff-layout-slice signoff-layout-top
-	$(STEP_MAKE) --stop slice-def $(ANTENNA_DECK) inject-synth
+	$(STEP_MAKE) --stop slice-def $(ANTENNA_DECK) inject-synth spare2-synth
 
 .NOTPARALLEL: signoff-prepare signoff-steps signoff-steps-160 signoff-steps-compact
 signoff-steps: $(SIGNOFF_STEPS)
@@ -256,12 +260,38 @@ signoff-scan-160: signoff-layout-top-160
 signoff-checks-160: signoff-layout-top-160
 	$(STEP_MAKE) own-checks-160
 
+# The bundle of release 1.3 is built because release 1.8's comparison reads its abstract.
+signoff-handoff-160: signoff-layout-top-160
+	$(STEP_MAKE) --stop handoff-160
+
 # the release bars on both levels of the grade, each in a folder of its own
 signoff-release-160: signoff-run-slice-160
 	status=0; \
 	signoff run signoff/vpu_slice_160.toml --release -j $(JOBS) --out $(BUILD)/vpu_slice_160/signoff_release || status=1; \
 	signoff run signoff/vpu_top_160.toml --release -j $(JOBS) --out $(BUILD)/vpu_top_160/signoff_release || status=1; \
 	exit $$status
+
+# release 1.8 at the grade, after release 1.3 on the same side, since its pins, frozen comparison and LEF comparison
+# read release 1.3's layout and bundle
+signoff-layout-top-160-mended: signoff-layout-top-160
+	$(STEP_MAKE) --stop top160-def top160-mended-gds
+
+signoff-run-top-160-mended: signoff-layout-top-160-mended signoff-run-slice-160
+	signoff run signoff/vpu_top_160_mended.toml -j $(JOBS) $(RECORD) --out $(BUILD)/vpu_top_160_mended/signoff
+
+signoff-handoff-160-mended: signoff-run-top-160-mended signoff-handoff-160
+	$(STEP_MAKE) --stop handoff-160-mended
+	$(STEP_MAKE) --stop top160-mended-sdc-readback
+	$(STEP_MAKE) --stop lef-compare-160-mended
+
+signoff-scan-160-mended: signoff-layout-top-160-mended
+	$(STEP_MAKE) top160-mended-scan-shift
+
+signoff-checks-160-mended: signoff-run-top-160-mended
+	$(STEP_MAKE) own-checks-160-mended
+
+signoff-release-160-mended: signoff-run-top-160-mended
+	signoff run signoff/vpu_top_160_mended.toml --release -j $(JOBS) --out $(BUILD)/vpu_top_160_mended/signoff_release
 
 # the compact derivative (release 1.5), which names none of the steps of the other sides
 signoff-layout-slice-compact:
@@ -327,7 +357,7 @@ signoff-release-spare: signoff-run-top-spare
 # on the same side, since its frozen comparison, LEF comparison and sign-off run read release 1.6's layouts, hand-off
 # and slice run
 signoff-layout-top-spare2: signoff-layout-slice-spare
-	$(STEP_MAKE) --stop spare2-synth top-spare2-gds
+	$(STEP_MAKE) --stop top-spare-def top-spare2-gds
 
 signoff-run-top-spare2: signoff-layout-top-spare2 signoff-run-slice-spare signoff-layout-top-spare
 	signoff run signoff/vpu_top_spare2.toml -j $(JOBS) $(RECORD) --out $(BUILD)/vpu_top_spare2/signoff

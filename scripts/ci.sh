@@ -104,6 +104,13 @@ step "release 1.8 top: placement with spare clusters" make top-spare2-def
 step "release 1.8 top: spare check after placement" make spare-check-top2-placed
 step "release 1.8 top: early sign-off" make top-spare2-early
 
+# release 1.8's top at the 160 MHz grade, placed on the grade's slice views with release 1.3's pins, with the early
+# sign-off run and the sample-buffer flops beside their pins
+step "release 1.8 at 160 MHz: placement" make top160-mended-def
+step "release 1.8 at 160 MHz: early sign-off" make top160-mended-early
+step "release 1.8 at 160 MHz: sample-buffer flops beside their pins after placement" make check-port-flops \
+  PORT_FLOPS_DEF=build/vpu_top_160_mended/placed/vpu_top.def
+
 # the project's own checks, each on a bad input
 step "cell-list check fails on a bad netlist" fails python3 scripts/check_approved.py \
   --approved build/vpu_slice/cells/approved.txt tests/cases/unapproved_cells.v

@@ -1,6 +1,8 @@
 # signal pins of an earlier layout, taken over exactly
-# Release 1.8 must drop into the place of releases 1.5 to 1.7, so every signal pin takes the layer, shape and place
-# that it has in release 1.6's final DEF (TOP_PIN_DEF) instead of the I/O placer's choice, which follows the netlist.
+# Release 1.8 must drop into the place of the releases before it, so every signal pin takes the layer, shape and
+# place that it has in the DEF named by TOP_PIN_DEF (release 1.6's placed top for the compact top, release 1.3's for
+# the 160 MHz grade) instead of the I/O placer's choice, which follows the netlist. A released top's pins do not move
+# after placement, so its placed DEF serves, and CI has it without routing.
 # The flow then skips the I/O placer, since every pin is placed. The pins stay fixed, because global placement moves
 # pins that are only placed. The supply pins come from the grid script as before.
 

@@ -42,9 +42,9 @@ $(SPARE2_NETLIST): $(SPARE2_BUILD)/stamps/synth
 	grep -E '^(cells|registers|area|worst slack|total negative slack)' $(SPARE2_BUILD)/synth/results.rpt
 
 # layout: top-spare2-X makes the compact derivative's top-compact-X with these settings
-# The signal pins are release 1.6's, taken from its final DEF by flow/spare2/pins.tcl, which the flow runs in place
+# The signal pins are release 1.6's, taken from its placed DEF by flow/spare2/pins.tcl, which the flow runs in place
 # of its I/O placer.
-SPARE2_PIN_DEF := $(SPARE_TOP_BUILD)/final/vpu_top.def
+SPARE2_PIN_DEF := $(SPARE_TOP_BUILD)/placed/vpu_top.def
 SPARE2_TOP_SETTINGS := $(SPARE_SLICE_SETTINGS) TOPC_BUILD=$(SPARE2_TOP_BUILD) TOPC_SPARES=on \
     TOPC_NETLIST=$(SPARE2_NETLIST) TOPC_SIGNOFF=signoff/vpu_top_spare2.toml \
     TOPC_PICTURE=doc/images/vpu_top_spare2_routed.png \

@@ -159,6 +159,39 @@ utl::info FLW 147 [format "axi_clk: %d delay buffers behind its trunk, mean arri
 read_sdc $::env(TOP_CONSTRAINTS)
 estimate_parasitics -placement
 
+# slice clock pins that lead too far
+# The tree builder balances a slice's pin by the clock-tree arcs of its view. Where those start at an SRAM that is
+# clocked ahead on purpose, the pin can lead the top's registers by more than the slice's registers need, and then
+# we delay that pin alone with buffers right before it, until it is within half the tolerance at the slow corner.
+# A slice within the tolerance gets none.
+set slice_tolerance 0.15
+if {[info exists ::env(TOP_SLICE_INSERTION)]} {
+  set slow_insertion [dict get $::env(TOP_SLICE_INSERTION) slow]
+  set delayed 0
+  foreach inst [get_cells -filter "ref_name == vpu_slice"] {
+    set name [get_full_name $inst]
+    set pin [[ord::get_db_block] findITerm $name/clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set stages 0
+    set error [expr {[pin_arrival $name/clk clk slow] + $slow_insertion - [mean_clock_arrival clk slow]}]
+    if {$error >= -$slice_tolerance} continue
+    while {$error < -$slice_tolerance / 2 && $stages < 4} {
+      insert_buffer -load_pins [list $name/clk] -buffer_cell sg13g2_buf_4 -buffer_name ${name}_clk_delay \
+        -net_name ${name}_clk_delay -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
+      incr stages
+      estimate_parasitics -placement
+      set error [expr {[pin_arrival $name/clk clk slow] + $slow_insertion - [mean_clock_arrival clk slow]}]
+    }
+    utl::info FLW 159 [format "%s/clk: %d delay buffers before the pin, %.3f ns off the top's registers at the slow corner" \
+      $name $stages $error]
+    incr delayed
+  }
+  if {$delayed} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
 # slice clock pins
 # Each slice's pin must lead the top's registers by the slice's own insertion delay, so that the slice's registers
 # clock with the top's. Each corner has its own view and its own delay.
@@ -177,7 +210,7 @@ foreach corner {slow fast} liberty $::env(TOP_SLICE_LIBERTY) {
     set error [expr {$arrival + $insertion - $core_mean}]
     utl::info FLW 148 [format "%s %s/clk at %.3f ns, insertion %.3f ns, registers %.3f ns against %.3f ns for the top" \
       $corner $name $arrival $insertion [expr {$arrival + $insertion}] $core_mean]
-    if {abs($error) > 0.15} {
+    if {abs($error) > $slice_tolerance} {
       utl::error FLW 149 [format "%s clocks %.3f ns away from the top's registers at the %s corner" $name $error $corner]
     }
   }

@@ -4,12 +4,18 @@
 # views and abstract, which equal release 1.0's in outline and pins.
 
 TOP160_FLOW := flow/vpu_top_160
-TOP160_BUILD := $(abspath build/vpu_top_160)
+TOP160_BUILD ?= $(abspath build/vpu_top_160)
 TOP160_STAMPS := $(TOP160_BUILD)/stamps
 TOP160_RESULTS := $(TOP160_BUILD)/orfs/results/ihp-sg13g2/vpu_top/base
 TOP160_LOGS := $(TOP160_BUILD)/orfs/logs/ihp-sg13g2/vpu_top/base
 TOP160_FINAL := $(TOP160_BUILD)/final
 TOP160_SDC := constraints/vpu_top_160.sdc
+TOP160_NETLIST ?= $(TOP_NETLIST)
+TOP160_SIGNOFF ?= signoff/vpu_top_160.toml
+TOP160_PICTURE ?= doc/images/vpu_top_160_routed.png
+# more settings of the flow for one layout, with the files that they read
+TOP160_ORFS_SETTINGS ?=
+TOP160_SETTING_FILES ?=
 TOP160_SLICE_VIEWS := $(SLICE160_VIEWS)
 TOP160_SLICE_GDS := $(SLICE160_FINAL)/vpu_slice.gds
 TOP160_SLICE_FILES := $(TOP160_SLICE_VIEWS)/vpu_slice.lef $(TOP160_SLICE_VIEWS)/vpu_slice_slow.lib \
@@ -21,8 +27,9 @@ TOP160_LEFS := $(subst $(TOP_SLICE_VIEWS)/,$(TOP160_SLICE_VIEWS)/,$(TOP_LEFS))
 
 TOP160_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP160_FLOW)/config.mk) \
               WORK_HOME=$(TOP160_BUILD)/orfs TOP_BUILD=$(TOP160_BUILD) SLICE_VIEWS=$(TOP160_SLICE_VIEWS) \
-              SLICE_GDS=$(TOP160_SLICE_GDS) SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
-              TOP_SLICE_INSERTION="$(foreach corner,slow fast,$(corner) $(shell cat $(TOP160_SLICE_VIEWS)/insertion_$(corner).txt 2>/dev/null))"
+              SLICE_GDS=$(TOP160_SLICE_GDS) SYNTH_NETLIST_FILES=$(TOP160_NETLIST) \
+              TOP_SLICE_INSERTION="$(foreach corner,slow fast,$(corner) $(shell cat $(TOP160_SLICE_VIEWS)/insertion_$(corner).txt 2>/dev/null))" \
+              $(TOP160_ORFS_SETTINGS)
 
 .PHONY: top160-floorplan top160-place top160-def top160-timing top160-early top160-cts top160-grt top160-route \
         top160-final top160-gds top160-final-checks top160-final-timing top160-routed-picture
@@ -35,13 +42,13 @@ $(TOP160_BUILD)/cells/approved.mk: $(TOP_BUILD)/cells/approved.mk
 # floorplan from release 1.0's netlist
 top160-floorplan: $(TOP160_RESULTS)/2_floorplan.odb
 
-$(TOP160_STAMPS)/floorplan: FORCE | $(TOP_NETLIST) $(TOP160_BUILD)/cells/approved.mk $(TOP160_SLICE_FILES)
-	@$(call top_stamp,$(TOP_NETLIST) $(TOP160_BUILD)/cells/approved.mk $(TOP_FLOORPLAN_INPUTS) $(TOP160_FLOW)/config.mk \
-	    $(TOP160_SDC) $(TOP160_SLICE_FILES) $(LAYOUT_EXE))
+$(TOP160_STAMPS)/floorplan: FORCE | $(TOP160_NETLIST) $(TOP160_BUILD)/cells/approved.mk $(TOP160_SLICE_FILES)
+	@$(call top_stamp,$(TOP160_NETLIST) $(TOP160_BUILD)/cells/approved.mk $(TOP_FLOORPLAN_INPUTS) $(TOP160_FLOW)/config.mk \
+	    $(TOP160_SDC) $(TOP160_SLICE_FILES) $(LAYOUT_EXE) $(TOP160_SETTING_FILES))
 
 $(TOP160_RESULTS)/2_floorplan.odb: $(TOP160_STAMPS)/floorplan
 	mkdir -p $(TOP160_RESULTS)
-	cp $(TOP_NETLIST) $(TOP160_RESULTS)/1_2_yosys.v
+	cp $(TOP160_NETLIST) $(TOP160_RESULTS)/1_2_yosys.v
 	cp $(TOP160_SDC) $(TOP160_RESULTS)/1_2_yosys.sdc
 	$(TOP160_ORFS) do-1_synth do-floorplan
 
@@ -71,7 +78,7 @@ top160-timing: $(TOP160_RESULTS)/3_place.odb
 
 # constraints before routing, by the sign-off command
 top160-early: $(TOP160_BUILD)/placed/vpu_top.def
-	signoff run signoff/vpu_top_160.toml --early $< --out $(TOP160_BUILD)/early
+	signoff run $(TOP160_SIGNOFF) --early $< --out $(TOP160_BUILD)/early
 
 # clock trees, then timing and hold repair at both corners
 top160-cts: $(TOP160_RESULTS)/4_cts.odb
@@ -135,9 +142,9 @@ top160-final-timing: $(TOP160_RESULTS)/5_route.odb
 	    $(LAYOUT_CMD) $(TOP_FLOW)/routed_timing.tcl > $(TOP160_FINAL)/timing_$(corner).rpt 2>&1;)
 	grep -E '^(corner|wns|tns|worst slack|hold cells)' $(TOP160_FINAL)/timing_slow.rpt $(TOP160_FINAL)/timing_fast.rpt
 
-top160-routed-picture: doc/images/vpu_top_160_routed.png
+top160-routed-picture: $(TOP160_PICTURE)
 
-doc/images/vpu_top_160_routed.png: $(TOP160_FINAL)/vpu_top.def
+$(TOP160_PICTURE): $(TOP160_FINAL)/vpu_top.def
 	mkdir -p $(@D)
 	klayout -zz -rd def_file=$< -rd lefs="$(TOP160_LEFS)" -rd png=$(abspath $@) -rd width=900 -r $(TOP_FLOW)/picture.py
 
