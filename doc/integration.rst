@@ -17,34 +17,55 @@ Release 1.8
 Release 1.8 carries release 1.7's function with the distributor mended: a
 block whose first sample meets a failed verdict is now resent as a replay
 (*regen-vpu specification*, section Rollback). It is the release that chip
-integration takes. The top is laid out again on release 1.6's spare slice, so
-``make handoff-spare2`` builds its bundle into ``build/vpu_top_spare2/handoff``,
-with the files of section Hand-off views, its chain description, its port
-table and the spare maps.
+integration takes, in two grades laid out again from the same netlist:
 
-What equals releases 1.6 and 1.7:
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - top
+     - slice
+     - replaces
+     - bundle
+   * - 140 MHz, compact, with spare cells
+     - ``vpu_top_spare2``
+     - release 1.6's spare slice
+     - releases 1.5 to 1.7
+     - ``make handoff-spare2`` into ``build/vpu_top_spare2/handoff``
+   * - 160 MHz
+     - ``vpu_top_160_mended``
+     - release 1.3's slice
+     - releases 1.3 and 1.4 at 160 MHz
+     - ``make handoff-160-mended`` into ``build/vpu_top_160_mended/handoff``
+
+Each bundle holds the files of section Hand-off views, the top's chain
+description and its port table.
+
+What equals the releases that each top replaces:
 
 - The outline, every pin with its name, edge, layer, shape and order, the
   abstract's shapes, the supply straps and layers, the clocks, modes and port
   budgets, and the slice. Sign-off's frozen comparison holds the ports, pins,
-  pin order and outline against release 1.6's final DEF, and ``make
-  lef-compare-spare2`` holds the abstract to release 1.6's shapes, so a chip
-  places release 1.8 where it placed releases 1.5 to 1.7, and the outline and
-  pin tables of release 1.5 stand for it.
+  pin order and outline against release 1.6's and release 1.3's final DEFs,
+  and ``make lef-compare-spare2 lef-compare-160-mended`` hold the abstracts to
+  their shapes. A chip places each top where it placed the release that it
+  replaces, and the outline and pin tables of releases 1.5 and 1.0 stand for
+  them.
 - The ports, registers and ``INFO`` (0x0000_0012) of release 1.7, and what
-  software sees of ``fault_irq``.
+  software sees of ``fault_irq``. The 160 MHz grade gains release 1.7's two
+  register file changes with this release.
 
 What changes:
 
 - Every mask of the top, because the top is placed and routed again. A chip
   that has made the base masks of release 1.6 takes release 1.8 as a new
   mask set, not as a metal change.
-- The scan chains of the top. The five chains hold 13,532 flops, one more
-  than release 1.6's (the distributor's new register), in a new order, so the
-  chip's scan patterns must be generated again from the chain description in
-  the bundle.
-- The timing views, the netlist, and the places of the top's spare clusters
-  (the spare map below).
+- The scan chains of the top, in a new order. The compact top's five chains
+  hold 13,532 flops, one more than release 1.6's (the distributor's new
+  register). The chip's scan patterns must be generated again from the chain
+  description in the bundle.
+- The timing views and the netlist, and the places of the compact top's spare
+  clusters (the spare map below).
 
 The sample buffer needs no change. Releases 1.0 to 1.7 lose count of a block
 whose first sample the buffer has accepted one or two ``clk`` cycles before an
@@ -55,6 +76,14 @@ this when its sample buffer offers a block's first sample only after it has
 seen the previous block's ``sb_release`` or ``sb_replay``. With the pulse 15
 cycles after the last sample, as simulated, the block interval then grows
 from 263 to 271 cycles.
+
+The compact top's ports, as its own hand-off Liberty views give them:
+
+.. include:: integration_ports_spare2.rst
+
+The 160 MHz top's ports, as its own hand-off Liberty views give them:
+
+.. include:: integration_ports_160_mended.rst
 
 .. include:: spare_map_top_spare2.rst
 

@@ -2018,19 +2018,37 @@ The change is too large for a metal-only change of release 1.7. The metal
 flow plans single gate inputs in cones that it can check over every input
 value, and this one needs a new register and new terms in front of eight
 existing ones, whose written operation also comes from another source in the
-cycle after the verdict. The top is therefore laid out again, as
-``vpu_top_spare2``, by the compact derivative's flow with its spares on, from
-the mended netlist and on release 1.6's spare slice and views
-(``make top-spare2-gds``). The outline, pins, pin order, macro places, grid,
-regions and cluster shares are release 1.6's, and sign-off's frozen comparison
-holds the ports, pins, pin order and outline against release 1.6's final DEF.
-The slice is release 1.6's, unchanged.
+cycle after the verdict. The top is therefore laid out again, in two grades
+from the same mended netlist:
 
-Every mask of the top changes, and so do the placement, the spare clusters'
-places, the scan chains and their description, and the timing views. The
-function, registers and ``INFO`` (0x12) are release 1.7's apart from the
-mend. The ECO stages of releases 1.1, 1.2, 1.4 and 1.7 are not needed for
-this layout and are no longer run by ``make signoff``.
+* ``vpu_top_spare2`` at 140 MHz, by the compact derivative's flow with its
+  spares on, on release 1.6's spare slice and views (``make
+  top-spare2-gds``), with release 1.6's outline, macro places, grid, regions
+  and cluster shares;
+* ``vpu_top_160_mended`` at 160 MHz, by the grade's flow on release 1.3's
+  slice and views (``make top160-mended-gds``), with release 1.3's outline,
+  macro places and grid.
+
+Each takes the signal pins of the top that it replaces exactly, from that
+top's placed DEF (``flow/spare2/pins.tcl`` in the flow's footprint hook), and
+sign-off's frozen comparison holds the ports, pins, pin order and outline
+against that top's final DEF. The slices are unchanged.
+
+In the grade, the tree builder balances each slice's clock pin by the clock-tree
+arcs of the slice's view, which start at the SRAMs that are clocked ahead of
+the registers. On the mended top that left the pins leading the top's
+registers by about 0.18 ns more than the slice's registers need, beyond the
+0.15 ns that ``flow/vpu_top/cts.tcl`` allows. The script then delays such a
+pin alone with buffers right before it, until it is within half the
+tolerance. One buffer at each slice brings them within 0.073 ns at the slow
+corner and 0.017 ns at the fast corner. A top within the tolerance gets none,
+so the earlier tops are unchanged.
+
+Every mask of both tops changes, and so do the placement, the scan chains and
+their description, and the timing views. The function, registers and
+``INFO`` (0x12) are release 1.7's apart from the mend. The ECO stages of
+releases 1.1, 1.2, 1.4 and 1.7 are not needed for these layouts and are no
+longer run by ``make signoff``.
 
 The test ``discarded_start`` places the next block's first sample 1 to 7
 cycles before the ``sb_replay`` pulse and, at each spacing, reads ``STATUS``

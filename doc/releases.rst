@@ -10,8 +10,56 @@ on the routed tops of releases 1.2 and 1.3. Release 1.5 is a compact derivative 
 140 MHz, laid out afresh at both levels in smaller outlines. Release 1.6 lays release 1.5 out again with spare-cell
 clusters at both levels, as a base for metal-only ECOs that a chip places where it placed release 1.5. Release 1.7 is
 the first such ECO, two changes of the register file made on release 1.6's routed top in Metal1 to Metal4 and Via1
-to Via3 alone. The design is specified in
-*regen-vpu specification*, and what the chip must provide in *regen-vpu integration notes*.
+to Via3 alone. Release 1.8 mends the distributor's count of a block whose first sample meets a failed verdict, and
+lays out again, with release 1.7's function, release 1.6's top on its slice, pins and outline and release 1.3's
+160 MHz top on its slice, pins and outline. The design
+is specified in *regen-vpu specification*, and what the chip must provide in *regen-vpu integration notes*.
+
+Each release's make targets below are those of its own commit. From release 1.8 on, ``make signoff`` lays out and
+signs off releases 1.0, 1.3, 1.5, 1.6 and 1.8, and the ECO stages of releases 1.1, 1.2, 1.4 and 1.7 (``flow/eco``,
+the antenna stage of ``flow/antenna``, ``flow/inject``, ``flow/metal``) stay in the tree without being run. They
+run at commit ``40f507e`` (tag ``v1.7``), where ``make signoff`` rebuilds all fourteen layouts.
+
+Releases that carry the distributor fault
+=========================================
+
+Releases 1.0 to 1.7 lose count of a block whose first sample is accepted one or two ``clk`` cycles before an
+``sb_replay`` pulse, also after a core reset: the resend is taken as a new block with the operation in force at the
+resend, ``STATUS.UNRELEASED`` reads one too few, and with ``RUN`` cleared the block is never taken again while a
+``COEF[n]`` write goes through (design review, R29). Every top of those releases has the same distributor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - tops
+     - carries the fault
+     - handed out from release 1.8 on
+   * - 1.0 to 1.2
+     - ``vpu_top``, ``vpu_top_eco``, ``vpu_top_eco2`` (140 MHz)
+     - yes
+     - no
+   * - 1.3
+     - ``vpu_top_160`` (160 MHz)
+     - yes
+     - no
+   * - 1.4
+     - ``vpu_top_inject``, ``vpu_top_160_inject``
+     - yes
+     - no
+   * - 1.5 to 1.7
+     - ``vpu_top_compact``, ``vpu_top_spare``, ``vpu_top_metal``
+     - yes
+     - no
+   * - 1.8
+     - ``vpu_top_spare2`` (140 MHz), ``vpu_top_160_mended`` (160 MHz)
+     - no
+     - yes
+
+Chip integration takes release 1.8 alone, at 140 MHz in the compact outline with spare cells or at 160 MHz in the
+full outline. The full-size 140 MHz tops of releases 1.0 to 1.2 and 1.4 have no mended successor in their outline,
+because release 1.5 took their place with the same function. A chip that keeps an earlier release avoids the fault in
+its sample buffer as the integration notes describe, at 271 cycles per block.
 
 Release 1.0
 ===========
