@@ -37,7 +37,8 @@ CHECK_160 := CHECK_SLICE_LEF=build/vpu_slice_160/views/vpu_slice.lef \
     CHECK_IR_ENDS_CONFIG=$(CHECK_BUILD)/vpu_top_160_ends.toml \
     CHECK_VIEWS='build/vpu_slice_160/views/vpu_slice' \
     CHECK_ANTENNA_GDS=build/vpu_top_160/final/vpu_top.gds \
-    CHECK_ANTENNA=$(CHECK_BUILD)/antenna_deck_160
+    CHECK_ANTENNA=$(CHECK_BUILD)/antenna_deck_160 \
+    SLICE_ANTENNA_VIEWS=build/vpu_slice_160/views
 
 # The grade adds release 1.0's floorplan at both levels, the SRAMs' clock lead, the sample buffer's port flops and
 # scan_en in the capture cycle.
