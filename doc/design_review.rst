@@ -395,7 +395,7 @@ three findings follow, and the section was corrected for each.
        unreleased and stores the operation of its handshake, so the resend is
        a replay. The distributor keeps one flag for the cycle after the
        verdict.
-     - test ``discarded_start`` in the bench of ``vpu_top_spare2``, at each
-       spacing from 1 to 7 cycles before the pulse, failing on release 1.7's
-       RTL at 1 and 2 (``make spare2-bench-base``), and ``make
-       spare2-mutants``
+     - test ``discarded_start`` in the bench of ``vpu_top_spare2`` and
+       ``vpu_top_160_mended``, at each spacing from 1 to 7 cycles before the
+       pulse, failing on release 1.7's RTL at 1 and 2 (``make
+       spare2-bench-base``), and ``make spare2-mutants``

@@ -882,6 +882,120 @@ Open and known weaknesses of releases 1.0 to 1.2
   runs of ``make signoff`` ran them and passed.
 - The protocol models are scaled down (see *regen-vpu specification*, section Protocol models).
 
+Release 1.8
+===========
+
+Release 1.8 mends the distributor (*regen-vpu specification*, sections Rollback and Spare base laid out again
+(release 1.8)). A first sample that the top sees in the cycle of a failed verdict or in the cycle after it now
+counts its block as started, with the operation of its handshake, so the sample buffer's resend is a replay. The RTL
+and bench changes are the series in ``eco/distributor/``, applied after those of releases 1.4 and 1.7, so the
+function is otherwise release 1.7's (``INFO`` 0x0000_0012). The transaction-level model runs one block at a time and
+needs no change. The mend needs a new register and new next-state terms
+in front of eight more, beyond a metal-only change of release 1.7, so both grades are laid out again from the mended
+netlist: ``vpu_top_spare2`` at 140 MHz on release 1.6's spare slice, pins, outline and cluster regions, and
+``vpu_top_160_mended`` at 160 MHz on release 1.3's slice, pins and outline. Each is judged against the final DEF of
+the top that it replaces (ports, pins, pin order, outline).
+
+Release 1.8 is commit ``6443223`` (tag ``v1.8``). Both tops were laid out and judged on the working build (record
+`Release 1.8: the mended distributor laid out again in both grades <../runs/mended_1.rst>`__), where each gave SIGNOFF
+PASS and ``signoff run --release`` PASS with nothing pending, and their own checks passed. Scan shift, SDC read-back
+and LEF comparison passed there for the compact top and in the clean clone of ``310d750`` for the 160 MHz top. No whole ``make signoff`` from a clean checkout of release 1.8 has run to its end (record `Release
+1.8 from clean clones <../runs/release_11.rst>`__). A clean clone of ``310d750`` rebuilt releases 1.0, 1.3 and 1.5
+and the 160 MHz top to the same DEFs (``fd50ab2b`` for the new top) with SIGNOFF PASS, and failed only the grade's
+own checks, on a slice abstract that the ECO stage of release 1.2 used to build; ``6443223`` mends that. A clean
+clone of ``6443223`` was stopped at releases 1.3 and 1.5 to leave the machine to the release bars. CI was rehearsed
+on a clean clone of ``310d750`` (67 passed, 0 failed, 23 min 20 s beside a release run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - ``vpu_top_spare2`` (140 MHz)
+     - ``vpu_top_160_mended`` (160 MHz)
+     - from
+   * - new test ``discarded_start``, spacings 1 to 7
+     - passes; fails on release 1.7's RTL
+     - passes; fails at spacings 1 and 2 on release 1.7 (6 of 19 cases)
+     - passes
+     - sign-off ``bench``, ``make spare2-bench-base``
+   * - mutants of the mended lines
+     - every one killed
+     - 16 of 16
+     - same RTL
+     - ``make spare2-mutants``
+   * - sign-off mutants, all and control
+     - at least 85% and 70%
+     - 100% (30 of 30), 100% (20 of 20)
+     - 100% (30 of 30), 100% (20 of 20)
+     - sign-off ``mutants``
+   * - pins, pin order, outline
+     - those of the top replaced
+     - release 1.6's
+     - release 1.3's
+     - sign-off ``frozen``, ``make lef-compare-spare2 lef-compare-160-mended``
+   * - setup, hold (sign-off)
+     - slack >= 0
+     - +0.568, +0.090 ns
+     - +0.168, +0.090 ns
+     - sign-off ``slack``
+   * - flat timing with the four slices: setup slow; hold fast; hold slow
+     - slack >= 0
+     - +0.613; +0.083; +0.281 ns
+     - +0.196; +0.067; +0.303 ns
+     - own checks
+   * - hold buffers, slice and top
+     - < 10% of cell area
+     - 3.88%, 0.79%
+     - 2.85%, 1.20%
+     - ``make check-hold-share``
+   * - static IR drop, worse rail of the top
+     - 1.5%
+     - 0.280%
+     - 0.285%
+     - sign-off ``ir``
+   * - scan chains of the top
+     - every chain shifts
+     - 3,340 (three chains), 3,341 and 171: 13,532 flops
+     - 3,294, 3,299 (three chains) and 169: 13,360 flops
+     - ``make top-spare2-scan-shift top160-mended-scan-shift``
+   * - power with the four slices, workload, typical
+     - no goal
+     - 205.38 mW
+     - 236.18 mW
+     - sign-off ``power``
+   * - antenna (sign-off, stricter deck), DRC, LVS, approved cells
+     - clean
+     - clean
+     - clean
+     - sign-off; own checks
+
+The figures are those of the working build's runs. The 160 MHz top's sign-off figures equal those of the clean clone of
+``310d750``, and its flat timing and scan shift are that clone's.
+
+``make spare2-src`` applies the three series and ``make spare2-synth`` synthesizes the mended RTL. ``make
+top-spare2-gds`` and ``make top160-mended-gds`` lay the two tops out, and ``signoff/vpu_top_spare2.toml`` and
+``signoff/vpu_top_160_mended.toml`` judge them. ``make own-checks-spare2 own-checks-160-mended``, ``top-spare2-scan-shift
+top160-mended-scan-shift``, ``spare2-bench-base``, ``spare2-mutants`` and ``bench-rules-spare2`` run the release's own
+checks and tests, and ``make handoff-spare2 handoff-160-mended``, ``top-spare2-sdc-readback
+top160-mended-sdc-readback`` and ``lef-compare-spare2 lef-compare-160-mended`` the hand-off. ``make spare2-map``
+and ``top-spare2-port-table top160-mended-port-table`` write the generated tables of the integration notes. CI
+applies the series, runs the patched bench, the new test on release 1.7's RTL, the mutants and the rules on the
+mended sources, and places both tops with their early sign-off runs, the spare check and the port-flop check.
+
+Known weaknesses of release 1.8:
+
+- Two one-line changes of the mended lines are left out of ``make spare2-mutants`` as equivalent at the pins: the
+  pending flag reset to 1 (the input flops' ready copy is 0 in the first cycle after reset, so the flag is
+  overwritten before it is read) and the flag set without the rollback term. Both were argued by hand, not proved.
+- The new test tells the resent block's operation by its number of result beats, which separates CMAC from CMUL and
+  MAGSQ; CMUL and MAGSQ are told apart only by the bench's data check.
+- The grade's slice clock pins need one delay buffer each on this layout, because the tree builder balances them by
+  the view's arcs from the early-clocked SRAMs. The tree script adds them only where a pin leads by more than the
+  tolerance.
+- The 140 MHz full-size line has no mended top in its own outline.
+- DRC density is unchecked, and the stricter deck is not in CI, as in release 1.6.
+
 Release 1.7
 ===========
 

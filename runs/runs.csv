@@ -76,3 +76,11 @@ spare_1,2026-12-24,vpu_top,sign-off and release,1.096,0.000,0.080,0,0,385643,146
 release_8,2026-12-25,vpu_top,sign-off and release,1.096,0.000,0.080,0,0,385643,14645,make signoff on a clean clone of 1d80751: thirteen DEFs rebuilt; vpu_slice_spare and vpu_top_spare SIGNOFF PASS and --release PASS; releases 1.0 to 1.5 as release_7; see release_8.rst
 metal_1,2026-12-25,vpu_top,sign-off and release,1.096,0.000,0.080,0,0,385643,14645,metal-only ECO on release 1.6's top: 1 spare mux and 1 tie; 0 cells added/removed/moved/resized; 6 nets rerouted; frozen base layers/clock tree/held layers passed; SIGNOFF PASS and --release PASS; see metal_1.rst
 release_9,2026-12-25,vpu_top,sign-off and release,1.096,0.000,0.080,0,0,385643,14645,make signoff on a clean clone of 588b745: fourteen DEFs rebuilt; vpu_top_metal SIGNOFF PASS and --release PASS (c272c39f as on the working build); releases 1.0 to 1.6 as release_8; see release_9.rst
+mended_1,2026-12-25,vpu_top,sign-off,0.879,0.000,0.071,0,0,,14222,release 1.8 compact top from the mended netlist with the I/O placer's pins (timing of the flow's final report): frozen against release 1.6 failed on 376 pins and 369 pin orders; see mended_1.rst
+mended_1,2026-12-25,vpu_top,sign-off,0.568,0.000,0.090,0,0,381392,14123,vpu_top_spare2 with release 1.6's pins fixed by the footprint hook: every sign-off item but record passed; own checks and scan shift passed; DEF f07ab40e; see mended_1.rst
+mended_1,2026-12-25,vpu_top,clock tree,,,,,,,,vpu_top_160_mended first run: stopped at the tree script's guard, u_slice0 clock pin 0.183 ns ahead of the slice's need at the slow corner; see mended_1.rst
+mended_1,2026-12-25,vpu_top,sign-off,0.168,0.000,0.090,0,0,381385,14150,vpu_top_160_mended with one delay buffer before each slice clock pin: every sign-off item but record passed; DEF fd50ab2b; see mended_1.rst
+mended_1,2026-12-25,vpu_top,sign-off and release,0.568,0.000,0.090,0,0,381392,14123,vpu_top_spare2 with --record: SIGNOFF PASS and --release PASS; see mended_1.rst
+mended_1,2026-12-25,vpu_top,sign-off and release,0.168,0.000,0.090,0,0,381385,14150,vpu_top_160_mended with --record: SIGNOFF PASS and --release PASS; own checks passed; see mended_1.rst
+release_10,2026-12-25,vpu_top,sign-off,0.168,0.000,0.090,0,0,381385,14150,make signoff on a clean clone of 310d750: releases 1.0/1.3/1.5 and vpu_top_160_mended (fd50ab2b) SIGNOFF PASS; the grade's own checks failed on a slice abstract only release 1.2's ECO built; stopped at release 1.6's top; see release_11.rst
+release_11,2026-12-25,vpu_top,sign-off,,,,,,,,make signoff on a clean clone of 6443223: releases 1.0/1.3/1.5 SIGNOFF PASS at both levels; stopped before releases 1.6 and 1.8 to leave the machine to the release bars; see release_11.rst

@@ -114,6 +114,21 @@ vpu_top_160_inject,setup_slack_ns,0.252241
 vpu_top_160_inject,synth_cells,10161
 vpu_top_160_inject,timed_endpoints,19008
 vpu_top_160_inject,wire_length_um,1.33875e+06
+vpu_top_160_mended,bench_block_cycles,263
+vpu_top_160_mended,bench_cycles,6105
+vpu_top_160_mended,cell_area_um2,381385
+vpu_top_160_mended,core_area_um2,5.14583e+06
+vpu_top_160_mended,die_area_um2,5.66242e+06
+vpu_top_160_mended,excepted_endpoints,8
+vpu_top_160_mended,exceptions,8
+vpu_top_160_mended,hold_slack_ns,0.090108
+vpu_top_160_mended,max_delays_ns,6.25
+vpu_top_160_mended,period_ns,6.25
+vpu_top_160_mended,power_mw,236.176
+vpu_top_160_mended,setup_slack_ns,0.16786
+vpu_top_160_mended,synth_cells,9846
+vpu_top_160_mended,timed_endpoints,19012
+vpu_top_160_mended,wire_length_um,1.33336e+06
 vpu_top_compact,bench_block_cycles,263
 vpu_top_compact,bench_cycles,6105
 vpu_top_compact,cell_area_um2,378776
@@ -204,3 +219,18 @@ vpu_top_spare,setup_slack_ns,1.09621
 vpu_top_spare,synth_cells,10161
 vpu_top_spare,timed_endpoints,19056
 vpu_top_spare,wire_length_um,1.2626e+06
+vpu_top_spare2,bench_block_cycles,263
+vpu_top_spare2,bench_cycles,6105
+vpu_top_spare2,cell_area_um2,381392
+vpu_top_spare2,core_area_um2,4.30517e+06
+vpu_top_spare2,die_area_um2,4.72687e+06
+vpu_top_spare2,excepted_endpoints,8
+vpu_top_spare2,exceptions,8
+vpu_top_spare2,hold_slack_ns,0.090027
+vpu_top_spare2,max_delays_ns,7.142
+vpu_top_spare2,period_ns,7.142
+vpu_top_spare2,power_mw,205.383
+vpu_top_spare2,setup_slack_ns,0.567871
+vpu_top_spare2,synth_cells,9846
+vpu_top_spare2,timed_endpoints,19060
+vpu_top_spare2,wire_length_um,1.2771e+06
