@@ -896,7 +896,8 @@ netlist: ``vpu_top_spare2`` at 140 MHz on release 1.6's spare slice, pins, outli
 ``vpu_top_160_mended`` at 160 MHz on release 1.3's slice, pins and outline. Each is judged against the final DEF of
 the top that it replaces (ports, pins, pin order, outline).
 
-Release 1.8 is commit ``6443223`` (tag ``v1.8``). Both tops were laid out and judged on the working build (record
+Release 1.8 is commit ``d15c5d9`` (tag ``v1.8``), whose build files are those of ``6443223`` with the sign-off rows
+of both tops recorded in ``runs/signoff.csv``. Both tops were laid out and judged on the working build (record
 `Release 1.8: the mended distributor laid out again in both grades <../runs/mended_1.rst>`__), where each gave SIGNOFF
 PASS and ``signoff run --release`` PASS with nothing pending, and their own checks passed. Scan shift, SDC read-back
 and LEF comparison passed there for the compact top and in the clean clone of ``310d750`` for the 160 MHz top. No whole ``make signoff`` from a clean checkout of release 1.8 has run to its end (record `Release

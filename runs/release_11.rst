@@ -1,7 +1,7 @@
 Release 1.8 from clean clones
 =============================
 
-Release 1.8 is commit ``6443223`` (tag ``v1.8``): the mended distributor laid out again as ``vpu_top_spare2``
+Release 1.8 is commit ``d15c5d9`` (tag ``v1.8``), with the build files of ``6443223``: the mended distributor laid out again as ``vpu_top_spare2``
 (140 MHz, on release 1.6's spare slice) and ``vpu_top_160_mended`` (160 MHz, on release 1.3's slice), run record
 *Release 1.8: the mended distributor laid out again in both grades*.
 

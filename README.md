@@ -20,15 +20,15 @@ that chip integration takes; releases 1.0 to 1.7 carry the fault (see [doc/relea
 
 ## Status
 
-**Release 1.8** is commit `6443223` (tag `v1.8`). On the working build at that commit's scripts (DEFs `f07ab40e` and
-`fd50ab2b`, record [runs/mended_1.rst](runs/mended_1.rst)), both tops gave **SIGNOFF PASS** and `signoff run
---release` PASS with nothing pending, and their own checks passed. Scan shift, SDC read-back and LEF comparison
-passed there for the compact top and in the clean clone of `310d750` for the 160 MHz top. The
-mended top of each grade now resends a block whose first sample met a failed verdict as a replay, with its first
-operation, and counts it in `STATUS.UNRELEASED`. **`make signoff` has not yet passed from one clean checkout of
-release 1.8**: the clean clone of `310d750` stopped on the grade's own checks, which `6443223` mends, and the clean
-clone of `6443223` was stopped at releases 1.3 and 1.5 so that the release bars above could run before landing (record
-[runs/release_11.rst](runs/release_11.rst)).
+**Release 1.8** is commit `d15c5d9` (tag `v1.8`), whose build files are those of `6443223` with the sign-off rows of
+both tops recorded. On the working build at those scripts (DEFs `f07ab40e` and `fd50ab2b`, record
+[runs/mended_1.rst](runs/mended_1.rst)), both tops gave **SIGNOFF PASS** and `signoff run --release` PASS with nothing
+pending, and their own checks passed. Scan shift, SDC read-back and LEF comparison passed there for the compact top
+and in the clean clone of `310d750` for the 160 MHz top. The mended top of each grade now resends a block whose first
+sample met a failed verdict as a replay, with its first operation, and counts it in `STATUS.UNRELEASED`. **`make
+signoff` has not yet passed from one clean checkout of release 1.8**: the clean clone of `310d750` stopped on the
+grade's own checks, which `6443223` mends, and the clean clone of `6443223` was stopped at releases 1.3 and 1.5 so
+that the release bars above could run before landing (record [runs/release_11.rst](runs/release_11.rst)).
 
 | target | limit | 140 MHz (`vpu_top_spare2`) | 160 MHz (`vpu_top_160_mended`) |
 |---|---|---|---|
@@ -91,7 +91,7 @@ views.
 
 ## Open
 
-- One whole `make signoff` from a clean checkout of `6443223` is still to run to its end. The clean clone of `310d750`
+- One whole `make signoff` from a clean checkout of release 1.8 is still to run to its end. The clean clone of `310d750`
   passed every sign-off run it reached (releases 1.0, 1.3 and 1.5 at both levels, release 1.6's slice and the 160 MHz
   top of release 1.8) and failed only the grade's own checks, and the clean clone of `6443223` repeated releases 1.0,
   1.3 and 1.5 before it was stopped. Release 1.8's compact top was not reached by either clone. Laid out again with
