@@ -34,7 +34,24 @@ step "reference model" python3 -m pytest -q tests/test_model.py
 step "four-state reset test" make reset-x
 step "bench with the internal rules bound" make bench-rules
 step "internal rules, each failing on its own bad input" make bench-rules-cases
-step "bench with the internal rules bound, on release 1.8's RTL" make bench-rules-spare2
+
+# Release 1.8's patched bench, its mutants and its rules run in the background beside the layout steps below, which
+# leave most of the cores idle; their steps wait for them further down.
+mkdir -p build/ci
+step "release 1.8: patch series apply" make spare2-src
+background() {
+  local name=$1
+  shift
+  ( "$@" > "build/ci/$name.log" 2>&1; echo $? > "build/ci/$name.rc" ) &
+}
+collected() {
+  cat "build/ci/$1.log"
+  [ "$(cat "build/ci/$1.rc" 2>/dev/null)" = 0 ]
+}
+rm -f build/ci/spare2_*.rc
+background spare2_bench signoff run signoff/vpu_top_spare2.toml --only lock,design,bench -j 4 --out build/ci/spare2_bench
+background spare2_mutants make spare2-mutants
+background spare2_rules make bench-rules-spare2
 
 # slice through global placement, with its checks, the equivalence proof and the early sign-off run
 step "slice: synthesis" make slice-synth
@@ -89,13 +106,13 @@ step "slice: design, bench, coverage, mutants" \
 step "top: design, bench, coverage, mutants" \
   signoff run signoff/vpu_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/top_function
 
-# release 1.8: the patch series of releases 1.4, 1.7 and 1.8 applied to a copy of the frozen sources, the patched
-# bench on the mended RTL, the new test failing on release 1.7's RTL, and mutants of the mended lines
-step "release 1.8: patch series apply" make spare2-src
-step "release 1.8: design and patched bench" \
-  signoff run signoff/vpu_top_spare2.toml --only lock,design,bench -j "$jobs" --out build/ci/spare2_bench
+# release 1.8: the patched bench on the mended RTL, the new test failing on release 1.7's RTL, mutants of the mended
+# lines and the rules on the mended sources
+wait
+step "release 1.8: design and patched bench (in the background)" collected spare2_bench
 step "release 1.8: new test fails on release 1.7's RTL" make spare2-bench-base
-step "release 1.8: mutants of the mended lines" make spare2-mutants
+step "release 1.8: mutants of the mended lines (in the background)" collected spare2_mutants
+step "bench with the internal rules bound, on release 1.8's RTL (in the background)" collected spare2_rules
 
 # release 1.8's top placed on the spare slice's views from the mended netlist, with its spare check and the early
 # sign-off run
