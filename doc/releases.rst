@@ -905,7 +905,9 @@ and LEF comparison passed there for the compact top and in the clean clone of ``
 and the 160 MHz top to the same DEFs (``fd50ab2b`` for the new top) with SIGNOFF PASS, and failed only the grade's
 own checks, on a slice abstract that the ECO stage of release 1.2 used to build; ``6443223`` mends that. A clean
 clone of ``6443223`` was stopped at releases 1.3 and 1.5 to leave the machine to the release bars. CI was rehearsed
-on a clean clone of ``310d750`` (67 passed, 0 failed, 23 min 20 s beside a release run).
+on a clean clone of ``310d750`` (67 passed, 0 failed, 23 min 20 s beside a release run) and, with release 1.8's
+bench, mutants and rules moved into the background, on a clean clone of ``d59682b`` alone (67 passed, 0 failed,
+14 min 25 s).
 
 .. list-table::
    :header-rows: 1
